@@ -46,7 +46,7 @@ endef
 # while its latch is, and the netlists bring the kit's own.
 FOUR_STATE_BENCH := tests/four_state_tb.sv
 
-four-state: $(plb_top_FILES) $(MACRO_MODELS) tests/cells/ICGx1_ASAP7_75t_R.v $(FOUR_STATE_BENCH)
+four-state: $(plb_top_FILES) $(MACRO_MODELS) $(wildcard tests/cells/*.v) $(FOUR_STATE_BENCH)
 	$(call run_bench,four_state,four_state_tb,$^,SIMULATE,,FOUR-STATE PASS)
 
 four-state-lane: $(filter-out $(LANE_ONLY_FILES),$(plb_top_FILES)) $(MACRO_MODELS) $(LANE_NETLIST) $(KIT_MODELS) $(FOUR_STATE_BENCH)
