@@ -107,8 +107,9 @@ set macro_clock_pin {clk rclk wclk}
 set sram_clock_buffer BUFx4_ASAP7_75t_L  ;# each SRAM clock pin takes 25 fF
 set hold_margin 15
 set macro_hold_uncertainty 18     ;# at the SRAM clock pins: the SDC's 8 and 10 more
-# Logic rebuilt after the tree read ld_tvalid straight from its port, past the
-# port buffer, so repair is kept off the port nets from the tree on.
+# Repair hung registers on ports past their buffers (ld_tvalid after the tree,
+# ld_tdata[133] and [134] in setup repair, both short of hold), so repair is
+# kept off the port nets from the port buffers on.
 set fixed_port_nets 1
 
 # GLOBAL ROUTE

@@ -2,64 +2,90 @@ source flow/common.tcl
 source flow/corners.tcl
 set ::clock_tree_built 1
 load_corners $build/10_fill.odb $repair_corners
+set_propagated_clock [all_clocks]
+add_macro_hold_margin
 set block [ord::get_db_block]
 
 # RESET BYPASSES
-# Synthesis maps each reset synchronizer's test bypass to an OA222 whose third
-# term (the raw reset or the last stage) only covers the mux's hazard. Through
-# it the raw reset reaches the registers' data even with test_mode held low,
-# which the crossing check takes for a raw reset. That term is rewired to repeat
-# the (test_mode or last stage) term, which leaves the function unchanged.
-proc driver_through_buffers {net} {
-  while {1} {
-    set bterm [lindex [$net getBTerms] 0]
-    if {$bterm ne ""} {
-      return [$bterm getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return ""
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
+# Each reset synchronizer's test bypass is an AND-OR cell that the RTL
+# instantiates, so that no hazard term lets the raw reset reach the registers
+# with test_mode low. The stage stops if either bypass is missing or has become
+# another cell.
+foreach name {u_core_reset_sync.u_bypass u_apb_reset_sync.u_bypass} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: reset bypass $name not found"
   }
+  if {![string match AO22* [[$inst getMaster] getName]]} {
+    error "eco: reset bypass $name is a [[$inst getMaster] getName]"
+  }
+  puts "eco: reset bypass $name is a [[$inst getMaster] getName]"
 }
 
-set changed {}
-foreach inst [$block getInsts] {
-  if {![string match OA222* [[$inst getMaster] getName]]} continue
-  set pins [dict create]
-  foreach name {A1 A2 B1 B2 C1 C2} {
-    dict set pins $name [[$inst findITerm $name] getNet]
-  }
-  set reset [driver_through_buffers [dict get $pins C1]]
-  if {$reset ni {rst_n presetn}} continue
-  if {[driver_through_buffers [dict get $pins A2]] ne $reset || [driver_through_buffers [dict get $pins B1]] ne "test_mode"
-      || [dict get $pins C2] ne [dict get $pins B2]} {
-    error "eco: [$inst getName] takes $reset on C1 but is not a reset bypass"
-  }
-  set pin [$inst findITerm C1]
-  lappend changed [dict get $pins C1] [dict get $pins B1]
-  $pin disconnect
-  $pin connect [dict get $pins B1]
-  puts "eco: [$inst getName]/C1 from [[dict get $pins C1] getName] to [[dict get $pins B1] getName]"
-}
-if {[llength $changed] != 4} {
-  error "eco: [expr {[llength $changed] / 2}] reset bypasses found, not 2"
-}
-set changed [lsort -unique $changed]
+# TIMING ON EXTRACTED WIRES
+# The routed top is timed on its extracted wires at the repair corners. Only a
+# violation there changes the layout.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+puts [format "eco: extracted wires, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-# ROUTE
-# Only the nets whose pins changed are routed again.
-global_route -start_incremental
-foreach net $changed {
-  odb::dbWire_destroy [$net getWire]
+if {$setup_before >= 0 && $hold_before >= 0} {
+  puts "eco: no violation, no cell changed"
+} else {
+  # REPAIR
+  # The cells of the routed top stay where they are; only new and resized
+  # cells are legalized, and only their nets are routed again.
+  set masters [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+  if {$setup_before < 0} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched {}
+  set changed_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    incr changed_cells
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched $net
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "eco: $changed_cells cells new or resized, [llength $touched] nets routed again"
+  detailed_route \
+    -bottom_routing_layer $min_layer \
+    -top_routing_layer $max_layer \
+    -output_drc $build/reports/11_eco.drc.rpt \
+    -verbose 1
+  filler_placement $fill_cells
+  check_placement -verbose
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  puts [format "eco: after repair, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 }
-global_route -end_incremental
-detailed_route \
-  -bottom_routing_layer $min_layer \
-  -top_routing_layer $max_layer \
-  -output_drc $build/reports/11_eco.drc.rpt \
-  -verbose 1
 
 save_stage 11_eco
 write_verilog $build/11_eco.v

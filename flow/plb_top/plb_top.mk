@@ -17,7 +17,7 @@ top-ci: $(BUILD)/plb_top/synth/plb_top.v lane-abstract
 
 # TIMING, LOOP, UTILIZATION AND CHANNEL
 # The router's own overflow total is taken from the log, and a report without it fails.
-$(BUILD)/plb_top/reports/%.top.txt: $(BUILD)/plb_top/%.odb flow/plb_top/report.tcl
+$(BUILD)/plb_top/reports/%.top.txt: $(BUILD)/plb_top/%.odb flow/plb_top/report.tcl flow/plb_top/loop.tcl
 	@mkdir -p $(@D) $(BUILD)/plb_top/logs
 	LEVEL=plb_top BUILD_DIR=$(BUILD)/plb_top PLATFORM_DIR=$(PLATFORM_DIR) REPORT_STAGE=$* \
 	$(RUN_LAYOUT) flow/plb_top/report.tcl > $(BUILD)/plb_top/logs/report_top_$*.log 2>&1 \
@@ -55,7 +55,7 @@ $(BUILD)/plb_top/macros/fakeregfile_128x64.lef: $(PLATFORM_DIR)/lef/fakeregfile_
 	@test "$$(diff $< $@ | grep -c '^[<>]')" -eq 2 || (rm -f $@; echo "fakeregfile_128x64.lef: obstruction not found"; exit 1)
 
 # ROUTE, GDS AND SIGN-OFF
-top-route: $(foreach mode,$(REPORT_MODES),$(BUILD)/plb_top/reports/11_eco.$(mode).txt)
+top-route: $(foreach mode,$(REPORT_MODES),$(BUILD)/plb_top/reports/11_eco.$(mode).txt) $(BUILD)/plb_top/reports/11_eco.loop_summary.txt
 
 top-gds: $(BUILD)/plb_top/plb_top.gds
 
@@ -92,7 +92,9 @@ runs/plb_top_routed.png: $(BUILD)/plb_top/plb_top_routed.png
 	magick $< -resize 640x -colors 32 $@
 
 # ECO
-# The reset bypasses' hazard terms rewired on the filled top, and their nets routed again.
+# The filled top timed on its extracted wires, with its reset bypasses checked;
+# a violation is repaired there, and only the nets of new and resized cells are
+# routed again.
 $(BUILD)/plb_top/11_eco.odb: $(BUILD)/plb_top/10_fill.odb flow/plb_top/eco.tcl
 	LEVEL=plb_top BUILD_DIR=$(BUILD)/plb_top PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(RUN_LAYOUT) flow/plb_top/eco.tcl > $(BUILD)/plb_top/logs/11_eco.log 2>&1 || (tail -20 $(BUILD)/plb_top/logs/11_eco.log; exit 1)
@@ -104,4 +106,11 @@ $(BUILD)/plb_top/reports/11_eco.%.txt: $(BUILD)/plb_top/11_eco.odb flow/final_re
 	@mkdir -p $(@D)
 	LEVEL=plb_top BUILD_DIR=$(BUILD)/plb_top PLATFORM_DIR=$(PLATFORM_DIR) REPORT_STAGE=11_eco REPORT_MODE=$* \
 	$(RUN_LAYOUT) flow/final_report.tcl > $(BUILD)/plb_top/logs/report_11_eco_$*.log 2>&1 || (tail -20 $(BUILD)/plb_top/logs/report_11_eco_$*.log; exit 1)
+	@cat $@
+
+# LIST LOOP AFTER ROUTING
+$(BUILD)/plb_top/reports/%.loop_summary.txt: $(BUILD)/plb_top/%.odb flow/plb_top/loop_report.tcl flow/plb_top/loop.tcl
+	@mkdir -p $(@D)
+	LEVEL=plb_top BUILD_DIR=$(BUILD)/plb_top PLATFORM_DIR=$(PLATFORM_DIR) REPORT_STAGE=$* \
+	$(RUN_LAYOUT) flow/plb_top/loop_report.tcl > $(BUILD)/plb_top/logs/report_loop_$*.log 2>&1 || (tail -20 $(BUILD)/plb_top/logs/report_loop_$*.log; exit 1)
 	@cat $@

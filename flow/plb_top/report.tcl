@@ -10,14 +10,7 @@ set reports $build/reports
 file mkdir $reports
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
-
-proc path_slack {args} {
-  set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
-  if {![llength $paths]} {
-    error "report: no path for $args"
-  }
-  return [sta::time_sta_ui [[lindex $paths 0] slack]]
-}
+source flow/plb_top/loop.tcl
 
 # TIMING
 # Slow corner, ideal clocks, estimated wires.
@@ -46,24 +39,12 @@ report_checks -path_delay max -path_group clk -group_path_count 20 -format end -
 report_checks -path_delay max -path_group clk -fields {cap fanout} -digits 1 >> $reports/$stage.top_setup.txt
 
 # LIST LOOP
-# Core-clock paths from the ring-slot count S, into S, and into the next bounds
-# read: the advance rule and both ends of the loop, which the ECO deepens.
-set ring_slots [get_cells u_dispatcher.ring_slots*]
-set bounds_inputs {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
-  foreach pin {addr_in* ce_in} {
-    lappend bounds_inputs {*}[get_pins [$inst getName]/$pin]
-  }
-}
-set loop_from [path_slack -path_group clk -from $ring_slots]
-set loop_read [path_slack -path_group clk -to $bounds_inputs]
-set loop_into [path_slack -path_group clk -to [get_pins u_dispatcher.ring_slots*/D]]
+set loop [list_loop_slacks $reports/$stage.loop.txt]
+set loop_from [dict get $loop from_ring_slots]
+set loop_into [dict get $loop into_ring_slots]
+set loop_read [dict get $loop to_bounds_read]
 set loop_slack [expr {min($loop_from, $loop_into, $loop_read)}]
 set loop_allowance 60.0
-report_checks -path_delay max -path_group clk -from $ring_slots -fields {cap fanout} -digits 1 > $reports/$stage.loop.txt
-report_checks -path_delay max -path_group clk -to $bounds_inputs -fields {cap fanout} -digits 1 >> $reports/$stage.loop.txt
-report_checks -path_delay max -path_group clk -to [get_pins u_dispatcher.ring_slots*/D] -fields {cap fanout} -digits 1 >> $reports/$stage.loop.txt
 
 # CHANNEL
 # The horizontal channel lies between the lane rows, from the west ends of the
