@@ -515,8 +515,11 @@ Clocks, resets and modes
 - ``pclk`` drives only ``plb_regs`` and its side of the crossings.
 - Each reset asserts asynchronously and deasserts through its own two-flop
   ``plb_reset_sync``. All other registers reset synchronously. ``test_mode``
-  bypasses the reset synchronizers. The lanes take a registered copy of the
-  ``clk`` reset, registered again on the lane side.
+  bypasses the reset synchronizers. The bypass is an instance of the kit's
+  AND-OR cell (AO22) with an inverter on ``test_mode``, because a mux left to
+  synthesis came out as an OA222 whose hazard term passed the raw reset with
+  ``test_mode`` low. The lanes take a registered copy of the ``clk`` reset,
+  registered again on the lane side.
 - Every unit and every lane has a unit-level gate (``plb_clock_gate``) whose
   enable is forced on while the unit is in reset. Synthesis infers gates from
   register enables below it.
@@ -635,6 +638,39 @@ uncertainty and 55 ps to the macro's setup with its 10% derate, and the 5%
 derates take about 45 ps of a path of that length. The loop must then leave
 60 ps for the ECO's dropped-entry term, so the logic and wire of the loop must
 fit in about 810 ps.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ``aef3848``. That commit holds the one change that
+the first full pass through layout and sign-off asked for: the reset
+synchronizers' test bypass as kit cells, after the crossing check of the routed
+top failed 995 paths from ``presetn`` and 731 from ``rst_n`` through the OA222
+that synthesis had made of the mux. Every later RTL change needs a reason from
+a report, a review or a failing test, and its commit names it.
+
+The outlines were fixed at the same point, from the areas in *Sizes and
+margins*. The core is the derived area snapped to the placement rows and
+sites, and the die adds a 0.54 um ring on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - standard cells (um2)
+     - macros (um2)
+     - core
+     - die
+   * - lane
+     - 2,367.1
+     - 2,106.7
+     - 115.83 x 77.22 um, 8,944.4 um2
+     - 116.91 x 78.30 um, 9,154.1 um2
+   * - top
+     - 6,271.2
+     - 9,654.2
+     - 376.06 x 188.19 um, 70,770 um2
+     - 377.14 x 189.27 um, 71,380 um2
 
 Module ports
 ------------
@@ -931,8 +967,8 @@ Floorplan
 
 The outline follows from the utilization targets, counted as the level's own
 standard-cell and macro area over its core area less hardened partitions: lanes
-54%, top 52%. The first synthesis replaces the estimates, and the outline is
-fixed at RTL freeze.
+54%, top 52%. The first synthesis replaced the estimates, and the outlines
+were fixed at RTL freeze (see *RTL freeze*).
 
 - Lanes form a 2 x 2 block in the middle with 12 um channels. The north row is
   mirrored about x, so every lane's pin edge faces the horizontal channel. The
