@@ -325,15 +325,19 @@ module plb_tb;
 
   // Idle cycles carry changing data and flags, which the stream allows while
   // ld_tvalid is low, so a unit that takes data without the handshake
-  // corrupts the list.
+  // corrupts the list. The idle test holds them still instead, as a source
+  // with nothing to send would.
   logic [63:0] idle_word;
+  bit          stream_quiet;
 
   task automatic drive_idle();
-    for (int part = 0; part < 5; part++) begin
-      idle_word ^= idle_word << 13;
-      idle_word ^= idle_word >> 7;
-      idle_word ^= idle_word << 17;
-      next_beat[64 * part +: 64] = idle_word;
+    if (!stream_quiet) begin
+      for (int part = 0; part < 5; part++) begin
+        idle_word ^= idle_word << 13;
+        idle_word ^= idle_word >> 7;
+        idle_word ^= idle_word << 17;
+        next_beat[64 * part +: 64] = idle_word;
+      end
     end
     next_valid = 1'b0;
   endtask
@@ -889,6 +893,59 @@ module plb_tb;
     end
   endtask
 
+  // POWER WINDOW
+  // With +power_from_ns the run ends power_cycles clk cycles after that time,
+  // and +power_vcd dumps the design over that window alone. The window is
+  // defined for the idle and workload tests only.
+  real   power_from_ns;
+  int    power_cycles;
+  string power_vcd;
+  bit    idle_configured;     // the idle test has written its configuration
+
+  initial begin
+    int  first_cycle;
+    bit  start_ok;
+    power_from_ns = 0.0;
+    power_cycles = 2000;
+    idle_configured = 1'b0;
+    if ($value$plusargs("power_from_ns=%f", power_from_ns)) begin
+      void'($value$plusargs("power_cycles=%d", power_cycles));
+      #(power_from_ns);
+      if ($value$plusargs("power_vcd=%s", power_vcd)) begin
+        $dumpfile(power_vcd);
+        $dumpvars(0, dut);
+      end
+      first_cycle = cyc - cycle0;
+      if (test_name == "idle")
+        start_ok = idle_configured && builds == 0;
+      else if (test_name == "workload")
+        start_ok = builds == 1 && stream_done && !list_got_last;
+      else
+        start_ok = 1'b0;
+      if (!start_ok)
+        fail($sformatf("power window: test %s is not in its window at %0.1f ns (builds %0d, cycle %0d of the build)",
+                       test_name, power_from_ns, builds, first_cycle));
+      #(power_cycles * period_ns);
+      if (test_name == "idle" && builds != 0)
+        fail("power window: a build started in the idle window");
+      if (test_name == "workload" && (builds != 1 || list_got_last))
+        fail("power window: the workload's list ended inside the window");
+      if (test_name == "workload")
+        note($sformatf("power window: test %s, %0.1f to %0.1f ns, %0d clk cycles, cycles %0d to %0d of the build",
+                       test_name, power_from_ns, $realtime, power_cycles, first_cycle, cyc - cycle0));
+      else
+        note($sformatf("power window: test %s, %0.1f to %0.1f ns, %0d clk cycles, no build", test_name, power_from_ns,
+                       $realtime, power_cycles));
+      if (power_vcd != "")
+        $dumpflush;
+      if (errors == 0)
+        $display("POWER WINDOW PASS");
+      else
+        $display("POWER WINDOW FAIL %0d errors", errors);
+      $finish;
+    end
+  end
+
   `include "plb_tb_tests.svh"
 
   // MAIN
@@ -929,6 +986,7 @@ module plb_tb;
     next_valid = 1'b0;
     next_pulse = 1'b0;
     idle_word = 64'h9E37_79B9_7F4A_7C15;
+    stream_quiet = 1'b0;
     presetn_falls = 0;
     apb_aborted = 1'b0;
     builds = 0;
@@ -994,6 +1052,7 @@ module plb_tb;
       "reset_core":  test_reset_core();
       "reset_apb":   test_reset_apb();
       "reset_both":  test_reset_both();
+      "idle":        test_idle();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -744,3 +744,26 @@ task automatic test_reset_both();
   sweep_core_start(-40, 10, 3, 1'b1);
   sweep_core_done(-3, 39, 3, 1'b1);
 endtask
+
+// IDLE
+
+// Clocks run with the sustained case configured and no START, so the block
+// stays idle with ld_tready and lst_valid low. In a power window the idle
+// lasts until the window has ended the run.
+task automatic test_idle();
+  logic [31:0] status;
+  int          length;
+  stream_quiet = 1'b1;
+  load_case(workload_case);
+  configure_case();
+  idle_configured = 1'b1;
+  length = 3000;
+  if (power_from_ns > 0.0)
+    length += int'(power_from_ns / period_ns) + power_cycles;
+  clk_edge(length);
+  pclk_edge();
+  read_status(status);
+  if (status !== 32'h0)
+    fail($sformatf("STATUS %h after %0d idle cycles", status, length));
+  checked($sformatf("idle: sustained case configured, no START, %0d cycles with no transfer and STATUS 0", length));
+endtask
