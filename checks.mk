@@ -2,7 +2,7 @@ include tools/sim.mk
 
 .PHONY: own-checks four-state four-state-lane four-state-top scan-lane scan-top slvt-lane slvt-top
 
-own-checks: four-state four-state-lane four-state-top scan-lane scan-top slvt-lane slvt-top
+own-checks: four-state four-state-lane four-state-top scan-lane scan-top slvt-lane slvt-top idle-power
 
 CHECKS := $(BUILD)/own_checks
 
@@ -107,6 +107,67 @@ $(FLAT)/%.txt: scripts/flat_timing.tcl constraints/plb_top.sdc constraints/plb_t
 	FLAT_TOP_OUT=$(FLAT_TOP_OUT) FLAT_LANE_OUT=$(FLAT_LANE_OUT) FLAT_REPORT=$(FLAT)/$* \
 	$(RUN_LAYOUT) scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1 || (tail -20 $(FLAT)/$*.log; exit 1)
 	@test -s $@
+
+# IDLE POWER
+# Standard-cell power of the routed top with its four lanes at the typical
+# corner, idle with both clocks running against the sustained workload. Each
+# window is a run of the testbench on the sign-off netlists that dumps the
+# window alone and ends with it.
+IDLE := $(BUILD)/idle_power
+IDLE_TOP_OUT ?= $(BUILD)/signoff/plb_top
+IDLE_LANE_OUT ?= $(BUILD)/signoff/plb_lane
+IDLE_SCOPE ?= plb_tb/dut
+IDLE_FROM_NS := 2000
+IDLE_CYCLES := 3000
+IDLE_LIMIT_PCT := 15
+IDLE_ANNOTATED_PCT := 90
+
+.PHONY: idle-power
+.PRECIOUS: $(IDLE)/%.vcd $(IDLE)/%.txt
+idle-power: $(IDLE)/verdict.txt
+
+# The stamp holds the inputs' paths as well, so that reading another run's
+# outputs redoes every step even where its files are older.
+IDLE_INPUTS := $(foreach out,$(IDLE_TOP_OUT) $(IDLE_LANE_OUT),$(out)/layout/final.v $(out)/parasitics/TT.spef)
+
+$(IDLE)/inputs.sha: FORCE
+	$(call stamp,$(IDLE_INPUTS))
+
+$(IDLE)/netlists/plb_top.v: $(IDLE)/inputs.sha
+	@mkdir -p $(@D)
+	sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' $(IDLE_TOP_OUT)/layout/final.v > $@
+
+$(IDLE)/netlists/plb_lane.v: $(IDLE)/inputs.sha
+	@mkdir -p $(@D)
+	sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' $(IDLE_LANE_OUT)/layout/final.v > $@
+
+IDLE_BENCH_FILES := $(IDLE)/netlists/plb_top.v $(IDLE)/netlists/plb_lane.v $(MACRO_MODELS) $(KIT_MODELS) \
+  rtl/plb_pkg.sv tb/plb_tb.sv
+
+# The clock period is the bench's default of 1 ns, so the window is IDLE_CYCLES ns long.
+$(IDLE)/%.vcd: $(IDLE_BENCH_FILES) tb/plb_tb_tests.svh
+	@mkdir -p $(IDLE)/$*
+	@rm -f $@
+	@printf '%s\n' +incdir+tb $(IDLE_BENCH_FILES) > $(IDLE)/$*/files.f
+	@printf '%s\n' +test=$* +power_from_ns=$(IDLE_FROM_NS) +power_cycles=$(IDLE_CYCLES) +power_vcd=$@.part \
+	  > $(IDLE)/$*/plusargs.f
+	$(call SIMULATE_NETLIST,$(IDLE)/$*/files.f,plb_tb,$(IDLE)/$*/log.txt,$(IDLE)/$*/plusargs.f) \
+	  || { tail -20 $(IDLE)/$*/log.txt; exit 1; }
+	@grep -h "power window\|ERROR" $(IDLE)/$*/log.txt | head -20
+	@grep -q "^POWER WINDOW PASS" $(IDLE)/$*/log.txt || { echo "$*: no 'POWER WINDOW PASS' line"; exit 1; }
+	@mv $@.part $@
+
+$(IDLE)/%.txt: $(IDLE)/%.vcd $(IDLE)/inputs.sha scripts/idle_power.tcl constraints/plb_top.sdc
+	PLATFORM_DIR=$(PLATFORM_DIR) IDLE_TOP_OUT=$(IDLE_TOP_OUT) IDLE_LANE_OUT=$(IDLE_LANE_OUT) \
+	IDLE_WINDOW=$* IDLE_VCD=$< IDLE_SCOPE=$(IDLE_SCOPE) IDLE_WINDOW_NS=$(IDLE_CYCLES) IDLE_REPORT=$(IDLE)/$* \
+	$(RUN_LAYOUT) scripts/idle_power.tcl > $(IDLE)/$*.log 2>&1 || { tail -20 $(IDLE)/$*.log; exit 1; }
+
+$(IDLE)/verdict.txt: $(IDLE)/idle.txt $(IDLE)/workload.txt scripts/idle_power_ratio.tcl
+	IDLE_OUT=$(IDLE) IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) IDLE_ANNOTATED_PCT=$(IDLE_ANNOTATED_PCT) \
+	$(RUN_LAYOUT) scripts/idle_power_ratio.tcl > $@.log 2>&1; status=$$?; \
+	grep "^idle power:\|^IDLE POWER" $@.log; \
+	if [ $$status -ne 0 ] || [ "$$(tail -1 $@.log)" != "IDLE POWER PASS" ]; then exit 1; fi; \
+	grep "^idle power:\|^IDLE POWER" $@.log > $@
 
 # SIGN-OFF
 # Every level to GDS and its whole sign-off run, lane first, then the
