@@ -224,3 +224,13 @@ Runs
      - 0 beyond stock
      - 52.2% of 34,337 um2
      - *Top clock tree, routing and first sign-off*
+   * - idle standard-cell power, typical corner
+     - top with four lanes
+     - routed, sign-off netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - idle 1.234 mW, 3.02% of the workload's 40.929 mW
+     - *Idle standard-cell power*
