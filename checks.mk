@@ -142,7 +142,7 @@ $(IDLE)/netlists/plb_lane.v: $(IDLE)/inputs.sha
 	sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' $(IDLE_LANE_OUT)/layout/final.v > $@
 
 IDLE_BENCH_FILES := $(IDLE)/netlists/plb_top.v $(IDLE)/netlists/plb_lane.v $(MACRO_MODELS) $(KIT_MODELS) \
-  rtl/plb_pkg.sv tb/plb_tb.sv
+  rtl/plb_pkg.sv tb/plb_tb.sv tests/power_dump.sv
 
 # The clock period is the bench's default of 1 ns, so the window is IDLE_CYCLES ns long.
 $(IDLE)/%.vcd: $(IDLE_BENCH_FILES) tb/plb_tb_tests.svh

@@ -894,12 +894,12 @@ module plb_tb;
   endtask
 
   // POWER WINDOW
-  // With +power_from_ns the run ends power_cycles clk cycles after that time,
-  // and +power_vcd dumps the design over that window alone. The window is
-  // defined for the idle and workload tests only.
+  // With +power_from_ns the run ends power_cycles clk cycles after that time.
+  // The window is defined for the idle and workload tests only. The activity
+  // dump over it comes from a module bound in by the power check, because the
+  // bench itself writes no file.
   real   power_from_ns;
   int    power_cycles;
-  string power_vcd;
   bit    idle_configured;     // the idle test has written its configuration
 
   initial begin
@@ -911,10 +911,6 @@ module plb_tb;
     if ($value$plusargs("power_from_ns=%f", power_from_ns)) begin
       void'($value$plusargs("power_cycles=%d", power_cycles));
       #(power_from_ns);
-      if ($value$plusargs("power_vcd=%s", power_vcd)) begin
-        $dumpfile(power_vcd);
-        $dumpvars(0, dut);
-      end
       first_cycle = cyc - cycle0;
       if (test_name == "idle")
         start_ok = idle_configured && builds == 0;
@@ -936,8 +932,6 @@ module plb_tb;
       else
         note($sformatf("power window: test %s, %0.1f to %0.1f ns, %0d clk cycles, no build", test_name, power_from_ns,
                        $realtime, power_cycles));
-      if (power_vcd != "")
-        $dumpflush;
       if (errors == 0)
         $display("POWER WINDOW PASS");
       else
