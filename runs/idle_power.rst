@@ -9,13 +9,18 @@ cycles. The layout tool then reads each dump with the netlists and the
 extracted wires at the typical corner, and compares the two standard-cell
 figures.
 
-With both windows fully annotated, the idle standard cells draw 1.234 mW
-against the workload's 40.929 mW, which is 3.02%::
+On the sign-off runs of commit ``9c6da12`` (see *Both levels on the frozen
+RTL*), with both windows fully annotated, the idle standard cells draw
+1.208 mW against the workload's 40.560 mW, which is 2.98%::
 
-   idle power: idle window of 3000.0 ns, 100.00% of 481753 pins annotated, standard cells 1.234 mW (clock 1.028, sequential 0.110, combinational 0.096), SRAMs 3.094 mW
-   idle power: workload window of 3000.0 ns, 100.00% of 481753 pins annotated, standard cells 40.929 mW (clock 9.233, sequential 12.824, combinational 18.871), SRAMs 70.361 mW
-   idle power: idle 1.234 mW against the workload's 40.929 mW is 3.02%, at most 15%
+   idle power: idle window of 3000.0 ns, 100.00% of 480578 pins annotated, standard cells 1.208 mW (clock 1.012, sequential 0.108, combinational 0.087), SRAMs 3.094 mW
+   idle power: workload window of 3000.0 ns, 100.00% of 480578 pins annotated, standard cells 40.560 mW (clock 9.139, sequential 12.797, combinational 18.621), SRAMs 70.390 mW
+   idle power: idle 1.208 mW against the workload's 40.560 mW is 2.98%, at most 15%
    IDLE POWER PASS
+
+The first runs of the check, on the routed layout of one RTL revision before,
+gave 1.234 mW against 40.929 mW (3.02%). The breakdown and the failing inputs
+below come from those runs.
 
 Windows
 -------
@@ -32,8 +37,9 @@ with ``pclk`` at 10 ns.
   before the last list beat (cycle 5,299). The list runs at 248 to 250 beats a
   500 cycles throughout the window.
 
-With ``+power_from_ns`` the bench starts the dump at that time and ends the
-run when the window closes. It checks that the run is in its window at both
+With ``+power_from_ns`` the bench ends the run when the window closes, and
+``tests/power_dump.sv``, which the check binds into the bench, dumps the
+design from that time on. The bench itself writes no file. It checks that the run is in its window at both
 ends, and prints ``POWER WINDOW PASS`` only if no check has failed, so the
 netlist's list is compared with the model up to the window's end. A window
 placed before the START, or one that runs past the list's end, gives
@@ -66,22 +72,22 @@ SRAMs. The lanes are read as netlists, so their standard cells count.
      - standard cells
      - SRAMs (estimate)
    * - idle
-     - 100% of 481,753
-     - 1.028
-     - 0.110
-     - 0.096
-     - 1.234
+     - 100% of 480,578
+     - 1.012
+     - 0.108
+     - 0.087
+     - 1.208
      - 3.094
    * - workload
-     - 100% of 481,753
-     - 9.233
-     - 12.824
-     - 18.871
-     - 40.929
-     - 70.361
+     - 100% of 480,578
+     - 9.139
+     - 12.797
+     - 18.621
+     - 40.560
+     - 70.390
 
-In the workload window, the top's own standard cells draw 12.2 mW and each lane
-draws 7.2 mW.
+In the workload window of the earlier layout, the top's own standard cells
+drew 12.2 mW and each lane 7.2 mW.
 
 Idle power
 ----------
@@ -129,10 +135,9 @@ stopped the window's session before the activity was read::
 Not checked
 -----------
 
-- These figures come from copies of the last sign-off runs' final netlists and
-  extracted wires, in which the top is one RTL revision behind the committed
-  RTL. ``make signoff`` repeats the check on its own runs, and that has not
-  been done yet.
+- ``make signoff`` runs the check on its own sign-off runs. The figures above
+  come from ``make idle-power`` on the sign-off runs of the same layouts, made
+  in the working build.
 - The simulation is zero-delay, so glitches are not counted.
 - Only the typical corner was run. The SRAM figures rest on typical-only views
   and are estimates. They are subtracted, so they do not enter the ratio.
