@@ -232,5 +232,15 @@ Runs
      - n/a
      - n/a
      - n/a
-     - idle 1.234 mW, 3.02% of the workload's 40.929 mW
+     - idle 1.208 mW, 2.98% of the workload's 40.560 mW
      - *Idle standard-cell power*
+   * - reset bypass in the RTL, port nets held from the port buffers, no ECO edit
+     - lane, then top
+     - GDS, sign-off
+     - lane +34.9, top +33.9
+     - 0
+     - lane +12.8, top +12.3 (FF)
+     - 1 track, closed by the router
+     - 0 beyond stock
+     - top 52.2% of 34,337 um2
+     - *Both levels on the frozen RTL*

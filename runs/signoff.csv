@@ -13,16 +13,16 @@ plb_lane,synth_cells,14745
 plb_lane,timed_endpoints,10822
 plb_lane,wire_length_um,93908.9
 plb_top,bench_cluster_pairs_per_kcycle,1995
-plb_top,cell_area_um2,8148.43
-plb_top,core_area_um2,70952.9
-plb_top,die_area_um2,71564.2
+plb_top,cell_area_um2,8071.94
+plb_top,core_area_um2,70770
+plb_top,die_area_um2,71380.5
 plb_top,excepted_endpoints,3002
 plb_top,exceptions,12
-plb_top,hold_slack_ns,0.009675
+plb_top,hold_slack_ns,0.01225
 plb_top,max_delays_ns,11
 plb_top,period_ns,1
-plb_top,power_mw,136.237
-plb_top,setup_slack_ns,0.040976
-plb_top,synth_cells,36428
-plb_top,timed_endpoints,43950
-plb_top,wire_length_um,576135
+plb_top,power_mw,136.026
+plb_top,setup_slack_ns,0.033905
+plb_top,synth_cells,36038
+plb_top,timed_endpoints,43952
+plb_top,wire_length_um,583892
