@@ -649,9 +649,17 @@ top failed 995 paths from ``presetn`` and 731 from ``rst_n`` through the OA222
 that synthesis had made of the mux. Every later RTL change needs a reason from
 a report, a review or a failing test, and its commit names it.
 
-The outlines were fixed at the same point, from the areas in *Sizes and
-margins*. The core is the derived area snapped to the placement rows and
-sites, and the die adds a 0.54 um ring on every side.
+The outlines were fixed at the same point, from the frozen RTL's synthesized
+areas (flops at their scan twins' area) and the growth allowances of *Sizes
+and margins*. The core area is (cells x growth + macros) / utilization, plus
+the lane block at the top, which counts four lane dies (36,616.2 um2). Its
+height is the square root of that area over the aspect ratio, and its width
+the height times the aspect ratio. The height is then rounded up to whole rows
+of 0.27 um and the width to whole sites of 0.054 um.
+The die adds a 0.54 um ring on every side.
+
+- Lane: (2,367.1 x 1.15 + 2,106.7) / 0.54 = 8,942.4 um2 at 3:2.
+- Top: (6,207.6 x 1.30 + 9,654.2) / 0.52 + 36,616.2 = 70,701.1 um2 at 2:1.
 
 .. list-table::
    :header-rows: 1
@@ -667,7 +675,7 @@ sites, and the die adds a 0.54 um ring on every side.
      - 115.83 x 77.22 um, 8,944.4 um2
      - 116.91 x 78.30 um, 9,154.1 um2
    * - top
-     - 6,271.2
+     - 6,207.6
      - 9,654.2
      - 376.06 x 188.19 um, 70,770 um2
      - 377.14 x 189.27 um, 71,380 um2
