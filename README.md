@@ -76,6 +76,7 @@ and the sign-off command `signoff`, which is the project's sign-off.
     make signoff        # both levels to GDS, their sign-off runs, own checks, flat timing
     make lane-route     # the lane to its routed and filled layout
     make top-route      # the top to its routed layout and ECO
+    make handoff        # each level's GDS, LEF, Liberty by corner, netlist, SPEF and SDC in build/handoff
     python3 model/gen_cases.py   # regenerate the testbench cases
 
 `make check` is the test command. It runs `signoff lock`, the sign-off
