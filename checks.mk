@@ -100,7 +100,7 @@ FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT)/$(mode).$(
 flat-timing: $(FLAT_RUNS)
 	@cat $^
 
-$(FLAT)/%.txt: scripts/flat_timing.tcl constraints/plb_top.sdc constraints/plb_top_shift.sdc \
+$(FLAT)/%.txt: scripts/flat_timing.tcl scripts/read_levels.tcl constraints/plb_top.sdc constraints/plb_top_shift.sdc \
   $(FLAT_TOP_OUT)/layout/final.v $(FLAT_LANE_OUT)/layout/final.v
 	@mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(word 1,$(subst ., ,$*)) FLAT_CORNER=$(word 2,$(subst ., ,$*)) \
@@ -157,7 +157,7 @@ $(IDLE)/%.vcd: $(IDLE_BENCH_FILES) tb/plb_tb_tests.svh
 	@grep -q "^POWER WINDOW PASS" $(IDLE)/$*/log.txt || { echo "$*: no 'POWER WINDOW PASS' line"; exit 1; }
 	@mv $@.part $@
 
-$(IDLE)/%.txt: $(IDLE)/%.vcd $(IDLE)/inputs.sha scripts/idle_power.tcl constraints/plb_top.sdc
+$(IDLE)/%.txt: $(IDLE)/%.vcd $(IDLE)/inputs.sha scripts/idle_power.tcl scripts/read_levels.tcl constraints/plb_top.sdc
 	PLATFORM_DIR=$(PLATFORM_DIR) IDLE_TOP_OUT=$(IDLE_TOP_OUT) IDLE_LANE_OUT=$(IDLE_LANE_OUT) \
 	IDLE_WINDOW=$* IDLE_VCD=$< IDLE_SCOPE=$(IDLE_SCOPE) IDLE_WINDOW_NS=$(IDLE_CYCLES) IDLE_REPORT=$(IDLE)/$* \
 	$(RUN_LAYOUT) scripts/idle_power.tcl > $(IDLE)/$*.log 2>&1 || { tail -20 $(IDLE)/$*.log; exit 1; }
