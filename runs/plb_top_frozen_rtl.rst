@@ -95,6 +95,13 @@ The top's whole run ended::
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS plb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+``make signoff`` on commit ``72ace32``, in the same clone, ran both levels'
+sign-off again, then the project's own checks and flat timing, in 46 min 5 s.
+Its commits since ``9c6da12`` change the testbench (the idle test and power
+window) and the notes. Both levels passed with the same figures (the top now
+30 passed, ``record`` compared), the idle-power check passed at 2.98%, and
+flat timing repeated the figures below.
+
 The list loop was read by ``flow/plb_top/loop_report.tcl`` on the ECO stage's
 database, at SS in functional mode on the flow's own extraction::
 

@@ -16,14 +16,15 @@ placed four times.
 
 Both levels are signed off: `signoff run` ends SIGNOFF PASS for the lane
 partition and for the top with its four lanes, in both modes, on commit
-`9c6da12`. The RTL is frozen (see the design plan, section *RTL freeze*). The
+`9c6da12` and again in `make signoff` on commit `72ace32`, with the same
+figures. The RTL is frozen (see the design plan, section *RTL freeze*). The
 ECO revision is not started.
 
 ## Targets and results
 
 Sign-off figures come from whole `signoff run`s of each level on commit
-`9c6da12`, in a fresh clone with an empty build folder (*Both levels on the
-frozen RTL*), at the slow (SS 0.63 V 100 C), typical and fast corners with 5%
+`9c6da12`, in a fresh clone with an empty build folder, repeated by `make
+signoff` on commit `72ace32` (*Both levels on the frozen RTL*), at the slow (SS 0.63 V 100 C), typical and fast corners with 5%
 OCV and extracted parasitics. Other figures come from the runs named in the
 table of runs (*Runs*). SRAM paths and power rest on typical-only views and
 are estimates.
