@@ -29,7 +29,7 @@ plb_top_SDC_ALL := constraints/plb_top.sdc constraints/plb_top_shift.sdc
 plb_top_CLOCKS := clk pclk
 plb_top_SCAN_ENABLE := scan_en test_mode
 plb_top_SCAN_OUTPUTS := scan_out
-plb_top_ABSTRACT_STAGE := 11_eco
+plb_top_ABSTRACT_STAGE := 11_repair
 
 # LAYOUT STAGES
 LAYOUT_CHAIN := synth:1_floorplan 1_floorplan:2_scan 2_scan:3_pdn 3_pdn:4_global_place \

@@ -176,5 +176,5 @@ $(IDLE)/verdict.txt: $(IDLE)/idle.txt $(IDLE)/workload.txt scripts/idle_power_ra
 signoff:
 	$(MAKE) lane-signoff
 	$(MAKE) top-signoff
-	$(MAKE) own-checks LANE_STAGE=10_fill TOP_STAGE=11_eco TOP_FINAL_DEF=$(BUILD)/plb_top/11_eco.def
+	$(MAKE) own-checks LANE_STAGE=10_fill TOP_STAGE=11_repair TOP_FINAL_DEF=$(BUILD)/plb_top/11_repair.def
 	$(MAKE) flat-timing

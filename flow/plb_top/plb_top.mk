@@ -55,7 +55,7 @@ $(BUILD)/plb_top/macros/fakeregfile_128x64.lef: $(PLATFORM_DIR)/lef/fakeregfile_
 	@test "$$(diff $< $@ | grep -c '^[<>]')" -eq 2 || (rm -f $@; echo "fakeregfile_128x64.lef: obstruction not found"; exit 1)
 
 # ROUTE, GDS AND SIGN-OFF
-top-route: $(foreach mode,$(REPORT_MODES),$(BUILD)/plb_top/reports/11_eco.$(mode).txt) $(BUILD)/plb_top/reports/11_eco.loop_summary.txt
+top-route: $(foreach mode,$(REPORT_MODES),$(BUILD)/plb_top/reports/11_repair.$(mode).txt) $(BUILD)/plb_top/reports/11_repair.loop_summary.txt
 
 top-gds: $(BUILD)/plb_top/plb_top.gds
 
@@ -69,7 +69,7 @@ top-signoff: top-gds lane-gds lane-abstract
 TOP_EMPTY_CELLS := $(filter fakeram% fakeregfile%,$(plb_top_MACROS))
 TOP_MACRO_LEFS := $(foreach macro,$(plb_top_MACROS),$(or $(filter %/$(macro).lef,$(TOP_LEF_COPIES)),$(PLATFORM_DIR)/lef/$(macro).lef))
 
-$(BUILD)/plb_top/plb_top.gds: $(BUILD)/plb_top/11_eco.def $(BUILD)/plb_lane/plb_lane.gds $(plb_top_BLOCK_LEFS) flow/gds.py
+$(BUILD)/plb_top/plb_top.gds: $(BUILD)/plb_top/11_repair.def $(BUILD)/plb_lane/plb_lane.gds $(plb_top_BLOCK_LEFS) flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(abspath $(TOP_MACRO_LEFS) $(plb_top_BLOCK_LEFS)) \
@@ -81,7 +81,7 @@ $(BUILD)/plb_top/plb_top.gds: $(BUILD)/plb_top/11_eco.def $(BUILD)/plb_lane/plb_
 # PICTURE OF THE ROUTED TOP
 top-route-picture: runs/plb_top_routed.png
 
-$(BUILD)/plb_top/plb_top_routed.png: $(BUILD)/plb_top/11_eco.def flow/plb_top/picture.tcl
+$(BUILD)/plb_top/plb_top_routed.png: $(BUILD)/plb_top/11_repair.def flow/plb_top/picture.tcl
 	@mkdir -p $(BUILD)/plb_top/logs
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(plb_top_MACROS)" BLOCK_LEFS="$(plb_top_BLOCK_LEFS)" \
 	  DEF=$< IMAGE=$@ IMAGE_WIDTH=$(TOP_IMAGE_WIDTH) openroad -no_splash -exit flow/plb_top/picture.tcl \
@@ -95,17 +95,17 @@ runs/plb_top_routed.png: $(BUILD)/plb_top/plb_top_routed.png
 # The filled top timed on its extracted wires, with its reset bypasses checked;
 # a violation is repaired there, and only the nets of new and resized cells are
 # routed again.
-$(BUILD)/plb_top/11_eco.odb: $(BUILD)/plb_top/10_fill.odb flow/plb_top/eco.tcl
+$(BUILD)/plb_top/11_repair.odb: $(BUILD)/plb_top/10_fill.odb flow/plb_top/final_repair.tcl
 	LEVEL=plb_top BUILD_DIR=$(BUILD)/plb_top PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(RUN_LAYOUT) flow/plb_top/eco.tcl > $(BUILD)/plb_top/logs/11_eco.log 2>&1 || (tail -20 $(BUILD)/plb_top/logs/11_eco.log; exit 1)
-	@grep -h "^eco:" $(BUILD)/plb_top/logs/11_eco.log
+	$(RUN_LAYOUT) flow/plb_top/final_repair.tcl > $(BUILD)/plb_top/logs/11_repair.log 2>&1 || (tail -20 $(BUILD)/plb_top/logs/11_repair.log; exit 1)
+	@grep -h "^repair:" $(BUILD)/plb_top/logs/11_repair.log
 
-$(BUILD)/plb_top/11_eco.def: $(BUILD)/plb_top/11_eco.odb
+$(BUILD)/plb_top/11_repair.def: $(BUILD)/plb_top/11_repair.odb
 
-$(BUILD)/plb_top/reports/11_eco.%.txt: $(BUILD)/plb_top/11_eco.odb flow/final_report.tcl
+$(BUILD)/plb_top/reports/11_repair.%.txt: $(BUILD)/plb_top/11_repair.odb flow/final_report.tcl
 	@mkdir -p $(@D)
-	LEVEL=plb_top BUILD_DIR=$(BUILD)/plb_top PLATFORM_DIR=$(PLATFORM_DIR) REPORT_STAGE=11_eco REPORT_MODE=$* \
-	$(RUN_LAYOUT) flow/final_report.tcl > $(BUILD)/plb_top/logs/report_11_eco_$*.log 2>&1 || (tail -20 $(BUILD)/plb_top/logs/report_11_eco_$*.log; exit 1)
+	LEVEL=plb_top BUILD_DIR=$(BUILD)/plb_top PLATFORM_DIR=$(PLATFORM_DIR) REPORT_STAGE=11_repair REPORT_MODE=$* \
+	$(RUN_LAYOUT) flow/final_report.tcl > $(BUILD)/plb_top/logs/report_11_repair_$*.log 2>&1 || (tail -20 $(BUILD)/plb_top/logs/report_11_repair_$*.log; exit 1)
 	@cat $@
 
 # LIST LOOP AFTER ROUTING

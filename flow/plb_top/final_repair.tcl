@@ -14,12 +14,12 @@ set block [ord::get_db_block]
 foreach name {u_core_reset_sync.u_bypass u_apb_reset_sync.u_bypass} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    error "eco: reset bypass $name not found"
+    error "repair: reset bypass $name not found"
   }
   if {![string match AO22* [[$inst getMaster] getName]]} {
-    error "eco: reset bypass $name is a [[$inst getMaster] getName]"
+    error "repair: reset bypass $name is a [[$inst getMaster] getName]"
   }
-  puts "eco: reset bypass $name is a [[$inst getMaster] getName]"
+  puts "repair: reset bypass $name is a [[$inst getMaster] getName]"
 }
 
 # TIMING ON EXTRACTED WIRES
@@ -28,10 +28,10 @@ foreach name {u_core_reset_sync.u_bypass u_apb_reset_sync.u_bypass} {
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-puts [format "eco: extracted wires, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+puts [format "repair: extracted wires, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 if {$setup_before >= 0 && $hold_before >= 0} {
-  puts "eco: no violation, no cell changed"
+  puts "repair: no violation, no cell changed"
 } else {
   # REPAIR
   # The cells of the routed top stay where they are; only new and resized
@@ -75,17 +75,17 @@ if {$setup_before >= 0 && $hold_before >= 0} {
     }
   }
   global_route -end_incremental
-  puts "eco: $changed_cells cells new or resized, [llength $touched] nets routed again"
+  puts "repair: $changed_cells cells new or resized, [llength $touched] nets routed again"
   detailed_route \
     -bottom_routing_layer $min_layer \
     -top_routing_layer $max_layer \
-    -output_drc $build/reports/11_eco.drc.rpt \
+    -output_drc $build/reports/11_repair.drc.rpt \
     -verbose 1
   filler_placement $fill_cells
   check_placement -verbose
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-  puts [format "eco: after repair, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+  puts [format "repair: after repair, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 }
 
-save_stage 11_eco
-write_verilog $build/11_eco.v
+save_stage 11_repair
+write_verilog $build/11_repair.v
