@@ -23,3 +23,8 @@ uncertainty_ns = [0.008, 0.030]
 
 [power.macro_mw]
 fakeram_256x64 = 2.0
+
+# Outline fixed at RTL freeze: 116.91 x 78.30 um
+[[goal]]
+figure = "die_area_um2"
+max = 9155

@@ -61,6 +61,12 @@ fakeram_256x128 = 3.5
 fakeram7_64x256 = 3.0
 fakeregfile_128x64 = 1.6
 
+# 90% of the peak at TESTERS = 8, which is 2 cluster pairs a cycle
 [[goal]]
 figure = "bench_cluster_pairs_per_kcycle"
-min = 900
+min = 1800
+
+# Outline fixed at RTL freeze: 377.14 x 189.27 um, the lane block included
+[[goal]]
+figure = "die_area_um2"
+max = 71381

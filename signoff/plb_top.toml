@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/plb_top/synth/plb_top.v"
-def = "build/plb_top/11_eco.def"
+def = "build/plb_top/11_repair.def"
 gds = "build/plb_top/plb_top.gds"
 
 [[mode]]
@@ -131,9 +131,3 @@ scheme = "qualified"
 from = ["u_control.held_*"]
 to = ["u_regs.stat_*", "u_regs.error_cause", "u_regs.load_error"]
 reason = "loaded on done_event, which follows the done toggle's synchronizer; the held words stay still until the next START"
-
-# The throughput budget is 90% of the peak at the chosen TESTERS (8), which is
-# 2 cluster pairs a cycle; the locked figure is the budget at TESTERS 4.
-[[goal]]
-figure = "bench_cluster_pairs_per_kcycle"
-min = 1800
