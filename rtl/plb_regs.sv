@@ -219,20 +219,24 @@ module plb_regs (
   end
 
   // APB RESPONSE
-  // These registers have no reset. The synchronizer keeps the rest of the file
-  // in reset for one cycle after presetn rises, and an access whose setup falls
-  // in that cycle must still be answered without a wait state. The top masks
-  // pready while presetn is low, and an idle bus clears them at the first edge.
-  logic setup;
+  // The file leaves reset one or two cycles after presetn rises, so pready is
+  // masked with the synchronized reset and an access in that window waits. A
+  // waiting access is answered again in each access cycle, which completes it
+  // in the first cycle out of reset. These registers have no reset, and an
+  // idle bus clears them at the first edge.
+  logic response_ready;
+  logic respond;
   logic write_ok;
-  assign setup = psel && !penable;
+  assign respond = psel && (!penable || !pready);
 
   always_ff @(posedge pclk) begin
-    pready <= setup;
-    pslverr <= setup && (pwrite ? write_refused : !mapped);
-    prdata <= (setup && !pwrite) ? read_value : 32'd0;
-    write_ok <= setup && pwrite && !write_refused;
+    response_ready <= respond;
+    pslverr <= respond && (pwrite ? write_refused : !mapped);
+    prdata <= (respond && !pwrite) ? read_value : 32'd0;
+    write_ok <= respond && pwrite && !write_refused;
   end
+
+  assign pready = response_ready && presetn;
 
   logic write_commit;
   logic start_accept;
