@@ -14,9 +14,8 @@ set_wire_values
 set_dont_use $dont_use
 
 # OUTLINE
-# The core holds the synthesized cells, each flop at the size of its scan twin,
-# with the allowance for tree and repair, and the macros, at the level's
-# utilization and aspect. Hardened blocks count outside the utilization.
+# The core is fixed in the level's settings. The synthesized cells, each flop at
+# the size of its scan twin, are reported against it for the record.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
@@ -38,18 +37,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area * $growth + $macro_area) / ($utilization / 100.0) + $block_area}]
 
 set site [[$db findMaster TAPCELL_ASAP7_75t_L] getSite]
 set site_width [expr {double([$site getWidth]) / $scale}]
 set row_height [expr {double([$site getHeight]) / $scale}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set sites [expr {int(ceil($core_height * $aspect / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-puts [format "floorplan: cells %.1f um2 with scan, macros %.1f um2, core %.1f um2, %.3f x %.3f um" \
-  $cell_area $macro_area $core_area $core_width $core_height]
+foreach {name size step} [list width $core_width $site_width height $core_height $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "floorplan: core $name $size um is not a whole number of steps of $step um"
+  }
+}
+set own_area [expr {$core_width * $core_height - $block_area}]
+puts [format "floorplan: cells %.1f um2 with scan, macros %.1f um2, %.1f%% of the core less blocks before growth, core %.3f x %.3f um" \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $own_area}] $core_width $core_height]
 
 # The margin is a whole number of rows and sites, so the tracks stay in step with the rows.
 initialize_floorplan -site [$site getName] \

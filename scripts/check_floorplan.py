@@ -216,7 +216,11 @@ def main():
     core_width, core_height = core[2] - core[0], core[3] - core[1]
 
     # OUTLINE AND UTILIZATION
-    # Hardened blocks are neither the level's own area nor part of its core.
+    # The core is the one fixed in the settings. Hardened blocks are neither the
+    # level's own area nor part of its core.
+    fixed_width, fixed_height = float(config["core_width"]), float(config["core_height"])
+    failures.check(abs(core_width - fixed_width) < 1e-3 and abs(core_height - fixed_height) < 1e-3,
+                   f"core {core_width:.3f} x {core_height:.3f} um is the fixed {fixed_width:.3f} x {fixed_height:.3f} um")
     aspect = float(config["aspect"])
     failures.check(abs(core_width / core_height - aspect) <= 0.02 * aspect,
                    f"core {core_width:.2f} x {core_height:.2f} um has the aspect {aspect}")

@@ -6,8 +6,9 @@ set dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # FLOORPLAN
 set utilization 54.0              ;# own cells and macros over the core, in percent
+set core_width 115.830            ;# fixed at RTL freeze, derived in the design plan (section RTL freeze)
+set core_height 77.220
 set aspect 1.5                    ;# width over height
-set growth 1.15                   ;# tree, repair and hold buffers at the macro pins, over the scan netlist
 set core_margin 0.54
 set macro_halo 2.0
 set tap_distance 25.0

@@ -11,8 +11,9 @@ set macro_lef_copies {fakeregfile_128x64}
 
 # FLOORPLAN
 set utilization 52.0              ;# own cells and macros over the core less the lanes, in percent
+set core_width 376.056            ;# fixed at RTL freeze, derived in the design plan (section RTL freeze)
+set core_height 188.190
 set aspect 2.0                    ;# width over height
-set growth 1.30                   ;# tree, repair and hold buffers at the macro pins, over the scan netlist
 set core_margin 0.54
 set macro_halo 2.0
 set tap_distance 25.0
