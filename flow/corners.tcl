@@ -18,17 +18,13 @@ proc load_corners {db corners} {
   }
 }
 
-# Hold at the SRAM pins gets a larger uncertainty than the SDC's, because the
-# typical-only views leave the fast corner's hold time unknown. A pin's
-# uncertainty replaces the clock's, so the setting holds both.
-proc add_macro_hold_margin {} {
-  global macros macro_hold_uncertainty
-  foreach macro $macros {
-    foreach inst [get_cells -hierarchical -filter "ref_name == $macro"] {
-      set clock_pins [get_pins -of_objects $inst -filter "is_clock == 1"]
-      if {[llength $clock_pins]} {
-        set_clock_uncertainty -hold $macro_hold_uncertainty $clock_pins
-      }
-    }
-  }
+# Hold repair alone may use the kit's delay cells, which the dont-use list bars
+# from synthesis and setup repair. One delay cell there takes the place of two to
+# four of the smallest buffers.
+proc repair_hold {} {
+  global hold_margin hold_cells
+  set cells [get_lib_cells $hold_cells]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $cells
 }

@@ -80,6 +80,14 @@ foreach entry $sram_pins {
   if {$best eq ""} {
     error "cts: no leaf net found for [[$sram getInst] getName]"
   }
+  # A level can clock some SRAMs one tree level ahead of their registers, from
+  # the net that drives the leaf buffer. Their input paths then need less hold
+  # delay and their read paths gain setup, where the input paths have the setup
+  # slack to give.
+  set master [[[$sram getInst] getMaster] getName]
+  if {[info exists sram_clock_early] && $master in $sram_clock_early && $best ne $root} {
+    set best [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  }
   # A level can drive each SRAM clock pin from a buffer of its own on that leaf,
   # because the pin loads the leaf as much as a few dozen registers do.
   if {[info exists sram_clock_buffer]} {
@@ -104,13 +112,12 @@ foreach entry $sram_pins {
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-add_macro_hold_margin
 estimate_parasitics -placement
 report_clock_skew
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 

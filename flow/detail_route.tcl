@@ -3,7 +3,6 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 load_corners $build/8_global_route.odb $repair_corners
 set_propagated_clock [all_clocks]
-add_macro_hold_margin
 file mkdir $build/reports
 
 # ROUTE

@@ -3,7 +3,6 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 load_corners $build/7_cts.odb $repair_corners
 set_propagated_clock [all_clocks]
-add_macro_hold_margin
 file mkdir $build/reports
 
 # ROUTE
@@ -17,7 +16,7 @@ global_route -verbose -congestion_report_file $build/reports/8_global_route.cong
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental
 

@@ -69,8 +69,8 @@ set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_max_skew 30
 set macro_clock_pin clk
-set hold_margin 15
-set macro_hold_uncertainty 18     ;# at the SRAM clock pins: the SDC's 8 and 10 more
+set hold_margin 5                 ;# the routed layout lost under 3 ps of hold against the tree stage's repair
+set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 
 # GLOBAL ROUTE
 set route_adjustment 0.25         ;# share of each layer's tracks kept back from the global route

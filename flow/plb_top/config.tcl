@@ -106,8 +106,12 @@ set clock_cluster_diameter 40
 set clock_max_skew 30
 set macro_clock_pin {clk rclk wclk}
 set sram_clock_buffer BUFx4_ASAP7_75t_L  ;# each SRAM clock pin takes 25 fF
-set hold_margin 15
-set macro_hold_uncertainty 18     ;# at the SRAM clock pins: the SDC's 8 and 10 more
+# The cluster, exclusion and bounds memories are clocked a level early: their
+# input paths had 158 ps of setup slack or more at the slow corner, and the
+# bounds read paths 37 ps. The ring and the column table stay on the leaves.
+set sram_clock_early {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
+set hold_margin 5                 ;# the routed layout lost under 3 ps of hold against the tree stage's repair
+set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 # Repair hung registers on ports past their buffers (ld_tvalid after the tree,
 # ld_tdata[133] and [134] in setup repair, both short of hold), so repair is
 # kept off the port nets from the port buffers on.

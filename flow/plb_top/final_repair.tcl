@@ -3,7 +3,6 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 load_corners $build/10_fill.odb $repair_corners
 set_propagated_clock [all_clocks]
-add_macro_hold_margin
 set block [ord::get_db_block]
 
 # RESET BYPASSES
@@ -50,7 +49,7 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   if {$setup_before < 0} {
     repair_timing -setup -setup_margin $setup_margin
   }
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
