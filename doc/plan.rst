@@ -994,3 +994,275 @@ were fixed at RTL freeze (see *RTL freeze*).
 - Lanes route to M6 and keep their supply to M6. The top routes to M7, with M7
   straps over the lanes joining their M6 supply pins. Of the 3% static IR budget
   the lane takes 1.0% and the top 2.0%.
+
+ECO revision
+------------
+
+The ECO revision drops every lane result whose merged mask is all zero
+instead of writing it to the ring, and a sticky status flag (DROPPED) tells
+software that a build dropped at least one. The force pipelines must approve
+the change, because their per-cluster entry counts change, so both revisions
+ship. The base revision's RTL, scripts and tests stay as they are, and the ECO
+is applied as a functional ECO to the routed top. The lanes, the macros and
+the clock tree are frozen, at most 250 top cells are added or moved, and new
+flops join existing clock leaves and scan chains. Everything that this
+section does not name behaves as in the base revision.
+
+List port
+~~~~~~~~~
+
+A result is kept when its ``res_any`` is set and dropped otherwise. The
+dropped results are exactly those that the base revision counts in
+``STAT_EMPTY``.
+
+- The list is the base revision's list with the dropped entries taken out.
+  Kept entries keep candidate order (i-clusters ascending, then visit order,
+  then j ascending).
+- Each i-cluster now has as many entries as it has candidates with at least
+  one listed pair, so its count can be anything from 0 to the base count.
+- The kept results of one cycle take consecutive ring slots from the write
+  pointer, in the lanes' rotating order. A dropped result takes no slot.
+- Row drain, credits, beat timing and the zeroing of entries that are not
+  kept follow the base rules, applied to the kept entries.
+- The close rule is the base rule on the kept count. A partial last row is
+  closed with its ``lst_keep``. When the kept count is a multiple of four
+  (zero included), an empty row with ``lst_keep = 0`` and ``lst_last = 1`` is
+  closed once S is at most 508, and it takes a credit (design review R4).
+
+.. list-table:: Last beat of a list in the ECO revision
+   :header-rows: 1
+
+   * - list
+     - last beat
+   * - kept count ``4m + r`` with r from 1 to 3
+     - row m, ``lst_keep`` with r low bits set, ``lst_last = 1``
+   * - kept count ``4m``, m at least 1 (the last kept entry fills a row, with or without dropped results after it)
+     - row m after the m full rows, ``lst_keep = 0``, ``lst_last = 1``
+   * - no kept entry (no candidate, or every result dropped)
+     - one beat, ``lst_keep = 0``, ``lst_last = 1``
+
+Prefix sum and ring slots
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compactor still ranks the results of a cycle in the lanes' rotating order
+from its lane pointer. Two counts now come out of the ranking.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - base revision
+     - ECO revision
+   * - ring slot of the result at rank r
+     - write pointer + results of lower rank
+     - write pointer + kept results of lower rank (kept results only)
+   * - ring writes, write-pointer step (before padding), ``STAT_ENTRIES`` step
+     - results
+     - kept results
+   * - tag-queue pops, lane-pointer step, i-buffer releases
+     - results
+     - results (kept and dropped)
+   * - ``STAT_EMPTY`` step
+     - results with ``res_any`` low
+     - dropped results (the same count)
+
+A kept result takes the tag of its own rank, as in the base revision.
+
+Advance rule and S
+~~~~~~~~~~~~~~~~~~
+
+Let D be the number of dropped results in the compactor's input registers in
+cycle k (0 to 4). A dropped result held a ring slot from its visit's advance,
+and it gives the slot back in the cycle in which it sits in the input
+register. That is the cycle in which it also releases its i-buffer count. A
+kept result moves from in flight to occupied as before and leaves S as it is.
+
+.. list-table:: Advance terms in cycle k
+   :header-rows: 1
+
+   * - term
+     - base revision
+     - ECO revision
+   * - ring
+     - ``S - rel + 4 <= 512``
+     - ``S - rel - D + 4 <= 512``
+   * - survivor queue
+     - ``Nq + surv + 4*(BT1 + BT2) + 4 <= 32``
+     - unchanged
+   * - i-buffer
+     - the buffer's registered count is 0
+     - unchanged
+   * - S at the end of k
+     - ``S + 4*adv - rel - 4*drained + padding``
+     - ``S + 4*adv - rel - D - 4*drained + padding``
+
+For a survivor issued in cycle Q, the result is in the input register in
+Q+7+P. If it is dropped, it counts in D in that cycle's ring term, S is lower
+by one from Q+8+P, and the i-buffer count drops at the end of Q+7+P as in the
+base revision. S still never leaves 0 to 512, and a kept entry never
+overwrites an undrained row, because every dropped result had a slot
+reserved. At the close no result is in the input registers, so D is 0 there
+and the empty last row sees the same S as in the base revision.
+
+The ring term now reads a lane result in the loop. We take D from a
+three-bit register, ``result_dropped_q``, which the compactor loads with the
+other input registers from the count of ``res_valid & ~res_any`` at its lane
+ports. It therefore always equals the count of ``res_valid_q & ~res_any_q``,
+and it reaches the dispatcher as ``result_dropped``. D leaves a flop at the
+same edge as S and ``rel``, and the popcount sits on the lane result path,
+which starts at the lane's output register. Decoding D from ``res_valid_q``
+and ``res_any_q`` would put that popcount, about three cells, in the loop as
+well, which the allowance does not cover.
+
+S is at most 512, so the ring term is ``S <= 508`` or ``rel + D >= S - 508``
+with ``S - 508`` between 1 and 4. The base term has the same form with ``rel``
+alone. The gates of the new term are the four thresholds ``rel + D >= m`` (m =
+1 to 4), each an AND-OR of the thresholds of ``rel`` and of D, which replace
+the thresholds of ``rel`` alone. They are joined with a decode of ``S - 508``
+that depends on S alone. Only registered signals feed them
+(``stage3_release_count``, ``result_dropped_q`` and S). The S side then needs
+no more depth than the base compare, and the new term adds about one cell
+level where the thresholds meet the decode, 30 to 60 ps at SS by the cell
+delays of the routed base's loop report. The base revision keeps 60 ps for it
+(it closes the loop with +124.7 ps at SS on extracted wires), so the ECO
+revision's loop must read at least +64.7 ps. The S update subtracts D beside
+``rel``, the drain and the padding, on the path into S. ``STAT_EMPTY`` steps
+by the same register, so the base popcount behind the input registers goes.
+
+The only new unit port is ``result_dropped`` (3 bits), an output of
+``plb_compactor`` and an input of ``plb_dispatcher``. The ports of
+``plb_control``, ``plb_regs`` and the top are unchanged.
+
+Statistics
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - ECO revision
+   * - ``STAT_ENTRIES``
+     - entries written to the ring (kept entries)
+   * - ``STAT_EMPTY``
+     - results dropped
+   * - ``STAT_PAIRS``, ``STAT_VISITS``
+     - as in the base revision, with the same values for the same domain
+   * - ``STAT_ISSUE_SPAN``, ``STAT_BUILD_CYCLES``
+     - as in the base revision, but the values can be lower where the base
+       revision held advances on the ring term
+
+For one domain, ``STAT_ENTRIES + STAT_EMPTY`` of the ECO revision equals the
+base revision's ``STAT_ENTRIES``, unless a counter stopped at its highest
+value.
+
+DROPPED flag
+~~~~~~~~~~~~
+
+DROPPED is bit 5 of ``STATUS``, which is free in the base revision. It lives
+like DONE and LOAD_ERROR. It is cleared by an accepted START and set at the
+build's done event when that build's dropped count (its ``STAT_EMPTY``) is
+not 0. So it describes the last build, as the statistics do. We chose this
+over write-one-to-clear because it keeps ``STATUS`` read-only (a write there
+is still ignored with ``apb_pslverr``), needs no write path, and has no
+set-against-clear case of its own. Software reads it with DONE.
+
+.. list-table:: DROPPED
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - done event of a build with ``STAT_EMPTY`` not 0
+     - DROPPED is 1 from the same ``pclk`` edge as DONE
+   * - done event of a build with no dropped result, or of a refused domain
+     - DROPPED stays 0
+   * - accepted START
+     - DROPPED is 0 from the end of the access cycle, with DONE, LOAD_ERROR and ABORTED
+   * - accepted START and a done event in one ``pclk`` cycle
+     - cannot happen, because BUSY covers a done toggle still in the synchronizer and START is refused while BUSY; the register gives START priority, as it does for DONE
+   * - ``presetn``
+     - DROPPED is 0 during the reset and after it; a build that ends after ``presetn`` ends sets it as usual
+   * - ``rst_n`` alone
+     - DROPPED keeps its value; the aborted build has no done event, so it never sets DROPPED, and START had cleared it
+   * - ``rst_n`` while a build's end is still crossing to ``pclk``
+     - DONE is lost and DROPPED is not set
+   * - ``STAT_EMPTY`` stopped at its highest value
+     - DROPPED is 1
+
+The flag crosses to ``pclk`` through the held results word. ``plb_regs``
+sets it at the done event from ``held_empty != 0``, just as LOAD_ERROR comes
+from ``held_error_cause != 0``, so it takes the qualified crossing of
+``u_control.held_*`` to ``u_regs`` (*Crossings*, statistics and error cause).
+There is no new synchronizer and no new crossing, and ``plb_control`` is
+unchanged.
+
+Flops, clock leaves and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - flops
+     - count
+     - clock leaf
+     - scan chain
+   * - ``u_compactor.result_dropped_q[2:0]``
+     - 3
+     - ``u_compactor.u_clock_gate``, on a leaf that clocks ``u_compactor.res_valid_q``
+     - one flop each into chains 0, 2 and 3, right after ``res_any_q[0]``, ``res_valid_q[1]`` and ``res_valid_q[0]``
+   * - ``u_regs.dropped``
+     - 1
+     - ``pclk``, on the leaf that clocks ``u_regs.load_error``
+     - chain 8
+
+Each new flop is a scan flop inserted into its chain right after the named
+flop. The top's share of chain 0 grows from 1,107 to 1,108 flops and those of
+chains 2 and 3 from 1,108 to 1,109, so the ``clk`` chains stay within one flop
+of each other, and chain 8 grows from 311 to 312. ``result_dropped_q`` resets to 0 with ``rst_n`` and
+loads in every cycle that the unit gate opens, like ``res_valid_q``, so it is
+0 whenever the input registers hold no result. ``u_regs.dropped`` resets with
+``presetn``. The ECO revision's scan shift run through every chain and its
+equivalence run cover these flops (design review R14).
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model has an ECO mode (``--eco`` on ``plb_model.py`` and
+``gen_cases.py``). In that mode the compactor writes only kept results,
+counts the dropped ones and hands D to the dispatcher in the same cycle, and
+the dispatcher's ring term and S take D as in the table above. The status
+word of a case carries DROPPED (bit 5). ``gen_cases.py --eco`` writes the ECO
+revision's expected lists, and it checks every case against the brute-force
+reference as before, and also that no listed entry has a zero mask and that
+the ECO entry and empty counts add up to the base revision's entry count.
+
+Cell budget
+~~~~~~~~~~~
+
+.. list-table:: Cells added or moved (estimates)
+   :header-rows: 1
+
+   * - unit
+     - change
+     - cells
+   * - ``plb_compactor``
+     - kept bits, kept ranks and count, a result count for the tag pop and lane pointer
+     - 25
+   * - ``plb_compactor``
+     - tag select of the four ring banks from the kept ranks
+     - 40
+   * - ``plb_compactor``
+     - ``result_dropped_q`` and its popcount, less the base popcount
+     - 10
+   * - ``plb_dispatcher``
+     - ring term with D, S update with D
+     - 30
+   * - ``plb_regs``
+     - ``dropped``, ``held_empty != 0``, set and clear, ``STATUS`` bit 5
+     - 12
+   * - top
+     - repair and hold buffers, cells moved by legalization
+     - 50
+   * - total
+     -
+     - 167 of 250
+
