@@ -179,9 +179,11 @@ buffer that a queued, in-lane or in-test candidate still uses.
 Registers
 ---------
 
-APB (AMBA 3) with no wait states: ``apb_pready`` is high in the first access
-cycle. The read data and ``apb_pslverr`` are those of the setup cycle, and a
-write takes effect at the end of the access cycle. Addresses are byte
+APB (AMBA 3) with no wait states outside the first ``pclk`` cycles after
+``presetn`` (section Release timing): ``apb_pready`` is high in the first
+access cycle. The read data and ``apb_pslverr`` are those of the setup cycle
+(of the last wait state, for an access that waited), and a write takes effect
+at the end of the cycle in which ``apb_pready`` is high. Addresses are byte
 addresses of 32-bit registers. An unmapped address reads 0 with
 ``apb_pslverr``, and a write there is ignored with ``apb_pslverr``.
 
@@ -315,7 +317,7 @@ Requests that meet
    * - ``crd_return`` in the cycle a beat takes a credit
      - both count
    * - credits returned before the first START after a core reset
-     - counted, and the programmed count is added at that START
+     - counted from cycle 2 after ``rst_n`` rises (section Release timing), and the programmed count is added at that START; a pulse in cycle 0 or 1, or while ``rst_n`` is low, is dropped
    * - a START write within two ``pclk`` cycles of ``rst_n`` asserting
      - may complete without error and be lost; ABORTED and CORE_RESET show it
    * - a START write within two ``pclk`` cycles before ``presetn`` asserts
@@ -324,8 +326,8 @@ Requests that meet
      - ABORTED is set and that build's DONE is lost
    * - ``presetn`` alone after the credit count was loaded
      - ``CREDITS`` reads its reset value, the ``clk`` side keeps its counter, and ``CREDITS`` writes stay refused until the next core reset
-   * - an APB write in the ``pclk`` cycle in which ``presetn`` deasserts
-     - may be lost without ``apb_pslverr``, because the register file leaves reset one or two cycles later
+   * - an APB access whose setup cycle is cycle 0 or 1 after ``presetn`` rises
+     - waits with ``apb_pready`` low until edge 2, then completes normally (section Release timing)
 
 Resets
 ------
@@ -347,3 +349,44 @@ After either reset ends, the first access in the next cycle of its clock is
 served normally. After ``rst_n`` ends, ``ld_tready`` stays low until a START.
 A reset of one domain never fires a START or a done event in the other. Both
 resets must be asserted together at power-up.
+
+Release timing
+~~~~~~~~~~~~~~
+
+Edge 0 of a release is the first rising edge of the reset's clock at which
+the reset input is high and meets the recovery time of its synchronizer.
+Edge n is the n-th rising edge after edge 0, and cycle n is the clock cycle
+that ends at edge n, so an input in cycle n is sampled at edge n. A reset that
+rises within the recovery window of an edge makes either that edge or the
+next one edge 0. These rules hold with ``test_mode`` low.
+
+After ``presetn`` rises, the register file is held in reset at edges 0 and 1
+and leaves it in cycle 2. An access phase that starts before cycle 2 is
+extended with wait states until then, so ``apb_pready`` is high at edge 2 at
+the earliest, also for an access held in its access phase from before edge 0.
+An access that waited completes normally, and its write lands or its read
+returns the register's value.
+
+.. list-table:: APB access after ``presetn`` rises
+   :header-rows: 1
+
+   * - setup cycle
+     - wait states
+     - ``apb_pready`` high at edge
+   * - 0
+     - 1 (cycle 1)
+     - 2
+   * - 1
+     - 0
+     - 2
+   * - 2
+     - 0
+     - 3
+   * - 3
+     - 0
+     - 4
+
+``crd_return`` is registered by a flop that the synchronized core reset
+holds at 0. A pulse in cycle 0 or 1 after ``rst_n`` rises is therefore
+dropped, and every pulse from cycle 2 on is counted. A pulse in cycle n is
+added to the credit counter at edge n + 1.
