@@ -25,18 +25,25 @@ Levels and units
    * - level
      - module
      - instances
-     - own cells (estimate)
+     - own cells, synthesized
+     - own cells, placed
      - own macros
    * - top
      - ``plb_top``
      - 1
-     - 18,000
+     - 36,038
+     - 55,662
      - 12
    * - lane partition
      - ``plb_lane``
      - ``u_lane_0`` to ``u_lane_3``
-     - 19,000 each
+     - 14,745 each
+     - 17,205 each
      - 3 each
+
+The cell counts are measured at TESTERS = 8 and leave out taps and fill (see
+*Cell counts*). The first estimates were 18,000 own cells for the top and
+19,000 for a lane.
 
 .. list-table::
    :header-rows: 1
@@ -638,6 +645,270 @@ uncertainty and 55 ps to the macro's setup with its 10% derate, and the 5%
 derates take about 45 ps of a path of that length. The loop must then leave
 60 ps for the ECO's dropped-entry term, so the logic and wire of the loop must
 fit in about 810 ps.
+
+Cell counts
+-----------
+
+We count cells on the layouts built at commit ``ad3ae0c``: the lane after
+fill and the top after its last repair stage. Synthesized counts come from the
+flat netlists that layout starts from. Placed counts leave out taps and fill,
+which are given apart, and macros. The cell report (``make cells``, written to
+``reports/cells.txt`` of each level) gives the split by kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized
+     - placed
+     - taps
+     - fill
+     - macros
+   * - lane, each
+     - 14,745
+     - 17,205
+     - 1,230
+     - 133,703
+     - 3
+   * - top, own
+     - 36,038
+     - 55,662
+     - 4,030
+     - 354,837
+     - 12 and 4 lanes
+   * - all levels (top and four lanes)
+     - 95,018
+     - 124,482
+     - 8,950
+     - 889,649
+     - 24
+
+The requirements' figure of about 94,000 placed cells matches the synthesized
+total only. Placed, the design holds 124,482 cells, 32% more.
+
+Top by unit
+~~~~~~~~~~~
+
+The flat netlist names few combinational cells by their unit, so the split
+below comes from a hierarchical synthesis of the frozen RTL (commit
+``ad3ae0c``) with the production settings. In the first column, logic is
+optimized across the unit borders and then grouped back into the units, which
+keeps the total within 0.3% of the flat netlist. The cells left at the top are
+mostly inverters on unit borders (1,324 of 1,863), which the grouping gives to
+no unit. The second column builds every unit apart, with nothing optimized
+across its borders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, grouped
+     - registers
+     - cells, built apart
+   * - ``plb_loader``
+     - 785
+     - 302
+     - 1,214
+   * - ``plb_sorter`` without its network
+     - 5,091
+     - 1,836
+     - 5,601
+   * - ``plb_sort_network``
+     - 7,237
+     - 1,540
+     - 7,438
+   * - ``plb_bus`` with its memory wrappers
+     - 1,148
+     - 333
+     - 1,040
+   * - dispatcher box test (``plb_box_test``)
+     - 8,564
+     - 1,096
+     - 8,900
+   * - dispatcher survivor queue (``plb_rank_queue``)
+     - 1,508
+     - 880
+     - 2,022
+   * - dispatcher bounds writer
+     - 838
+     - 778
+     - 2,027
+   * - dispatcher visit generator
+     - 893
+     - 311
+     - 972
+   * - dispatcher lane issue
+     - 666
+     - 151
+     - 708
+   * - rest of ``plb_dispatcher``, with its memory wrappers
+     - 1,929
+     - 181
+     - 906
+   * - compactor tag queue (``plb_rank_queue``)
+     - 1,309
+     - 752
+     - 1,865
+   * - rest of ``plb_compactor``, with the ring wrappers
+     - 2,079
+     - 426
+     - 1,902
+   * - ``plb_regs``
+     - 1,439
+     - 311
+     - 1,709
+   * - ``plb_control``
+     - 590
+     - 273
+     - 783
+   * - reset synchronizers
+     - 12
+     - 4
+     - 8
+   * - top module (lane resets, port gating, border inverters)
+     - 1,863
+     - 4
+     - 24
+   * - sum of units
+     - 35,951
+     - 9,178
+     - 37,119
+   * - flat netlist
+     - 36,038
+     - 9,178
+     - 36,038
+
+The register column leaves out the 562 clock gates (556 inferred, six
+instantiated). Most of the top's cells lie in three places:
+
+- the sorter with its network, 12,328 cells (34%), of which 3,376 are
+  registers (the two column buffers and the network's pipeline);
+- the box test, 8,564 cells (24%), which tests four candidate boxes a cycle
+  against the i-cluster's box and the cutoff;
+- the two rank queues, 2,817 cells with 1,632 registers.
+
+The lane splits the same way into its eight pair testers, 10,306 cells (1,267
+to 1,310 each, 1,144 registers in all), and the rest of the lane, 4,439 cells
+with 1,396 registers and 89 clock gates. That sum equals the flat netlist's
+14,745. Built apart, the testers take 12,125 cells and the rest 3,388.
+
+Growth in layout
+~~~~~~~~~~~~~~~~
+
+Kinds come from instance name prefixes and masters. A synthesized cell keeps
+its name through layout, so it is found by name in the netlist, and a cell of
+another name must match one of the prefixes below or the report fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - lane
+     - top
+   * - synthesized, in the netlist
+     - 14,745
+     - 36,038
+   * - synthesized, removed in layout
+     - 132
+     - 351
+   * - synthesized, unchanged
+     - 7,409
+     - 17,899
+   * - synthesized, resized or threshold swapped
+     - 4,664
+     - 8,614
+   * - synthesized, swapped to a scan flop
+     - 2,540
+     - 9,174
+   * - timing repair buffers (``rebuffer``, ``split``)
+     - 122
+     - 7,600
+   * - timing repair inverters (``rebuffer``)
+     - 359
+     - 0
+   * - logic rebuilt by timing repair (``remap``)
+     - 110
+     - 396
+   * - hold buffers (``hold``)
+     - 1,538
+     - 9,452
+   * - design-rule buffers (``load_slew``, ``max_length``)
+     - 0
+     - 1,022
+   * - port buffers (``input``, ``output``)
+     - 372
+     - 603
+   * - clock tree buffers (``clkbuf``)
+     - 91
+     - 443
+   * - SRAM clock buffers (``sram_clock``)
+     - 0
+     - 16
+   * - clock gates added
+     - 0
+     - 0
+   * - tie cells
+     - 0
+     - 443
+   * - placed
+     - 17,205
+     - 55,662
+   * - added in layout
+     - 2,592
+     - 19,975
+   * - placed over synthesized
+     - 1.17
+     - 1.54
+
+At the top, hold buffers and timing repair buffers make up 17,052 of the
+19,975 cells added.
+
+Each hold buffer is followed forward through buffers to the pins its chain
+ends on. Where a chain ends on pins of several kinds, it takes the first of:
+macro pin, output port, clock gate, register, logic.
+
+.. list-table:: Hold buffers by endpoint
+   :header-rows: 1
+
+   * - endpoint
+     - lane
+     - top
+   * - ``fakeram_256x64`` address, write data, write enable
+     - 30, 369, 0
+     - 12, 922, 2
+   * - ``fakeram_256x128`` address, write data, write enable
+     -
+     - 53, 414, 2
+   * - ``fakeram7_64x256`` address, write data
+     -
+     - 14, 3,093
+   * - ``fakeram7_256x32`` address, chip enable, write data, write enable
+     -
+     - 32, 2, 77, 8
+   * - ``fakeregfile_128x64`` read address, read enable, write address, write data, write enable
+     -
+     - 46, 3, 41, 200, 2
+   * - lane ports
+     -
+     - 0
+   * - register D
+     - 718
+     - 1,959
+   * - register SI
+     - 249
+     - 2,176
+   * - clock gate enable
+     - 0
+     - 2
+   * - logic
+     - 172
+     - 392
+   * - output port
+     - 0
+     - 0
+
+The bounds memories' write data alone take 3,093 hold buffers, a third of the
+top's.
 
 RTL freeze
 ----------
