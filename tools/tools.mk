@@ -118,7 +118,11 @@ $$($(1)_B)/$(2).odb: $$($(1)_B)/$(2).sha | $$($(1)_B)/$(call stage_output,$(1),$
 	$(LAYPNR) -exit $$($(2)_SCRIPT) > $$($(1)_B)/logs/$(2).log 2>&1 || (tail -20 $$($(1)_B)/logs/$(2).log; exit 1)
 	@grep -h "^floorplan:\|^scan:" $$($(1)_B)/logs/$(2).log || true
 
+# The stage writes its DEF beside its database. Make keeps the DEF's date from
+# before the stage ran, so the date is renewed here, or a rule that reads the
+# DEF would keep an older layout.
 $$($(1)_B)/$(2).def: $$($(1)_B)/$(2).odb
+	@test -s $$@ && touch $$@
 endef
 
 comma := ,
