@@ -101,6 +101,7 @@ $(BUILD)/plb_top/11_repair.odb: $(BUILD)/plb_top/10_fill.odb flow/plb_top/final_
 	@grep -h "^repair:" $(BUILD)/plb_top/logs/11_repair.log
 
 $(BUILD)/plb_top/11_repair.def: $(BUILD)/plb_top/11_repair.odb
+	@test -s $@ && touch $@
 
 $(BUILD)/plb_top/reports/11_repair.%.txt: $(BUILD)/plb_top/11_repair.odb flow/final_report.tcl
 	@mkdir -p $(@D)
