@@ -256,6 +256,8 @@ module plb_tb;
   endtask
 
   // CLK SIDE STATE
+  localparam int CREDIT_FIRST_CYCLE = 2;   // crd_return in an earlier cycle after rst_n rises is dropped
+
   int  cyc;                 // clk edges since time 0
   bit  checking;            // the power-up reset has acted
   bit  rst_n_last;          // rst_n at the previous clk edge
@@ -286,7 +288,11 @@ module plb_tb;
   bit  credits_loaded;
   int  credits_program;     // CREDITS register as the bench wrote it
   int  extra_pulses;
-  bit  pulse_at_release;
+  int  release_cycle;        // clk cycle after rst_n rose in which the coming crd_return falls
+  int  release_pulse_cycle;  // one crd_return pulse in this cycle after rst_n rises, 0 for none
+  bit  pulse_before_release; // one crd_return pulse in the coming cycle, with rst_n still low
+  bit  pulse_in_reset;       // that pulse has been driven
+  int  release_pulse_seen;   // release cycle of the last such pulse, -1 while rst_n was low
   int  loads_started;
 
   // Stream and list checkers for the loaded case, armed once its START
@@ -367,6 +373,18 @@ module plb_tb;
     automatic logic         reset_now = rst_n;
     automatic int           relative;
     automatic bit           pulse;
+    automatic bit           ignored = 1'b0;
+
+    // The crd_return chosen at this sample falls in the cycle that ends at the
+    // next edge but one, so the first sample with rst_n high chooses cycle 1.
+    if (reset_now)
+      release_cycle = rst_n_last ? release_cycle + 1 : 1;
+    else
+      release_cycle = 0;
+    if (pulse_in_reset) begin
+      pulse_in_reset = 1'b0;
+      release_pulse_seen = (reset_now && !rst_n_last) ? 0 : -1;
+    end
 
     // R9: no transfer at the edge where rst_n asserts
     if (checking && !reset_now && (tready || valid))
@@ -485,11 +503,18 @@ module plb_tb;
     end else if (reset_now && extra_pulses > 0 && (pulse_due.size() == 0 || pulse_due[0] > cyc + 2)) begin
       extra_pulses--;
       pulse = 1'b1;
-    end else if (reset_now && !rst_n_last && pulse_at_release) begin
-      pulse_at_release = 1'b0;
+    end else if (reset_now && release_pulse_cycle == release_cycle) begin
+      release_pulse_cycle = 0;
+      release_pulse_seen = release_cycle;
       pulse = 1'b1;
+      ignored = release_cycle < CREDIT_FIRST_CYCLE;
+    end else if (!reset_now && pulse_before_release) begin
+      pulse_before_release = 1'b0;
+      pulse_in_reset = 1'b1;
+      pulse = 1'b1;
+      ignored = 1'b1;
     end
-    if (pulse) begin
+    if (pulse && !ignored) begin
       pulse_sent.push_back(cyc + 1);
       credits_total++;
       if (last_pulse < cyc + 1)
@@ -508,6 +533,26 @@ module plb_tb;
       fail("ld_tready or lst_valid did not fall with rst_n");
   end
 
+  // RELEASE EDGES
+  // Edge 0 is the first rising edge of a reset's clock with the reset high,
+  // and cycle n ends at edge n.
+  localparam int APB_READY_EDGE = 2;    // the register file leaves reset in cycle 2
+  localparam int APB_WAIT_LIMIT = 8;
+
+  int pclk_edges;
+  int presetn_rise_edge;
+
+  always @(posedge pclk)
+    pclk_edges++;
+
+  always @(posedge presetn)
+    presetn_rise_edge = pclk_edges;
+
+  // number of the coming pclk edge after the last presetn rise
+  function automatic int pclk_after_presetn();
+    return pclk_edges - presetn_rise_edge;
+  endfunction
+
   always @(negedge presetn) begin
     presetn_falls++;
     credits_program = 16;
@@ -519,6 +564,9 @@ module plb_tb;
   always @(pclk_sample) begin
     if (checking && !presetn && apb_pready)
       fail("apb_pready high at a pclk edge with presetn low");
+    if (checking && presetn && pclk_after_presetn() < APB_READY_EDGE && apb_pready)
+      fail($sformatf("apb_pready high at edge %0d after presetn rose, expected low before edge %0d",
+                     pclk_after_presetn(), APB_READY_EDGE));
   end
 
   // APB MASTER
@@ -539,6 +587,8 @@ module plb_tb;
   logic [31:0] apb_read_data;
   logic        apb_error;
   bit          apb_aborted;        // presetn cut the access short
+  int          apb_waits;          // wait states of the last access
+  int          apb_ready_edge;     // edge after presetn at which it completed
   event        apb_go;
   event        apb_finished;
 
@@ -559,16 +609,33 @@ module plb_tb;
         apb_penable = 1'b1;
       else
         apb_psel = 1'b0;
-      @(pclk_sample);
-      if (presetn_falls != falls || !presetn) begin
-        apb_aborted = 1'b1;
-        apb_read_data = 32'h0;
-        apb_error = 1'b1;
-      end else begin
-        if (apb_pready !== 1'b1)
-          fail($sformatf("apb_pready low in the access cycle at %h", apb_address));
-        apb_read_data = apb_prdata;
-        apb_error = apb_pslverr;
+
+      // access cycles, with wait states only before APB_READY_EDGE
+      apb_waits = 0;
+      forever begin
+        @(pclk_sample);
+        apb_ready_edge = pclk_after_presetn();
+        if (presetn_falls != falls || !presetn) begin
+          apb_aborted = 1'b1;
+          apb_read_data = 32'h0;
+          apb_error = 1'b1;
+          break;
+        end
+        if (apb_pready !== (apb_ready_edge >= APB_READY_EDGE))
+          fail($sformatf("apb_pready %b at edge %0d after presetn rose in an access to %h, expected %b", apb_pready,
+                         apb_ready_edge, apb_address, apb_ready_edge >= APB_READY_EDGE));
+        if (apb_pready === 1'b1) begin
+          apb_read_data = apb_prdata;
+          apb_error = apb_pslverr;
+          break;
+        end
+        if (apb_waits == APB_WAIT_LIMIT) begin
+          fail($sformatf("no apb_pready after %0d wait states at %h", apb_waits, apb_address));
+          apb_read_data = 32'hX;
+          apb_error = 1'b1;
+          break;
+        end
+        apb_waits++;
       end
       @(posedge pclk);
       if (presetn_falls != falls)
@@ -974,7 +1041,11 @@ module plb_tb;
     credits_loaded = 1'b0;
     credits_program = 16;
     extra_pulses = 0;
-    pulse_at_release = 1'b0;
+    release_cycle = 0;
+    release_pulse_cycle = 0;
+    pulse_before_release = 1'b0;
+    pulse_in_reset = 1'b0;
+    release_pulse_seen = -1;
     loads_started = 0;
     next_beat = '0;
     next_valid = 1'b0;
@@ -982,6 +1053,8 @@ module plb_tb;
     idle_word = 64'h9E37_79B9_7F4A_7C15;
     stream_quiet = 1'b0;
     presetn_falls = 0;
+    pclk_edges = 0;
+    presetn_rise_edge = 0;
     apb_aborted = 1'b0;
     builds = 0;
     beat_count = 0;

@@ -365,7 +365,7 @@ task automatic core_reset_in_build(bit in_list, string what);
   else
     wait_beats(beat_count / 2);
   wait_beat_cycle(in_list, what);
-  pulse_at_release = 1'b1;
+  release_pulse_cycle = 1;
   rst_n = 1'b0;
   pclk_edge();
   for (int i = 0; i < 10; i++) begin
@@ -398,7 +398,7 @@ task automatic core_reset_idle(string what);
   logic [31:0] status_before;
   read_status(status_before);
   #0.5;
-  pulse_at_release = 1'b1;
+  release_pulse_cycle = 1;
   core_reset(reset_ns);
   pclk_edge();
   read_status(status);
@@ -427,7 +427,7 @@ task automatic sweep_core_start(int first, int last, int step, bit also_apb);
   for (int delta = first; delta <= last; delta += step) begin
     configure_case();
     read_status(status_before);
-    pulse_at_release = 1'b1;
+    release_pulse_cycle = 1;
     lead = 0;
     while (20.5 - APB_HOLD_NS + 10 * lead + delta < 0.5)
       lead++;
@@ -493,7 +493,7 @@ task automatic sweep_core_done(int first, int last, int step, bit also_apb);
     while (!stream_started)
       @(posedge clk);
     wait_cycle(last_cycle_absolute() + delta);
-    pulse_at_release = 1'b1;
+    release_pulse_cycle = 1;
     fork
       core_reset(reset_ns);
       if (also_apb)
@@ -529,6 +529,71 @@ task automatic sweep_core_done(int first, int last, int step, bit also_apb);
                  who, points, done_count));
 endtask
 
+// One crd_return pulse in clk cycle pulse_cycle after rst_n rises, then a
+// build of the small case on CREDITS_HELD credits. The receiver holds back
+// every credit until cycle hold of the build, so the list sends exactly the
+// credits that the design counted before the stall ends.
+localparam int CREDITS_HELD = 4;
+
+task automatic credit_after_release(int pulse_cycle);
+  logic [31:0] status;
+  logic        error;
+  bit          started;
+  bit          counted;
+  int          hold;
+  int          expected;
+  load_case(small_case);
+  if (list_count < CREDITS_HELD + 2)
+    fail($sformatf("case %s: %0d list beats, too few to show one credit", case_name, list_count));
+  while (pulse_due.size() > 0 || extra_pulses > 0)
+    @(posedge clk);
+  pclk_edge();
+  #0.5;
+
+  // Cycle 0 ends at the first clk edge with rst_n high, so its pulse is
+  // chosen at the clk sample before rst_n rises.
+  release_pulse_seen = -2;
+  rst_n = 1'b0;
+  if (pulse_cycle == 0) begin
+    #(reset_ns - 1.0);
+    pulse_before_release = 1'b1;
+    #1.0;
+  end else begin
+    release_pulse_cycle = pulse_cycle;
+    #(reset_ns);
+  end
+  rst_n = 1'b1;
+  pclk_edge();
+  wait_idle(status);
+  if (release_pulse_seen != pulse_cycle)
+    fail($sformatf("crd_return meant for cycle %0d after rst_n rose fell in cycle %0d", pulse_cycle,
+                   release_pulse_seen));
+  configure(case_cfg[0], case_cfg[1], case_cfg[2], case_cfg[3]);
+  reg_write(CREDITS, CREDITS_HELD, 1'b0);
+  hold = int'(case_list[list_count - 1][287:264]) + 200;
+  case_cfg[4] = CREDITS_HELD;
+  case_cfg[5] = 1;
+  case_cfg[6] = 0;
+  case_cfg[7] = hold;
+  check_cycles = 1'b0;
+  start_case(error);
+  if (error)
+    fail("START refused");
+  wait_started(200, started);
+  if (!started)
+    fail($sformatf("crd_return in cycle %0d after rst_n rose: no load", pulse_cycle));
+  wait_cycle(cycle0 + hold - 1);
+  counted = pulse_cycle >= CREDIT_FIRST_CYCLE;
+  expected = CREDITS_HELD + counted;
+  if (list_index != expected)
+    fail($sformatf("crd_return in cycle %0d after rst_n rose: %0d list beats on %0d programmed credits, expected %0d",
+                   pulse_cycle, list_index, CREDITS_HELD, expected));
+  wait_case(status);
+  check_stats(status);
+  checked($sformatf("crd_return in cycle %0d after rst_n rose %s, %0d list beats on %0d credits before their return",
+                    pulse_cycle, counted ? "counted" : "dropped", expected, CREDITS_HELD));
+endtask
+
 task automatic test_reset_core();
   run_case(mid_case);
   keep_stats();
@@ -550,6 +615,9 @@ task automatic test_reset_core();
   sweep_core_start(-40, 10, 1, 1'b0);
   sweep_core_done(-3, 44, 1, 1'b0);
   sweep_core_done(60, 60, 1, 1'b0);
+  for (int pulse_cycle = 0; pulse_cycle <= 3; pulse_cycle++)
+    credit_after_release(pulse_cycle);
+  run_case(small_case);
 endtask
 
 // APB RESET ALONE
@@ -693,6 +761,96 @@ task automatic sweep_apb_done(int first, int last, int step);
                  points));
 endtask
 
+// An APB access with its setup cycle in cycle setup_cycle after presetn
+// rises. Its first access cycle ends at edge setup_cycle + 1, and it waits
+// until apb_pready rises at APB_READY_EDGE. RLIST and BOX_XY are written
+// beforehand with other values than their reset values, to show the reset.
+task automatic apb_access_after_release(int setup_cycle, bit write);
+  logic [31:0] data;
+  logic        error;
+  int          ready_edge;
+  string       what;
+  string       access;
+  string       outcome;
+  ready_edge = (setup_cycle + 1 > APB_READY_EDGE) ? setup_cycle + 1 : APB_READY_EDGE;
+  access = "BOX_XY read";
+  outcome = "reset value read";
+  if (write) begin
+    access = "RLIST write";
+    outcome = "write kept";
+  end
+  what = $sformatf("%s with its setup cycle in cycle %0d after presetn rose", access, setup_cycle);
+  reg_write(RLIST, 32'h0000_0A50, 1'b0);
+  reg_write(BOX_XY, 32'h1357_9BDF, 1'b0);
+  #0.5;
+  apb_reset(reset_ns);
+  if (setup_cycle > 0)
+    pclk_edge(setup_cycle);
+  if (write) begin
+    reg_write(RLIST, 32'h0000_1230 + setup_cycle, 1'b0);
+  end else begin
+    reg_read(BOX_XY, data, error);
+    if (data !== 32'hFFFF_FFFF || error !== 1'b0)
+      fail($sformatf("%s: reads %h pslverr %b, expected the reset value FFFFFFFF", what, data, error));
+  end
+  if (apb_aborted || apb_ready_edge != ready_edge)
+    fail($sformatf("%s: completed at edge %0d with %0d wait states, expected edge %0d", what, apb_ready_edge,
+                   apb_waits, ready_edge));
+  reg_check(RLIST, write ? 32'h0000_1230 + setup_cycle : 32'h0, what);
+  reg_check(BOX_XY, 32'hFFFF_FFFF, what);
+  checked($sformatf("%s: apb_pready at edge %0d, wait states %0d, no pslverr, %s", what, ready_edge,
+                    ready_edge - setup_cycle - 1, outcome));
+endtask
+
+// An access driven through the whole of presetn and held in its access phase
+// as presetn rises. It must wait until edge APB_READY_EDGE and then complete
+// normally.
+task automatic apb_access_through_reset(bit write);
+  logic        error;
+  int          edge_seen;
+  string       what;
+  string       outcome;
+  what = "BOX_XY read held through presetn";
+  outcome = "reset value read";
+  if (write) begin
+    what = "RLIST write held through presetn";
+    outcome = "write kept";
+  end
+  reg_write(RLIST, 32'h0000_0A50, 1'b0);
+  reg_write(BOX_XY, 32'h1357_9BDF, 1'b0);
+  #0.5;
+  presetn = 1'b0;
+  pclk_edge();
+  apb_psel = 1'b1;
+  apb_pwrite = write;
+  apb_paddr = write ? RLIST : BOX_XY;
+  apb_pwdata = write ? 32'h0000_0C3C : 32'h0;
+  pclk_edge();
+  apb_penable = 1'b1;
+  #(reset_ns);
+  presetn = 1'b1;
+  edge_seen = -1;
+  for (int i = 0; i < APB_WAIT_LIMIT && edge_seen < 0; i++) begin
+    @(pclk_sample);
+    if (apb_pready === 1'b1) begin
+      edge_seen = pclk_after_presetn();
+      error = apb_pslverr;
+      if (!write && apb_prdata !== 32'hFFFF_FFFF)
+        fail($sformatf("%s: reads %h, expected the reset value FFFFFFFF", what, apb_prdata));
+    end
+  end
+  pclk_edge();
+  apb_psel = 1'b0;
+  apb_penable = 1'b0;
+  apb_pwrite = 1'b0;
+  if (edge_seen != APB_READY_EDGE || error !== 1'b0)
+    fail($sformatf("%s: apb_pready at edge %0d pslverr %b, expected edge %0d", what, edge_seen, error,
+                   APB_READY_EDGE));
+  reg_check(RLIST, write ? 32'h0000_0C3C : 32'h0, what);
+  reg_check(BOX_XY, 32'hFFFF_FFFF, what);
+  checked($sformatf("%s: apb_pready at edge %0d, no pslverr, %s", what, APB_READY_EDGE, outcome));
+endtask
+
 task automatic test_reset_apb();
   load_case(long_case);
   apb_reset_in_build(1'b1, "R9: presetn mid-list after an odd START count");
@@ -705,6 +863,12 @@ task automatic test_reset_apb();
   checked("no START or done event from presetn alone; CREDITS read 16 and stayed locked after the count was loaded");
   sweep_apb_start(-19, 12, 1);
   sweep_apb_done(-3, 44, 1);
+  for (int setup_cycle = 0; setup_cycle <= 3; setup_cycle++) begin
+    apb_access_after_release(setup_cycle, 1'b1);
+    apb_access_after_release(setup_cycle, 1'b0);
+  end
+  apb_access_through_reset(1'b1);
+  apb_access_through_reset(1'b0);
 endtask
 
 // BOTH RESETS
