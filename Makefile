@@ -157,4 +157,5 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call HANDOFF_RULES,$(level))))
 
 include flow/plb_top/plb_top.mk
+include flow/cells.mk
 include checks.mk
