@@ -1382,23 +1382,64 @@ ports. It therefore always equals the count of ``res_valid_q & ~res_any_q``,
 and it reaches the dispatcher as ``result_dropped``. D leaves a flop at the
 same edge as S and ``rel``, and the popcount sits on the lane result path,
 which starts at the lane's output register. Decoding D from ``res_valid_q``
-and ``res_any_q`` would put that popcount, about three cells, in the loop as
-well, which the allowance does not cover.
+and ``res_any_q`` would add that popcount, about three cells, to the loop.
 
 S is at most 512, so the ring term is ``S <= 508`` or ``rel + D >= S - 508``
-with ``S - 508`` between 1 and 4. The base term has the same form with ``rel``
-alone. The gates of the new term are the four thresholds ``rel + D >= m`` (m =
-1 to 4), each an AND-OR of the thresholds of ``rel`` and of D, which replace
-the thresholds of ``rel`` alone. They are joined with a decode of ``S - 508``
-that depends on S alone. Only registered signals feed them
-(``stage3_release_count``, ``result_dropped_q`` and S). The S side then needs
-no more depth than the base compare, and the new term adds about one cell
-level where the thresholds meet the decode, 30 to 60 ps at SS by the cell
-delays of the routed base's loop report. The base revision keeps 60 ps for it
-(it closes the loop with +124.7 ps at SS on extracted wires), so the ECO
-revision's loop must read at least +64.7 ps. The S update subtracts D beside
-``rel``, the drain and the padding, on the path into S. ``STAT_EMPTY`` steps
-by the same register, so the base popcount behind the input registers goes.
+with ``S - 508`` between 1 and 4, and the ECO revision's RTL builds it in that
+form. The sum ``rel + D`` (0 to 8) and its four thresholds ``rel + D >= m`` (m
+= 1 to 4) come from ``stage3_release_count`` and ``result_dropped_q`` alone,
+and a decode of ``S - 508`` from S alone picks one of them. The sum then stays
+off the path from S. The S update first forms ``S - (rel + D) + padding``, and
+the drain, which arrives late from the credit counter and the row count, only
+selects between that sum and the sum less four. In the base revision the drain
+rippled through the whole sum, which made the path into S the worst of the
+loop. ``STAT_EMPTY`` steps by the same register, so the base popcount behind
+the input registers goes.
+
+The base revision keeps 60 ps for the new term (it closes the loop with
++124.7 ps at SS on extracted wires), so the routed ECO revision's loop must
+read at least +64.7 ps. Before layout we compared the two revisions on
+synthesized netlists. The top was synthesized by the project's synthesis
+script at seeds 0, 1 and 2, from the frozen RTL and from the frozen RTL with
+the ECO patches, and each netlist was timed at SS in functional mode with
+ideal clocks and no wires. The loop figure is the worst of the three path
+groups.
+
+.. list-table:: List loop slack before layout (ps)
+   :header-rows: 1
+
+   * - seed
+     - base: from S, into S, bounds read
+     - base loop
+     - ECO: from S, into S, bounds read
+     - ECO loop
+   * - 0
+     - +176.8, −2.3, +107.9
+     - −2.3
+     - +216.0, +54.6, +187.7
+     - +54.6
+   * - 1
+     - +178.2, −16.2, +182.1
+     - −16.2
+     - +210.6, +79.7, +192.6
+     - +79.7
+   * - 2
+     - +213.6, +3.6, +160.8
+     - +3.6
+     - +268.4, +22.6, +181.9
+     - +22.6
+
+Paths from ``result_dropped_q`` read +175.4 to +197.9 ps, and the paths into
+it, through the popcount behind the lane ports, +509.7 ps or more. These
+figures come before repair and without wires, so they show only that the new
+term adds no depth to the loop. The ECO revision's own loop report on
+extracted wires decides.
+
+A dropped result decides an advance only while the ring is full, and the
+drain is then waiting on credits, so the cycle that it saves seldom reaches
+the ports. The model's case ``ring_drop`` shows it. Without D in the ring
+term, its last lane issue comes a cycle later, and ``STAT_ISSUE_SPAN`` reads
+3,116 instead of 3,115.
 
 The only new unit port is ``result_dropped`` (3 bits), an output of
 ``plb_compactor`` and an input of ``plb_dispatcher``. The ports of
@@ -1464,7 +1505,8 @@ sets it at the done event from ``held_empty != 0``, just as LOAD_ERROR comes
 from ``held_error_cause != 0``, so it takes the qualified crossing of
 ``u_control.held_*`` to ``u_regs`` (*Crossings*, statistics and error cause).
 There is no new synchronizer and no new crossing, and ``plb_control`` is
-unchanged.
+unchanged. The ECO revision's sign-off configuration lists ``u_regs.dropped``
+among the endpoints of that crossing.
 
 Flops, clock leaves and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1505,35 +1547,47 @@ word of a case carries DROPPED (bit 5). ``gen_cases.py --eco`` writes the ECO
 revision's expected lists, and it checks every case against the brute-force
 reference as before, and also that no listed entry has a zero mask and that
 the ECO entry and empty counts add up to the base revision's entry count.
+Two cases are added in the ECO revision. In ``full_row`` the kept entries fill
+their last row and a dropped result follows them, so the list ends on an
+empty beat. In ``ring_drop`` a receiver that stalls for 3,000 cycles fills
+the ring, and the case is kept only if a ring term without D changes its
+ports.
 
 Cell budget
 ~~~~~~~~~~~
 
-.. list-table:: Cells added or moved (estimates)
+We synthesized each changed unit alone, with the libraries and register
+rules of the project's synthesis script and no clock, so that it builds for
+area. The difference between the revisions is the logic that the ECO adds.
+
+.. list-table:: Cells added
    :header-rows: 1
 
    * - unit
-     - change
-     - cells
+     - base revision
+     - ECO revision
+     - added (flops)
    * - ``plb_compactor``
-     - kept bits, kept ranks and count, a result count for the tag pop and lane pointer
-     - 25
-   * - ``plb_compactor``
-     - tag select of the four ring banks from the kept ranks
-     - 40
-   * - ``plb_compactor``
-     - ``result_dropped_q`` and its popcount, less the base popcount
-     - 10
+     - 5,176
+     - 5,274
+     - 98 (3)
    * - ``plb_dispatcher``
-     - ring term with D, S update with D
-     - 30
+     - 19,225
+     - 19,245
+     - 20
    * - ``plb_regs``
-     - ``dropped``, ``held_empty != 0``, set and clear, ``STATUS`` bit 5
-     - 12
-   * - top
-     - repair and hold buffers, cells moved by legalization
-     - 50
+     - 1,685
+     - 1,692
+     - 7 (1)
    * - total
      -
-     - 167 of 250
+     -
+     - 125 (4)
+
+With repair and hold buffers and the cells that legalization moves, which we
+estimate at 50, the ECO comes to about 175 of the 250 cells. The whole top,
+synthesized for timing at seeds 0, 1 and 2, has 36,014, 36,056 and 36,180
+cells in the base revision and 36,096, 36,237 and 36,368 in the ECO revision.
+Those builds remap the whole top, and the base builds alone spread over 166
+cells, so the unit builds are the better measure of what the ECO adds.
 
