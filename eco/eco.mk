@@ -1,0 +1,33 @@
+# ECO REVISION
+# The ECO revision is built from a copy of the sources with the patches in
+# eco/ applied. A hunk that needs fuzz is rejected, and any reject stops make.
+ECO := $(BUILD)/eco
+ECO_SOURCE := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl model tb tests macros sim designs design.json
+ECO_INPUTS := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*') $(ECO_PATCHES)
+
+.PHONY: eco-source eco-cases
+eco-source: $(ECO)/source.done
+
+eco-cases: $(ECO)/cases.log
+
+$(ECO)/source.done: $(ECO_INPUTS) eco/eco.mk
+	rm -rf $(ECO_SOURCE) $@
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	find $(ECO_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(ECO_PATCHES); do \
+	  echo "patch $$patch"; \
+	  patch -d $(ECO_SOURCE) -p1 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch \
+	    || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@if find $(ECO_SOURCE) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "eco: rejects left"; exit 1; fi
+	touch $@
+
+# The ECO revision's expected lists, written by its own model into the copy.
+$(ECO)/cases.log: $(ECO)/source.done
+	cd $(ECO_SOURCE) && $(PYTHON) model/gen_cases.py --eco > $(abspath $@).new 2>&1 \
+	  || { tail -20 $(abspath $@).new; exit 1; }
+	@tail -1 $@.new
+	mv $@.new $@
