@@ -390,3 +390,75 @@ returns the register's value.
 holds at 0. A pulse in cycle 0 or 1 after ``rst_n`` rises is therefore
 dropped, and every pulse from cycle 2 on is counted. A pulse in cycle n is
 added to the credit counter at edge n + 1.
+
+ECO revision
+------------
+
+The ECO revision (design plan, section ECO revision) differs from the base
+revision only as below. Its ports are those of the base revision.
+
+List
+~~~~
+
+- A lane result whose merged mask is all zero is dropped and never listed.
+  The list is the base revision's list without those entries, in the same
+  order, so each i-cluster can have fewer entries than in the base revision.
+- Kept entries pack the rows as before, and every row but the last is full.
+- A list without a kept entry (an empty domain, or one whose results are all
+  dropped) is one beat with ``lst_keep = 0`` and ``lst_last = 1``, under a
+  credit. So is the last beat of a list whose kept entries fill their last
+  row, also when dropped results come after the last kept entry.
+- The cycle timing follows the ECO revision's advance rule in the design
+  plan, which the model implements in its ECO mode.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields in the ECO revision
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - ``[0]`` BUSY, ``[1]`` DONE, ``[2]`` LOAD_ERROR, ``[3]`` ABORTED, ``[4]`` CORE_RESET, ``[5]`` DROPPED
+   * - 0x028
+     - ``STAT_ENTRIES``
+     - RO
+     - 0
+     - ``[19:0]`` list entries written (kept entries)
+   * - 0x02C
+     - ``STAT_EMPTY``
+     - RO
+     - 0
+     - ``[19:0]`` results dropped because their mask is all zero
+
+For one domain, ``STAT_ENTRIES + STAT_EMPTY`` equals the base revision's
+``STAT_ENTRIES`` unless a counter stopped at its highest value.
+``STAT_PAIRS`` and ``STAT_VISITS`` read as in the base revision, and
+``STAT_ISSUE_SPAN`` and ``STAT_BUILD_CYCLES`` can read lower.
+
+DROPPED is sticky like DONE. It is cleared by an accepted START and set at a
+build's end, in the same ``pclk`` cycle as DONE, when that build's
+``STAT_EMPTY`` is not 0. A refused domain leaves it 0.
+
+.. list-table:: Requests that meet, ECO revision
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - START and a build's end in one ``pclk`` cycle
+     - cannot happen, because START is refused while BUSY and BUSY covers a build's end still crossing to ``pclk``
+   * - ``rst_n`` alone after a build's end
+     - DROPPED keeps its value, and STATUS reads DONE and DROPPED with CORE_RESET while the reset lasts
+   * - ``rst_n`` asserted during a build, or while its end is still crossing to ``pclk``
+     - ABORTED is set, and DROPPED stays 0 because the START cleared it and that build's end is lost
+   * - ``presetn``
+     - DROPPED reads 0 from the reset on; a build that ends after ``presetn`` ends sets it as usual
+   * - a write to ``STATUS``
+     - ignored with ``apb_pslverr``, as in the base revision, so DROPPED cannot be cleared by a write
