@@ -1,0 +1,90 @@
+source flow/common.tcl
+source flow/corners.tcl
+source flow/plb_top_eco/eco.tcl
+source flow/plb_top_eco/config.tcl
+set ::clock_tree_built 1
+load_corners $build/e4_scan_clock.odb $repair_corners
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# TIMING ON GLOBAL ROUTES
+# The new and rewired nets get global routes of their own, and the design is
+# timed on the global routes of every net.
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+foreach adjustment $route_layer_adjustments {
+  set_global_routing_layer_adjustment {*}$adjustment
+}
+global_route -start_incremental
+foreach net [touched_nets] {
+  set term [lindex [$net getITerms] 0]
+  if {$term ne ""} {
+    $term disconnect
+    $term connect $net
+  }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+puts [format "repair: global routes, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# REPAIR
+# Repair may only size the new cells and buffer the new nets. Every other cell
+# and net is held, and the cells that repair adds count against a budget.
+set budget $eco_repair_budget
+if {$setup_before < 0 || $hold_before < 0} {
+  set new_insts [eco_instances]
+  set held_insts {}
+  foreach inst [$block getInsts] {
+    if {[odb::dbBoolProperty_find $inst eco_new] eq "NULL"} {
+      lappend held_insts [$inst getName]
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[odb::dbBoolProperty_find $net eco_touched] eq "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend held_nets [$net getName]
+    }
+  }
+  set_dont_touch [get_cells $held_insts]
+  set_dont_touch [get_nets $held_nets]
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+  }
+  global_route -start_incremental
+  if {$setup_before < 0} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  repair_hold
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $names [$inst getName]]} {
+      mark_new $inst
+      lappend added $inst
+    }
+  }
+  if {[llength $added] > $budget} {
+    error "repair: [llength $added] cells added, over the budget of $budget"
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [odb::dbBoolProperty_find $inst eco_new] eq "NULL"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  unset_dont_touch [get_cells $held_insts]
+  unset_dont_touch [get_nets $held_nets]
+  estimate_parasitics -global_routing
+  puts [format "repair: %d cells added, setup %.1f ps, hold %.1f ps" [llength $added] [worst_slack -max] [worst_slack -min]]
+} else {
+  puts "repair: no violation, no cell added"
+}
+
+save_stage e5_repair
