@@ -131,3 +131,45 @@ Second review
      - serious
      - START is refused while a build runs, and a build ends with its ``lst_last`` beat, so the ring holds one list at a time. A closed partial row counts four slots.
      - bench runs ``apb`` and ``starve``
+
+ECO revision
+------------
+
+The ECO revision's plan and interface notes were read in the same way. The
+ECO bench run is the ECO revision's testbench run on the patched sources
+with the ECO cases, and its directed checks are named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The interface notes did not describe the ECO revision, so STATUS bit 5, the changed statistics, the list without zero-mask results and START meeting a done event could not be verified from them.
+     - serious
+     - The interface notes have an ECO revision section with the list rules, the register fields, the DROPPED rules and the requests that meet on the flag.
+     - ECO bench run (to be written), every case against the ECO cases
+   * - E2
+     - The loop's pass line of +64.7 ps took the base slack less 60 ps and did not count the new term's derate and depth.
+     - minor
+     - The loop passes with setup slack of 0 or more at SS on the ECO's extracted wires with the SDC's uncertainty, since the ECO spends the 60 ps allowance. +64.7 ps is an estimate. The plan names the ``rel + D`` side of the ring term as the critical one and gives the S update's slack on synthesized netlists.
+     - ECO revision's layout run, loop slack on its extracted wires (not run yet)
+   * - E3
+     - After ``presetn`` alone during a build, BUSY rests on the busy level and DONE on the done toggle, so BUSY might fall before DONE is set and a START in between would lose that build's DONE and DROPPED.
+     - minor
+     - No RTL change. BUSY also covers a done toggle still in its synchronizer, so it falls at the edge at which DONE is set, with or without ``presetn``, and software needs no wait. The interface notes state this for both revisions, and that a build whose end reaches ``pclk`` before edge 2 after ``presetn`` rises is never reported.
+     - ECO bench run (to be written): ``presetn`` alone during a build, then a STATUS read and a START in the first cycle with BUSY low
+   * - E4
+     - The plan said that ``STAT_BUILD_CYCLES`` is lower only where the ring term held advances, but fewer beats also shorten a list that waits on credits, and it said that the empty last row sees the base revision's S.
+     - minor
+     - Both statements are reworded: ``STAT_BUILD_CYCLES`` can also be lower wherever the list waits on credits, and only D = 0 at the close holds.
+     - ECO bench run (to be written): ``ring_drop`` with its ``STAT_ISSUE_SPAN`` and ``full_row``; the ECO cases' own checks
+   * - E5
+     - DROPPED was cleared by START, so it described only the last build and equalled ``STAT_EMPTY != 0``, and a drop in one of several builds was lost at the next START. The specification asks for a sticky flag.
+     - minor
+     - DROPPED is set at the done event of every build that dropped a result, kept through later builds and cleared only by a write to ``STATUS`` with bit 5 set or by ``presetn``. A set wins over a clear in the same cycle. The RTL and model patches, the cell budget and the ECO cases follow.
+     - ECO bench run (to be written): flag set, sticky across builds, cleared by software, clear meets set, ``presetn``, ``rst_n`` alone, START

@@ -324,6 +324,10 @@ Requests that meet
      - may complete without error and be lost, with no build and STATUS at its reset value
    * - ``rst_n`` asserted while a build's end is still crossing to ``pclk``
      - ABORTED is set and that build's DONE is lost
+   * - a read of ``STATUS`` or a START whose setup cycle is the first with BUSY low after a build
+     - BUSY falls at the same ``pclk`` edge at which DONE is set, also when ``presetn`` alone came during the build, so the read shows DONE and the START is not refused for BUSY and meets no later done event of that build; software needs no wait after BUSY falls
+   * - a build whose end reaches ``pclk`` while ``presetn`` holds the register file in reset (up to edge 1 after ``presetn`` rises)
+     - never reported: after the reset BUSY and DONE read 0 and the statistics read their reset values
    * - ``presetn`` alone after the credit count was loaded
      - ``CREDITS`` reads its reset value, the ``clk`` side keeps its counter, and ``CREDITS`` writes stay refused until the next core reset
    * - an APB access whose setup cycle is cycle 0 or 1 after ``presetn`` rises
@@ -343,7 +347,7 @@ Resets
      - aborts the build, drops ``ld_tready`` and ``lst_valid`` at once, empties the ring and returns the credit counter to 0 until the next START loads it; the ``pclk`` side clears BUSY, sets ABORTED if it was BUSY, shows CORE_RESET and refuses START and configuration writes
    * - ``presetn``
      - 40 ns
-     - returns every register to its reset value and holds ``apb_pready`` low; a running build finishes on its captured configuration, BUSY follows it through the busy level, and its end is reported as usual if it comes after ``presetn`` ends
+     - returns every register to its reset value and holds ``apb_pready`` low; a running build finishes on its captured configuration, BUSY follows it through the busy level, and its end is reported as usual if DONE is set at edge 2 after ``presetn`` rises or later
 
 After either reset ends, the first access in the next cycle of its clock is
 served normally. After ``rst_n`` ends, ``ld_tready`` stays low until a START.
@@ -424,7 +428,7 @@ Registers
      - fields in the ECO revision
    * - 0x008
      - ``STATUS``
-     - RO
+     - RO, ``[5]`` W1C
      - 0
      - ``[0]`` BUSY, ``[1]`` DONE, ``[2]`` LOAD_ERROR, ``[3]`` ABORTED, ``[4]`` CORE_RESET, ``[5]`` DROPPED
    * - 0x028
@@ -440,25 +444,37 @@ Registers
 
 For one domain, ``STAT_ENTRIES + STAT_EMPTY`` equals the base revision's
 ``STAT_ENTRIES`` unless a counter stopped at its highest value.
-``STAT_PAIRS`` and ``STAT_VISITS`` read as in the base revision, and
-``STAT_ISSUE_SPAN`` and ``STAT_BUILD_CYCLES`` can read lower.
+``STAT_PAIRS`` and ``STAT_VISITS`` read as in the base revision.
+``STAT_ISSUE_SPAN`` can read lower where the base revision held an advance
+for ring room, and ``STAT_BUILD_CYCLES`` can read lower there too and
+wherever the list waits on credits, because the list has fewer beats.
 
-DROPPED is sticky like DONE. It is cleared by an accepted START and set at a
-build's end, in the same ``pclk`` cycle as DONE, when that build's
-``STAT_EMPTY`` is not 0. A refused domain leaves it 0.
+DROPPED is set at the done event of every build whose ``STAT_EMPTY`` is not
+0, in the same ``pclk`` cycle as DONE. It stays set through later builds,
+because START does not clear it, and is cleared only by a write to
+``STATUS`` with bit 5 set or by ``presetn``. Every write to ``STATUS``
+completes without ``apb_pslverr``, also while BUSY or CORE_RESET is set, and
+has no effect other than that clear. A refused domain and a build with no
+dropped result leave DROPPED as it was.
 
 .. list-table:: Requests that meet, ECO revision
    :header-rows: 1
 
    * - case
      - outcome
-   * - START and a build's end in one ``pclk`` cycle
-     - cannot happen, because START is refused while BUSY and BUSY covers a build's end still crossing to ``pclk``
-   * - ``rst_n`` alone after a build's end
-     - DROPPED keeps its value, and STATUS reads DONE and DROPPED with CORE_RESET while the reset lasts
-   * - ``rst_n`` asserted during a build, or while its end is still crossing to ``pclk``
-     - ABORTED is set, and DROPPED stays 0 because the START cleared it and that build's end is lost
+   * - a clear (write to ``STATUS`` with bit 5 set) whose access cycle is the cycle of a done event that sets DROPPED
+     - DROPPED is 1 after the cycle; the set wins, so no dropped result goes unreported
+   * - a read of ``STATUS`` whose setup cycle is the cycle of that done event
+     - returns DONE and DROPPED as they were before the event; a read one cycle later returns both set
+   * - a clear and START
+     - never in one cycle, since both are writes; START leaves DROPPED, and a clear after it clears it
+   * - START and a build's done event in one ``pclk`` cycle
+     - cannot happen, because BUSY falls at the edge at which DONE is set (section Requests that meet)
+   * - ``rst_n`` alone
+     - DROPPED keeps its value, and STATUS shows it with CORE_RESET while the reset lasts; a build aborted by the reset has no done event and does not set DROPPED
+   * - ``rst_n`` asserted while a build's end is still crossing to ``pclk``
+     - ABORTED is set, that build's DONE is lost, and it does not set DROPPED
    * - ``presetn``
-     - DROPPED reads 0 from the reset on; a build that ends after ``presetn`` ends sets it as usual
-   * - a write to ``STATUS``
-     - ignored with ``apb_pslverr``, as in the base revision, so DROPPED cannot be cleared by a write
+     - DROPPED reads 0 from the reset on; a build whose DONE is set at edge 2 after ``presetn`` rises or later sets it as usual
+   * - a write to ``STATUS`` with bit 5 clear
+     - completes without ``apb_pslverr`` and changes nothing (the base revision answers it with ``apb_pslverr``)

@@ -1270,10 +1270,10 @@ ECO revision
 ------------
 
 The ECO revision drops every lane result whose merged mask is all zero
-instead of writing it to the ring, and a sticky status flag (DROPPED) tells
-software that a build dropped at least one. The force pipelines must approve
-the change, because their per-cluster entry counts change, so both revisions
-ship. The base revision's RTL, scripts and tests stay as they are, and the ECO
+instead of writing it to the ring, and a sticky status flag (DROPPED) records
+that a build dropped at least one since software last cleared the flag. The
+force pipelines must approve the change, because their per-cluster entry
+counts change, so both revisions ship. The base revision's RTL, scripts and tests stay as they are, and the ECO
 is applied as a functional ECO to the routed top. The lanes, the macros and
 the clock tree are frozen, at most 250 top cells are added or moved, and new
 flops join existing clock leaves and scan chains. Everything that this
@@ -1373,7 +1373,8 @@ by one from Q+8+P, and the i-buffer count drops at the end of Q+7+P as in the
 base revision. S still never leaves 0 to 512, and a kept entry never
 overwrites an undrained row, because every dropped result had a slot
 reserved. At the close no result is in the input registers, so D is 0 there
-and the empty last row sees the same S as in the base revision.
+and the close test reads S alone. That S counts only kept entries, so it
+can differ from the base revision's S at the same point of the same domain.
 
 The ring term now reads a lane result in the loop. We take D from a
 three-bit register, ``result_dropped_q``, which the compactor loads with the
@@ -1396,11 +1397,16 @@ rippled through the whole sum, which made the path into S the worst of the
 loop. ``STAT_EMPTY`` steps by the same register, so the base popcount behind
 the input registers goes.
 
-The base revision keeps 60 ps for the new term (it closes the loop with
-+124.7 ps at SS on extracted wires), so the routed ECO revision's loop must
-read at least +64.7 ps. Before layout we compared the two revisions on
-synthesized netlists. The top was synthesized by the project's synthesis
-script at seeds 0, 1 and 2, from the frozen RTL and from the frozen RTL with
+The base revision's loop had to keep 60 ps of setup slack beyond the SDC's
+uncertainty, and that margin was the ECO's allowance. The ECO spends it, so
+the pass line of the ECO revision's loop is setup slack of 0 or more at SS on
+the ECO's own extracted wires, with the SDC's uncertainty and derates and no
+extra margin. The base loop closes with +124.7 ps, so the term would leave
+about +64.7 ps if it took its whole allowance. That figure is an estimate,
+because the term's derate and depth only show on the ECO's own wires.
+
+Before layout we compared the two revisions on synthesized netlists. The top
+was synthesized by the project's synthesis script at seeds 0, 1 and 2, from the frozen RTL and from the frozen RTL with
 the ECO patches, and each netlist was timed at SS in functional mode with
 ideal clocks and no wires. The loop figure is the worst of the three path
 groups.
@@ -1429,11 +1435,16 @@ groups.
      - +268.4, +22.6, +181.9
      - +22.6
 
-Paths from ``result_dropped_q`` read +175.4 to +197.9 ps, and the paths into
-it, through the popcount behind the lane ports, +509.7 ps or more. These
-figures come before repair and without wires, so they show only that the new
-term adds no depth to the loop. The ECO revision's own loop report on
-extracted wires decides.
+Of the two sides that join in the ring term, the side of ``rel + D`` is the
+critical one. Its worst paths start at ``stage3_release_count`` (+153.6 to
++209.4 ps) and at ``result_dropped_q`` (+175.4 to +197.9 ps), against +210.6
+to +268.4 ps for the paths from S through the decode. The paths into
+``result_dropped_q``, through the popcount behind the lane ports, read
++509.7 ps or more. The worst path of the ECO loop is the S update itself
+(into S, +22.6 to +79.7 ps), and it starts at the compactor's read row, which
+decides the drain. These figures come from synthesized netlists before repair
+and without wires, so they show only that the new term adds no depth to the
+loop. The ECO revision's own loop report on extracted wires decides.
 
 A dropped result decides an advance only while the ring is full, and the
 drain is then waiting on credits, so the cycle that it saves seldom reaches
@@ -1459,9 +1470,13 @@ Statistics
      - results dropped
    * - ``STAT_PAIRS``, ``STAT_VISITS``
      - as in the base revision, with the same values for the same domain
-   * - ``STAT_ISSUE_SPAN``, ``STAT_BUILD_CYCLES``
-     - as in the base revision, but the values can be lower where the base
-       revision held advances on the ring term
+   * - ``STAT_ISSUE_SPAN``
+     - as in the base revision, but can be lower where the base revision held
+       an advance on the ring term
+   * - ``STAT_BUILD_CYCLES``
+     - as in the base revision, but can be lower where the base revision held
+       an advance on the ring term, and wherever the list port waits on
+       credits, because the ECO list has fewer beats
 
 For one domain, ``STAT_ENTRIES + STAT_EMPTY`` of the ECO revision equals the
 base revision's ``STAT_ENTRIES``, unless a counter stopped at its highest
@@ -1470,35 +1485,50 @@ value.
 DROPPED flag
 ~~~~~~~~~~~~
 
-DROPPED is bit 5 of ``STATUS``, which is free in the base revision. It lives
-like DONE and LOAD_ERROR. It is cleared by an accepted START and set at the
-build's done event when that build's dropped count (its ``STAT_EMPTY``) is
-not 0. So it describes the last build, as the statistics do. We chose this
-over write-one-to-clear because it keeps ``STATUS`` read-only (a write there
-is still ignored with ``apb_pslverr``), needs no write path, and has no
-set-against-clear case of its own. Software reads it with DONE.
+DROPPED is bit 5 of ``STATUS``, which is free in the base revision. It is set
+at the done event of every build that dropped at least one result (its
+``STAT_EMPTY`` is not 0), stays set through later builds, and is cleared only
+by software or by ``presetn``. START leaves it alone, so after several builds
+it tells software that one of them dropped a result, while ``STAT_EMPTY``
+still describes the last build.
+
+Software clears the flag by writing ``STATUS`` with bit 5 set
+(write-one-to-clear). In the base revision a write to ``STATUS`` is ignored
+with ``apb_pslverr``. In the ECO revision every write to ``STATUS`` completes
+without ``apb_pslverr``, at any time (also while BUSY or CORE_RESET is set),
+and its only effect is the clear when bit 5 is 1. Every other register and
+response is as in the base revision. The clear costs a decode of the address
+and one data bit on the write path the register file already has.
+
+The flag's own register gives the set priority over the clear, so a drop is
+never lost to a clear in the same cycle. START and a clear are both writes,
+so they never meet in one cycle.
 
 .. list-table:: DROPPED
    :header-rows: 1
 
    * - event
      - outcome
-   * - done event of a build with ``STAT_EMPTY`` not 0
+   * - done event of a build with ``STAT_EMPTY`` not 0 (also when it stopped at its highest value)
      - DROPPED is 1 from the same ``pclk`` edge as DONE
    * - done event of a build with no dropped result, or of a refused domain
-     - DROPPED stays 0
+     - DROPPED keeps its value
    * - accepted START
-     - DROPPED is 0 from the end of the access cycle, with DONE, LOAD_ERROR and ABORTED
-   * - accepted START and a done event in one ``pclk`` cycle
-     - cannot happen, because BUSY covers a done toggle still in the synchronizer and START is refused while BUSY; the register gives START priority, as it does for DONE
+     - DROPPED keeps its value
+   * - write to ``STATUS`` with bit 5 set
+     - DROPPED is 0 from the end of the access cycle, no ``apb_pslverr``
+   * - write to ``STATUS`` with bit 5 clear
+     - no effect, no ``apb_pslverr``
+   * - clear whose access cycle is the cycle of a done event that sets DROPPED
+     - DROPPED is 1 (the set wins)
+   * - read whose setup cycle is the cycle of that done event
+     - returns DROPPED and DONE as they were before the event; the next read returns both set
    * - ``presetn``
-     - DROPPED is 0 during the reset and after it; a build that ends after ``presetn`` ends sets it as usual
+     - DROPPED is 0 during the reset and after it; a build whose DONE is set at edge 2 after ``presetn`` rises or later sets it as usual
    * - ``rst_n`` alone
-     - DROPPED keeps its value; the aborted build has no done event, so it never sets DROPPED, and START had cleared it
+     - DROPPED keeps its value; the aborted build has no done event, so it does not set DROPPED even if it dropped results before the reset
    * - ``rst_n`` while a build's end is still crossing to ``pclk``
-     - DONE is lost and DROPPED is not set
-   * - ``STAT_EMPTY`` stopped at its highest value
-     - DROPPED is 1
+     - DONE is lost, and that build does not set DROPPED
 
 The flag crosses to ``pclk`` through the held results word. ``plb_regs``
 sets it at the done event from ``held_empty != 0``, just as LOAD_ERROR comes
@@ -1543,7 +1573,11 @@ The model has an ECO mode (``--eco`` on ``plb_model.py`` and
 ``gen_cases.py``). In that mode the compactor writes only kept results,
 counts the dropped ones and hands D to the dispatcher in the same cycle, and
 the dispatcher's ring term and S take D as in the table above. The status
-word of a case carries DROPPED (bit 5). ``gen_cases.py --eco`` writes the ECO
+word of a case carries DROPPED (bit 5) as the build sets it, that is, the
+``STATUS`` that software reads after the build when DROPPED was clear at its
+START. Because the flag is sticky, a testbench that runs cases back to back
+without clearing it expects the OR of the earlier builds' DROPPED with the
+case's word. ``gen_cases.py --eco`` writes the ECO
 revision's expected lists, and it checks every case against the brute-force
 reference as before, and also that no listed entry has a zero mask and that
 the ECO entry and empty counts add up to the base revision's entry count.
@@ -1577,15 +1611,16 @@ area. The difference between the revisions is the logic that the ECO adds.
      - 20
    * - ``plb_regs``
      - 1,685
-     - 1,692
-     - 7 (1)
+     - 1,700
+     - 15 (1)
    * - total
      -
      -
-     - 125 (4)
+     - 133 (4)
 
-With repair and hold buffers and the cells that legalization moves, which we
-estimate at 50, the ECO comes to about 175 of the 250 cells. The whole top,
+The register file's share includes the write-one-to-clear decode of
+``STATUS``. With repair and hold buffers and the cells that legalization
+moves, which we estimate at 50, the ECO comes to about 183 of the 250 cells. The whole top,
 synthesized for timing at seeds 0, 1 and 2, has 36,014, 36,056 and 36,180
 cells in the base revision and 36,096, 36,237 and 36,368 in the ECO revision.
 Those builds remap the whole top, and the base builds alone spread over 166
