@@ -1406,9 +1406,9 @@ about +64.7 ps if it took its whole allowance. That figure is an estimate,
 because the term's derate and depth only show on the ECO's own wires.
 
 Before layout we compared the two revisions on synthesized netlists. The top
-was synthesized by the project's synthesis script at seeds 0, 1 and 2, from the frozen RTL and from the frozen RTL with
-the ECO patches, and each netlist was timed at SS in functional mode with
-ideal clocks and no wires. The loop figure is the worst of the three path
+was synthesized by the project's synthesis script at seeds 0, 1 and 2, from
+the frozen RTL and from the frozen RTL with the ECO patches, and each netlist
+was timed at SS in functional mode with ideal clocks and no wires. The loop figure is the worst of the three path
 groups.
 
 .. list-table:: List loop slack before layout (ps)
@@ -1445,6 +1445,13 @@ to +268.4 ps for the paths from S through the decode. The paths into
 decides the drain. These figures come from synthesized netlists before repair
 and without wires, so they show only that the new term adds no depth to the
 loop. The ECO revision's own loop report on extracted wires decides.
+
+The table and these figures come from the patches in which START cleared
+DROPPED. The write-one-to-clear flag changes only the register file on
+``pclk``, and the top synthesized with it at seed 0 reads +241.1 ps from S,
++65.2 ps into S and +161.2 ps to the bounds read (loop +65.2 ps), with
++192.6 ps from ``stage3_release_count`` and +190.2 ps from
+``result_dropped_q``.
 
 A dropped result decides an advance only while the ring is full, and the
 drain is then waiting on credits, so the cycle that it saves seldom reaches
@@ -1622,7 +1629,8 @@ The register file's share includes the write-one-to-clear decode of
 ``STATUS``. With repair and hold buffers and the cells that legalization
 moves, which we estimate at 50, the ECO comes to about 183 of the 250 cells. The whole top,
 synthesized for timing at seeds 0, 1 and 2, has 36,014, 36,056 and 36,180
-cells in the base revision and 36,096, 36,237 and 36,368 in the ECO revision.
-Those builds remap the whole top, and the base builds alone spread over 166
+cells in the base revision and 36,096, 36,237 and 36,368 in the ECO revision
+with DROPPED cleared by START. With the write-one-to-clear flag the ECO
+revision at seed 0 has 36,164 cells, 150 more than the base. Those builds remap the whole top, and the base builds alone spread over 166
 cells, so the unit builds are the better measure of what the ECO adds.
 

@@ -164,7 +164,7 @@
          compactor.push_tags(issues)
          lane_issue = {lane: survivor for lane, survivor in issues}
          for lane in lanes:
-@@ -1100,14 +1120,16 @@
+@@ -1100,14 +1120,18 @@
      result.load_end = control.load_end
      result.end = end
      result.refused = False
@@ -174,6 +174,8 @@
          result.entries = []
      else:
 -        result.stats = [STATUS_DONE, 0, dispatcher.pairs, compactor.entries, compactor.empty,
++        # DROPPED as this build sets it. The flag is sticky, so STATUS also
++        # carries it from earlier builds until software clears it.
 +        status = STATUS_DONE | (STATUS_DROPPED if eco and compactor.empty else 0)
 +        result.stats = [status, 0, dispatcher.pairs, compactor.entries, compactor.empty,
                          min(dispatcher.visits, COUNTER_MAX), dispatcher.issue_span(), len(result.beats)]
@@ -183,7 +185,7 @@
      result.dispatcher = dispatcher
      result.compactor = compactor
      result.stimulus_done = stimulus.index == len(beats)
-@@ -1188,11 +1210,12 @@
+@@ -1188,11 +1212,12 @@
      parser.add_argument("--testers", type=int, help="lane testers (default: the shipped value)")
      parser.add_argument("--trace", action="store_true", help="print a line a cycle")
      parser.add_argument("--check", action="store_true", help="compare against the case's files")
@@ -365,7 +367,7 @@
  
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -32,6 +32,15 @@
+@@ -32,6 +32,17 @@
  ``--check`` compares the run with the case's files. The TESTERS value is read
  from ``plb_pkg::LANE_TESTERS`` unless ``--testers`` is given.
  
@@ -377,6 +379,8 @@
 +The ECO revision adds two cases. In ``full_row`` the kept entries fill their
 +last row with a dropped result after them, and in ``ring_drop`` the ring fills
 +behind a stalled receiver while dropped results decide some of the advances.
++The status word of an ECO case carries DROPPED as the build sets it, which is
++what ``STATUS`` reads when the flag was clear at the build's START.
 +
  The model checks the plan's own guarantees as it runs. A lane fails when its
  i-buffer holds another cluster or changes during a test. A queue fails when it

@@ -246,29 +246,50 @@
  
    // START RANGE CHECK
    logic [4:0]  grid_x;
-@@ -277,12 +278,14 @@
-       done <= 1'b0;
-       load_error <= 1'b0;
-       aborted <= 1'b0;
-+      dropped <= 1'b0;
-     end else if (start_accept) begin
-       start_toggle <= !start_toggle;
-       start_pending <= 1'b1;
-       done <= 1'b0;
-       load_error <= 1'b0;
-       aborted <= 1'b0;
-+      dropped <= 1'b0;
-     end else begin
-       if (core_reset || done_event) begin
-         start_pending <= 1'b0;
-@@ -293,6 +296,7 @@
-       if (done_event) begin
-         done <= 1'b1;
-         load_error <= held_error_cause != 5'd0;
-+        dropped <= held_empty != 20'd0;
-       end
+@@ -161,7 +162,10 @@
+     case (paddr)
+       ADDRESS_ID: read_value = BLOCK_ID;
+       ADDRESS_CTRL: read_only = 1'b0;
+-      ADDRESS_STATUS: read_value = status;
++      ADDRESS_STATUS: begin
++        read_only = 1'b0;
++        read_value = status;
++      end
+       ADDRESS_ERROR_CAUSE: read_value = {27'd0, error_cause};
+       ADDRESS_GRID: begin
+         read_only = 1'b0;
+@@ -199,7 +203,7 @@
+   logic write_refused;
+ 
+   assign start_request = (paddr == ADDRESS_CTRL) && pwdata[0];
+-  assign configuration_write = !read_only && (paddr != ADDRESS_CTRL);
++  assign configuration_write = !read_only && (paddr != ADDRESS_CTRL) && (paddr != ADDRESS_STATUS);
+ 
+   always_comb begin
+     write_refused = 1'b0;
+@@ -297,6 +301,22 @@
      end
    end
+ 
++  // DROPPED FLAG
++  // START leaves the flag alone, and a set wins over a clear in the same
++  // cycle, so that no dropped result goes unreported.
++  logic dropped_clear;
++  assign dropped_clear = write_commit && (paddr == ADDRESS_STATUS) && pwdata[5];
++
++  always_ff @(posedge pclk) begin
++    if (!presetn) begin
++      dropped <= 1'b0;
++    end else if (done_event && held_empty != 20'd0) begin
++      dropped <= 1'b1;
++    end else if (dropped_clear) begin
++      dropped <= 1'b0;
++    end
++  end
++
+   // RESULTS OF THE LAST BUILD
+   always_ff @(posedge pclk) begin
+     if (!presetn) begin
 --- a/rtl/plb_top.sv
 +++ b/rtl/plb_top.sv
 @@ -150,6 +150,7 @@
