@@ -349,8 +349,9 @@ Resets
      - 40 ns
      - returns every register to its reset value and holds ``apb_pready`` low; a running build finishes on its captured configuration, BUSY follows it through the busy level, and its end is reported as usual if DONE is set at edge 2 after ``presetn`` rises or later
 
-After either reset ends, the first access in the next cycle of its clock is
-served normally. After ``rst_n`` ends, ``ld_tready`` stays low until a START.
+After either reset ends, an access in its first cycles is served as the
+release timing below gives: an APB access waits until the register file has
+left reset, and a load-stream beat waits for ``ld_tready``. After ``rst_n`` ends, ``ld_tready`` stays low until a START.
 A reset of one domain never fires a START or a done event in the other. Both
 resets must be asserted together at power-up.
 
