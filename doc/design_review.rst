@@ -132,6 +132,48 @@ Second review
      - START is refused while a build runs, and a build ends with its ``lst_last`` beat, so the ring holds one list at a time. A closed partial row counts four slots.
      - bench runs ``apb`` and ``starve``
 
+Signed-off base revision
+------------------------
+
+The base revision as first signed off was read again against the
+requirements. The rows give the case, its fix and the test or run that shows
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - A write of ``RLIST`` whose setup cycle is the one in which ``presetn`` rises completes with ``apb_pready`` high and no ``apb_pslverr``, while the register file is still in reset behind its synchronizer, and ``RLIST`` keeps its reset value.
+     - serious
+     - ``apb_pready`` is held low until the register file leaves reset (edge 2 after ``presetn`` rises), so such an access waits and then completes normally. An access held in its access phase through the reset completes at edge 2. The interface notes give the table (section Release timing).
+     - bench run ``reset_apb``: a write and a read with their setup in each of cycles 0 to 3 and accesses held through ``presetn``, with the edge of ``apb_pready`` and the values read back; the APB bypass's ``test_mode`` stuck-1 mutant is now caught
+   * - B2
+     - The interface notes said that credits returned before the first START after a core reset are counted, but ``crd_return`` is sampled by a register that the synchronized core reset holds, so a pulse in the synchronizer's cycles is dropped.
+     - minor
+     - No RTL change. The notes state that a pulse in cycle 0 or 1 after ``rst_n`` rises is dropped and every later pulse is counted.
+     - bench run ``reset_core``: one pulse in each of cycles 0 to 3 after ``rst_n``, each shown counted or not by a build on four held-back credits
+   * - B3
+     - The targets table gave synthesized cells against the requirements' placed cells, and the plan still gave the top 18,000 own cells.
+     - serious
+     - The README and the plan give placed and synthesized cells at every level with their run, the top's synthesized cells by unit, and the growth in layout by kind.
+     - ``make cells`` on the final layouts (``build/<level>/reports/cells.txt``)
+   * - B4
+     - The routed top held 9,452 hold buffers and each lane 1,538, most of them on SRAM inputs, because repair aimed at 33 ps of margin there with chains of the smallest buffers and the SRAMs were clocked after their registers.
+     - serious
+     - Hold repair uses the kit's delay cells, a 5 ps margin and the SDC's uncertainty at the SRAM pins, and the cluster, exclusion and bounds memories are clocked one tree level early. Top 5,473 and lane 724 hold buffers, both levels signed off, list loop +167.5 ps.
+     - run record *Hold buffers at both levels*; sign-off of both levels
+   * - B5
+     - The top's run counts 12 exceptions and 3,002 excepted endpoints that no document listed.
+     - minor
+     - The integration notes list every exception of both levels with its SDC line, endpoints, reason and what backs it.
+     - sign-off's exceptions check; endpoint counts in the integration notes (section Timing exceptions)
+
 ECO revision
 ------------
 
