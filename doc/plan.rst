@@ -31,14 +31,14 @@ Levels and units
    * - top
      - ``plb_top``
      - 1
-     - 36,038
-     - 55,662
+     - 35,998
+     - 51,313
      - 12
    * - lane partition
      - ``plb_lane``
      - ``u_lane_0`` to ``u_lane_3``
      - 14,745 each
-     - 17,205 each
+     - 16,390 each
      - 3 each
 
 The cell counts are measured at TESTERS = 8 and leave out taps and fill (see
@@ -649,11 +649,12 @@ fit in about 810 ps.
 Cell counts
 -----------
 
-We count cells on the layouts built at commit ``ad3ae0c``: the lane after
-fill and the top after its last repair stage. Synthesized counts come from the
-flat netlists that layout starts from. Placed counts leave out taps and fill,
-which are given apart, and macros. The cell report (``make cells``, written to
-``reports/cells.txt`` of each level) gives the split by kind.
+We count cells on the final base layouts, built from commit ``b5d814d``, whose
+layout is that of commit ``7afcf43``: the lane after fill and the top after its
+last repair stage. Synthesized counts come from the flat netlists that layout
+starts from. Placed counts leave out taps and fill, which are given apart, and
+macros. Every figure of this section but the split by unit comes from the cell
+report (``make cells``, written to ``reports/cells.txt`` of each level).
 
 .. list-table::
    :header-rows: 1
@@ -666,36 +667,41 @@ which are given apart, and macros. The cell report (``make cells``, written to
      - macros
    * - lane, each
      - 14,745
-     - 17,205
+     - 16,390
      - 1,230
-     - 133,703
+     - 136,360
      - 3
    * - top, own
-     - 36,038
-     - 55,662
+     - 35,998
+     - 51,313
      - 4,030
-     - 354,837
+     - 370,762
      - 12 and 4 lanes
    * - all levels (top and four lanes)
-     - 95,018
-     - 124,482
+     - 94,978
+     - 116,873
      - 8,950
-     - 889,649
+     - 916,202
      - 24
 
 The requirements' figure of about 94,000 placed cells matches the synthesized
-total only. Placed, the design holds 124,482 cells, 32% more.
+total only. Placed, the design holds 116,873 cells, 24% more. The layouts of
+commit ``ad3ae0c``, before hold repair was reworked (run record *Hold buffers
+at both levels*), held 124,482, 32% more.
 
 Top by unit
 ~~~~~~~~~~~
 
 The flat netlist names few combinational cells by their unit, so the split
-below comes from a hierarchical synthesis of the frozen RTL (commit
-``ad3ae0c``) with the production settings. In the first column, logic is
-optimized across the unit borders and then grouped back into the units, which
-keeps the total within 0.3% of the flat netlist. The cells left at the top are
-mostly inverters on unit borders (1,324 of 1,863), which the grouping gives to
-no unit. The second column builds every unit apart, with nothing optimized
+below comes from a hierarchical synthesis of the RTL of commit ``ad3ae0c``
+with the production settings. Only ``plb_regs`` has changed since (commit
+``77e2eb6``, see *RTL freeze*), and the flat netlist went from 36,038 to 35,998
+cells. Grouped again on the RTL of commit ``77e2eb6``, the sum of units rose by
+64 cells (0.2%) and ``plb_regs`` by 4. In the first column, logic is optimized
+across the unit borders and then grouped back into the units, which keeps the
+total within 0.3% of the flat netlist. The cells left at the top are mostly
+inverters on unit borders (1,324 of 1,863), which the grouping gives to no
+unit. The second column builds every unit apart, with nothing optimized
 across its borders.
 
 .. list-table::
@@ -773,7 +779,7 @@ across its borders.
      - 35,951
      - 9,178
      - 37,119
-   * - flat netlist
+   * - flat netlist, commit ``ad3ae0c``
      - 36,038
      - 9,178
      - 36,038
@@ -807,40 +813,40 @@ another name must match one of the prefixes below or the report fails.
      - top
    * - synthesized, in the netlist
      - 14,745
-     - 36,038
+     - 35,998
    * - synthesized, removed in layout
-     - 132
-     - 351
+     - 159
+     - 698
    * - synthesized, unchanged
-     - 7,409
-     - 17,899
+     - 7,438
+     - 17,285
    * - synthesized, resized or threshold swapped
-     - 4,664
-     - 8,614
+     - 4,608
+     - 8,841
    * - synthesized, swapped to a scan flop
      - 2,540
      - 9,174
    * - timing repair buffers (``rebuffer``, ``split``)
-     - 122
-     - 7,600
-   * - timing repair inverters (``rebuffer``)
-     - 359
+     - 120
+     - 7,201
+   * - timing repair inverters (``rebuffer``, ``split``)
+     - 364
      - 0
    * - logic rebuilt by timing repair (``remap``)
-     - 110
-     - 396
+     - 133
+     - 858
    * - hold buffers (``hold``)
-     - 1,538
-     - 9,452
-   * - design-rule buffers (``load_slew``, ``max_length``)
+     - 724
+     - 5,473
+   * - design-rule buffers (``load_slew``, ``max_length``, ``max_cap``, ``wire``)
      - 0
-     - 1,022
+     - 946
    * - port buffers (``input``, ``output``)
      - 372
-     - 603
+     - 584
    * - clock tree buffers (``clkbuf``)
      - 91
-     - 443
+     - 492
    * - SRAM clock buffers (``sram_clock``)
      - 0
      - 16
@@ -851,17 +857,18 @@ another name must match one of the prefixes below or the report fails.
      - 0
      - 443
    * - placed
-     - 17,205
-     - 55,662
+     - 16,390
+     - 51,313
    * - added in layout
-     - 2,592
-     - 19,975
+     - 1,804
+     - 16,013
    * - placed over synthesized
-     - 1.17
-     - 1.54
+     - 1.11
+     - 1.43
 
-At the top, hold buffers and timing repair buffers make up 17,052 of the
-19,975 cells added.
+At the top, hold buffers and timing repair buffers make up 12,674 of the
+16,013 cells added. On the layouts of commit ``ad3ae0c`` the top added 19,975
+cells, 9,452 of them hold buffers, and each lane 2,592, with 1,538 hold buffers.
 
 Each hold buffer is followed forward through buffers to the pins its chain
 ends on. Where a chain ends on pins of several kinds, it takes the first of:
@@ -874,41 +881,47 @@ macro pin, output port, clock gate, register, logic.
      - lane
      - top
    * - ``fakeram_256x64`` address, write data, write enable
-     - 30, 369, 0
-     - 12, 922, 2
+     - 22, 277, 0
+     - 0, 184, 0
    * - ``fakeram_256x128`` address, write data, write enable
      -
-     - 53, 414, 2
+     - 8, 85, 1
    * - ``fakeram7_64x256`` address, write data
      -
-     - 14, 3,093
+     - 0, 301
    * - ``fakeram7_256x32`` address, chip enable, write data, write enable
      -
-     - 32, 2, 77, 8
+     - 20, 2, 19, 5
    * - ``fakeregfile_128x64`` read address, read enable, write address, write data, write enable
      -
-     - 46, 3, 41, 200, 2
+     - 20, 5, 36, 23, 2
    * - lane ports
      -
      - 0
    * - register D
-     - 718
-     - 1,959
+     - 225
+     - 1,412
    * - register SI
-     - 249
-     - 2,176
+     - 145
+     - 2,024
    * - clock gate enable
      - 0
-     - 2
+     - 0
    * - logic
-     - 172
-     - 392
+     - 55
+     - 1,326
    * - output port
      - 0
      - 0
+   * - total
+     - 724
+     - 5,473
 
-The bounds memories' write data alone take 3,093 hold buffers, a third of the
-top's.
+SRAM inputs take 711 of the top's hold buffers and 299 of the lane's, against
+4,923 and 399 on the layouts of commit ``ad3ae0c``, where the bounds memories'
+write data alone took 3,093. The largest group at the top is now the scan
+inputs. The chains are stitched by location before the clock tree exists, so
+neighbours in a chain can sit on different clock-gate branches.
 
 RTL freeze
 ----------
@@ -950,6 +963,13 @@ The die adds a 0.54 um ring on every side.
      - 9,654.2
      - 376.06 x 188.19 um, 70,770 um2
      - 377.14 x 189.27 um, 71,380 um2
+
+One RTL change came after sign-off of the base revision. Commit ``77e2eb6``
+holds ``apb_pready`` low in ``plb_regs`` until the register file leaves reset,
+because an access set up in the cycle in which ``presetn`` rose completed while
+the register file was still in reset, and a write was lost without
+``apb_pslverr`` (design review, *Signed-off base revision*, case B1). The top's
+flat netlist went from 36,038 to 35,998 cells, and the outlines were kept.
 
 Module ports
 ------------
