@@ -133,30 +133,7 @@ top-check: $(BUILD)/plb_top/6_detail_place.def
 clean-lane:
 	rm -rf $(BUILD)/plb_lane
 
-# HAND-OFF VIEWS
-# Each level's GDS, abstract, timing view at every corner, netlist, extracted
-# wires and constraints, from its last stage.
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff top-abstract
-handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level))
-
-top-abstract: $(BUILD)/plb_top/views/plb_top.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/plb_top/views/plb_top_$(corner).lib)
-
-define HANDOFF_RULES
-$(BUILD)/$(1)/views/$(1).spef: $(BUILD)/$(1)/$($(1)_ABSTRACT_STAGE).odb flow/spef.tcl
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_STAGE=$($(1)_ABSTRACT_STAGE) \
-	$(RUN_LAYOUT) flow/spef.tcl > $(BUILD)/$(1)/logs/spef.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/spef.log; exit 1)
-
-$(HANDOFF)/$(1): $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/views/$(1).lef \
-  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(BUILD)/$(1)/views/$(1).spef $($(1)_SDC_ALL)
-	rm -rf $$@
-	mkdir -p $$@
-	cp $$^ $$@/
-	cp $(BUILD)/$(1)/$($(1)_ABSTRACT_STAGE).v $$@/$(1).v
-endef
-$(foreach level,$(LEVELS),$(eval $(call HANDOFF_RULES,$(level))))
-
+include flow/handoff.mk
 include flow/plb_top/plb_top.mk
 include flow/cells.mk
 include checks.mk

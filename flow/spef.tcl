@@ -1,12 +1,11 @@
 source flow/common.tcl
+set corner $env(VIEW_CORNER)
 
-# One set of extraction rules serves every corner, so one file is written.
+# The kit's extraction rules hold a single model, so the files of the three
+# corners carry the same resistance and capacitance.
 read_db $build/$env(ABSTRACT_STAGE).odb
-read_libraries SS
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_wire_values
+read_libraries $corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
 file mkdir $build/views
-write_spef $build/views/$top.spef
+write_spef $build/views/${top}_$corner.spef
