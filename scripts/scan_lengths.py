@@ -35,10 +35,10 @@ def chain_settings(level):
     return chains
 
 
-def stitched(build, level):
+def stitched(build, level, path=None):
     """Flops of each chain, as stitching listed them."""
     counts = {}
-    path = os.path.join(build, level, "scan_chains.txt")
+    path = path or os.path.join(build, level, "scan_chains.txt")
     for line in open(path):
         fields = line.split(None, 1)
         if len(fields) != 2 or not fields[0].isdigit():
@@ -54,9 +54,9 @@ def master_of(netlist, instance):
     return match.group(1)
 
 
-def lengths(build, level, netlist):
+def lengths(build, level, netlist, chains=None):
     """Length of each chain of a level, counting the block chains that it passes first."""
-    own = stitched(build, level)
+    own = stitched(build, level, chains)
     result = []
     for index, (scan_in, segments) in enumerate(chain_settings(level)):
         length = own.get(index, 0)
@@ -76,10 +76,11 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--netlist", required=True, help="the stitched netlist, to name the blocks that chains pass")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--chains", help="the level's own chain list (default: BUILD/LEVEL/scan_chains.txt)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    found = lengths(args.build, args.level, args.netlist)
+    found = lengths(args.build, args.level, args.netlist, args.chains)
     if not found or min(found) < 1:
         print(f"scan: a chain of {args.level} has no flop: {found}")
         return 1
