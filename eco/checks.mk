@@ -1,7 +1,7 @@
 # PATHS
 ECO_CHECKS := $(BUILD)/own_checks_eco
 ECO_DB ?= $(BUILD)/plb_top_eco
-ECO_STAGE ?= e7_fill
+ECO_FINAL_STAGE ?= e7_fill
 ECO_BASE ?= $(BUILD)/plb_top
 ECO_BASE_STAGE ?= 11_repair
 ECO_SOURCE_STAMP ?= $(ECO)/source.done
@@ -9,7 +9,7 @@ ECO_LANE_DB ?= $(BUILD)/plb_lane
 ECO_LANE_STAGE ?= $(plb_lane_ABSTRACT_STAGE)
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/plb_top_eco
 
-ECO_DEF := $(ECO_DB)/$(ECO_STAGE).def
+ECO_DEF := $(ECO_DB)/$(ECO_FINAL_STAGE).def
 ECO_CHAINS := $(ECO_DB)/scan_chains.txt
 
 .PHONY: eco-own-checks eco-four-state eco-four-state-lane eco-four-state-top eco-scan eco-slvt eco-floorplan \
@@ -24,7 +24,7 @@ eco-own-checks: eco-four-state eco-four-state-lane eco-four-state-top eco-scan e
 eco_rtl = $(addprefix $(ECO_SOURCE)/,$(call design_files,$(ECO_SOURCE)/design.json))
 ECO_MACRO_MODELS = $(foreach macro,$(plb_top_MACROS),$(ECO_SOURCE)/macros/$(macro).v)
 
-$(ECO_CHECKS)/netlists/plb_top.v: $(ECO_DB)/$(ECO_STAGE).v
+$(ECO_CHECKS)/netlists/plb_top.v: $(ECO_DB)/$(ECO_FINAL_STAGE).v
 	@mkdir -p $(@D)
 	sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' $< > $@
 
@@ -76,7 +76,7 @@ eco-four-state-top: $(ECO_SOURCE_STAMP) $(ECO_NETLISTS)
 # stage listed, with the new flops in their chains.
 eco-scan: $(ECO_SOURCE_STAMP) $(ECO_NETLISTS) $(ECO_CHAINS)
 	@mkdir -p $(ECO_CHECKS)/scan
-	$(PYTHON) scripts/scan_lengths.py --level plb_top --netlist $(ECO_DB)/$(ECO_STAGE).v --build $(BUILD) \
+	$(PYTHON) scripts/scan_lengths.py --level plb_top --netlist $(ECO_DB)/$(ECO_FINAL_STAGE).v --build $(BUILD) \
 	  --chains $(ECO_CHAINS) --out $(ECO_CHECKS)/scan/lengths.f || { echo "$@: FAIL"; exit 1; }
 	$(call eco_bench,$@,scan,scan_top_tb,$(ECO_NETLISTS) $(ECO_MACRO_MODELS) $(KIT_MODELS) \
 	  $(ECO_SOURCE)/$(SCAN_CHECK) $(ECO_SOURCE)/tests/scan_top_tb.sv,SIMULATE_NETLIST,$(ECO_CHECKS)/scan/lengths.f,SCAN PASS)
