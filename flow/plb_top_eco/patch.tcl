@@ -82,6 +82,31 @@ foreach fields $lines {
   incr rewired
 }
 
+# INNER NETS
+# Every load of a net that takes a new driver moves to the new net.
+set moved 0
+foreach fields $lines {
+  lassign $fields kind name net_kind net_name
+  if {$kind ne "move"} continue
+  set old [$block findNet $name]
+  if {$old eq "NULL"} {
+    error "patch: net $name is not in the routed design"
+  }
+  set net [patch_net $net_kind $net_name]
+  foreach term [$old getITerms] {
+    if {[$term isOutputSignal]} continue
+    $term disconnect
+    $term connect $net
+  }
+  foreach port [$old getBTerms] {
+    $port disconnect
+    $port connect $net
+  }
+  mark_touched $old
+  lappend dead $name
+  incr moved
+}
+
 # SWEEP
 # Logic left without a load goes, and so, in turn, does the logic behind it.
 set removed {}
@@ -143,6 +168,6 @@ while {[llength $dead]} {
 set handle [open $build/removed_cells.txt w]
 puts $handle [join $removed \n]
 close $handle
-puts "patch: $added cells and $flops registers added, $rewired end points rewired, [llength $removed] dead cells removed"
+puts "patch: $added cells and $flops registers added, $moved nets given new drivers, $rewired end points rewired, [llength $removed] dead cells removed"
 
 save_stage e2_patch

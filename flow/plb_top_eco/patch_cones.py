@@ -22,6 +22,7 @@ import re
 import subprocess
 import sys
 from collections import Counter, defaultdict
+from concurrent.futures import ThreadPoolExecutor
 
 # PATTERNS
 # Half the patterns draw each source at one half, a quarter at one eighth and
@@ -222,8 +223,7 @@ class Design:
         self.cells = cells
         self.ports = {}
         self.instances = {}
-        self.driver = {}
-        self.loads = defaultdict(list)
+        self.registers = registers
         instance = None
         with open(path) as handle:
             for line in handle:
@@ -233,29 +233,38 @@ class Design:
                     if direction in ("INOUT",):
                         continue
                     self.ports[name] = (direction, net)
-                    if net != "-":
-                        if direction == "INPUT":
-                            self.driver[net] = ("PORT", name)
-                        else:
-                            self.loads[net].append(("PORT", name))
                 elif fields[0] == "I":
                     instance = Instance(*fields[1:7])
                     self.instances[instance.name] = instance
                 elif fields[0] == "P":
                     pin, direction, net = fields[1:4]
                     instance.pins[pin] = (direction, net)
-                    if net == "-":
-                        continue
-                    if direction == "OUTPUT":
-                        self.driver[net] = (instance.name, pin)
-                    else:
-                        self.loads[net].append((instance.name, pin))
+        self.connect()
+
+    def connect(self):
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, (direction, net) in self.ports.items():
+            if net == "-":
+                continue
+            if direction == "INPUT":
+                self.driver[net] = ("PORT", name)
+            else:
+                self.loads[net].append(("PORT", name))
+        for instance in self.instances.values():
+            for pin, (direction, net) in instance.pins.items():
+                if net == "-":
+                    continue
+                if direction == "OUTPUT":
+                    self.driver[net] = (instance.name, pin)
+                else:
+                    self.loads[net].append((instance.name, pin))
         # Registers go by their RTL name; others by the instance name less its type tag.
         self.register_of = {}
         for instance in self.instances.values():
-            cell = cells.get(instance.master)
+            cell = self.cells.get(instance.master)
             if cell is not None and cell.sequential and not cell.clock_gate:
-                self.register_of[instance.name] = registers.get(instance.name, instance.name.split("$")[0])
+                self.register_of[instance.name] = self.registers.get(instance.name, instance.name.split("$")[0])
         self.instance_of = {name: instance for instance, name in self.register_of.items()}
         self.values = {}
 
@@ -373,12 +382,20 @@ class Design:
 
 
 # PROOF
-def smt_cone(design, net, prefix, sources, declarations, definitions, names):
-    """Defines a net and its fan-in for the solver; returns the net's name there."""
+def smt_cone(design, net, prefix, sources, declarations, definitions, names, replaced=None):
+    """Defines a net and its fan-in for the solver; returns the net's name there.
+
+    replaced maps nets of this design to a (design, net, inverted) that drives them instead."""
     stack = [net]
     while stack:
         top = stack[-1]
         if (prefix, top) in names:
+            stack.pop()
+            continue
+        if replaced and top in replaced:
+            other, other_net, inverted = replaced[top]
+            name = smt_cone(other, other_net, "n", sources, declarations, definitions, names)
+            names[(prefix, top)] = f"(not {name})" if inverted else name
             stack.pop()
             continue
         key, inverted = design.source_key(top)
@@ -405,13 +422,13 @@ def smt_cone(design, net, prefix, sources, declarations, definitions, names):
     return names[(prefix, net)]
 
 
-def prove_equal(base, base_net, new, new_net, seconds=60):
+def prove_equal(base, base_net, new, new_net, seconds=30, replaced=None):
     """True if equal for all source values, else a counterexample, or None if the solver gave up."""
     sources = {}
     declarations = []
     definitions = []
     names = {}
-    left = smt_cone(base, base_net, "b", sources, declarations, definitions, names)
+    left = smt_cone(base, base_net, "b", sources, declarations, definitions, names, replaced)
     right = smt_cone(new, new_net, "n", sources, declarations, definitions, names)
     script = "\n".join(["(set-option :produce-models true)", *declarations, *definitions,
                         f"(assert (not (= {left} {right})))", "(check-sat)",
@@ -537,6 +554,7 @@ class Patch:
             if net in excluded or base.is_clock(net, buffers, clocks):
                 continue
             self.by_value[base.value(net)].append(net)
+        self.anchor = None
         self.net_ref = {}
         self.cell_done = {}
         self.cells = []
@@ -551,11 +569,20 @@ class Patch:
         return f"eco_{kind}_{self.counts[kind]}"
 
     def rank(self, net):
-        """Prefers nets away from ports and driven by logic other than buffers."""
+        """Prefers nets away from ports, then those driven nearest to the end point being patched."""
         driver = self.base.driver.get(net, ("PORT", ""))
         on_port = driver[0] == "PORT" or any(load[0] == "PORT" for load in self.base.loads[net])
-        buffered = driver[0] != "PORT" and re.match(self.buffers, self.base.instances[driver[0]].master) is not None
-        return (on_port, buffered, net)
+        distance = 0
+        if driver[0] != "PORT" and self.anchor is not None:
+            instance = self.base.instances[driver[0]]
+            distance = abs(instance.x - self.anchor[0]) + abs(instance.y - self.anchor[1])
+        return (on_port, distance, net)
+
+    def place_near(self, instance):
+        """Nets that the following copies reuse are taken near this instance of the routed design."""
+        self.anchor = None
+        if instance in self.base.instances:
+            self.anchor = (self.base.instances[instance].x, self.base.instances[instance].y)
 
     def match(self, value, support):
         candidates = [net for net in self.by_value.get(value, [])
@@ -645,6 +672,8 @@ class Rectifier:
         self.levels = {}
         self.tainted = set()
         self.cost_memo = {}
+        self.replaced = {}
+        self.counterexamples = []
 
     def level(self, net):
         if net in self.levels:
@@ -823,6 +852,22 @@ class Rectifier:
             if best is None:
                 continue
             cost, eco_net, inverted, value = best
+            # The solver confirms the fixed end points, and a counterexample
+            # becomes a pattern that the following candidates meet.
+            replaced = dict(self.replaced)
+            replaced[net] = (self.new, eco_net, inverted)
+            refuted = False
+            for point in fixed:
+                result = prove_equal(self.base, self.points[point], self.new, self.new_nets[point],
+                                     replaced=replaced)
+                if result is not True:
+                    refuted = True
+                    if isinstance(result, dict):
+                        self.counterexamples.append(result)
+                    break
+            if refuted:
+                continue
+            self.replaced = replaced
             values = self.simulate(net, value, order)
             # Commit: the routed design's values behind the net follow the new driver.
             self.base.values.update(values)
@@ -848,6 +893,151 @@ def sink_point(design, instance, pin, net, buffers):
     return instance, pin
 
 
+def compare(base, new, base_points, new_points, proved, unproved):
+    """End points of the new netlist that differ from the routed design's, and those it adds.
+
+    Random values miss a change that shows under rare conditions, such as one
+    address. End points that agree on every pattern but read other sources go
+    to the solver, and each counterexample becomes a pattern."""
+    for round in range(4):
+        changed = []
+        added = []
+        doubtful = []
+        new_support = {}
+        base_support = {}
+        for key, (instance, pin, net) in sorted(new_points.items()):
+            if key not in base_points:
+                added.append(key)
+                continue
+            base_net = base_points[key][2]
+            if new.value(net) != base.value(base_net):
+                changed.append(key)
+            elif key not in proved and \
+                    new.support(net, new_support) != base.support(base_net, base_support):
+                doubtful.append(key)
+        counterexamples = 0
+        for key in doubtful:
+            result = prove_equal(base, base_points[key][2], new, new_points[key][2])
+            if result is True:
+                proved.add(key)
+                continue
+            changed.append(key)
+            if result is None:
+                unproved.add(key)
+            elif counterexamples < 64:
+                add_pattern(result)
+                counterexamples += 1
+        print(f"patch: round {round + 1}, {len(doubtful)} end points sent to the solver, "
+              f"{counterexamples} counterexamples added as patterns")
+        if not counterexamples:
+            break
+        base.values = {}
+        new.values = {}
+    return sorted(changed), added
+
+
+def build_patch(base, new, base_points, new_points, changed, gate_changes, buffers, clocks, inverter):
+    """Inner nets to drive anew, then end points to rewire, and the cells that both take."""
+    points = {}
+    targets = {}
+    new_nets = {}
+    for key, (instance, pin, net) in base_points.items():
+        points[(instance, pin)] = net
+    for gate in base.instances:
+        cell = base.cell(gate)
+        if cell is not None and cell.clock_gate:
+            pin = next(iter(cell.enable_pins))
+            points[(gate, pin)] = base.instances[gate].pins[pin][1]
+    for key in changed:
+        instance, pin, _ = base_points[key]
+        targets[(instance, pin)] = new.value(new_points[key][2])
+        new_nets[(instance, pin)] = new_points[key][2]
+    for gate, net in gate_changes:
+        pin = next(iter(base.cell(gate).enable_pins))
+        targets[(gate, pin)] = new.value(net)
+        new_nets[(gate, pin)] = net
+    rectifier = Rectifier(base, new, points, targets, new_nets)
+    substitutions = rectifier.run(Patch(base, new, buffers, clocks, inverter))
+
+    # CONES
+    # Nets behind a new driver carry other values now, so no copied cone may end on them.
+    patch = Patch(base, new, buffers, clocks, inverter, frozenset(rectifier.tainted))
+    sinks = []
+    moves = []
+    for net, eco_net, inverted, fixed, _ in substitutions:
+        before = len(patch.cells)
+        patch.place_near(base.driver[net][0])
+        reference = patch.realize(eco_net)
+        if inverted:
+            output = patch.fresh("net")
+            name = patch.fresh("cell")
+            patch.cells.append((name, patch.inverter))
+            patch.pins.append((name, "A", reference))
+            patch.pins.append((name, "Y", ("new", output)))
+            reference = ("new", output)
+        moves.append((net, reference))
+        print(f"patch: net {net} driven anew for {fixed} end points, {len(patch.cells) - before} cells")
+    for (instance, pin), target in sorted(rectifier.targets.items()):
+        before = len(patch.cells)
+        patch.place_near(instance)
+        reference = patch.realize(new_nets[(instance, pin)])
+        sinks.append((*sink_point(base, instance, pin, points[(instance, pin)], buffers), reference))
+        print(f"patch: end point {instance}/{pin} rewired, {len(patch.cells) - before} cells")
+    # New registers pull in the cones of their own inputs, and a new register can feed another.
+    done = 0
+    while done < len(patch.flops):
+        instance = patch.flops[done]
+        patch.place_near(None)
+        for pin, (direction, net) in sorted(new.instances[instance].pins.items()):
+            if direction != "OUTPUT" and net != "-" and pin not in new.cell(instance).clock_pins:
+                patch.pins.append((instance, pin, patch.realize(net)))
+        done += 1
+    return patch, sinks, moves, rectifier.counterexamples
+
+
+def touched_points(design, points, patch, sinks, moves):
+    """End points that a new or rewired net reaches through logic."""
+    by_pin = {(instance, pin): key for key, (instance, pin, _) in points.items()}
+    start = {net for _, _, (kind, net) in patch.pins if kind == "new"} | {net for _, (_, net) in moves}
+    reached = {by_pin[(instance, pin)] for instance, pin, _ in sinks if (instance, pin) in by_pin}
+    seen = set()
+    stack = list(start)
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in design.loads[net]:
+            if (instance, pin) in by_pin:
+                reached.add(by_pin[(instance, pin)])
+            if instance != "PORT" and design.is_logic(instance):
+                stack.extend(wire for direction, wire in design.instances[instance].pins.values()
+                             if direction == "OUTPUT" and wire != "-")
+    return sorted(reached)
+
+
+def apply_patch(design, new, patch, sinks, moves):
+    """The routed design's model with the patch applied, clocks of new flops aside."""
+    for name, master in patch.cells:
+        design.instances[name] = Instance(name, master, "CORE", 0, 0, "NONE")
+    for flop in patch.flops:
+        design.instances[flop] = Instance(flop, new.instances[flop].master, "CORE", 0, 0, "NONE")
+    for instance, pin, (_, net) in patch.pins:
+        design.instances[instance].pins[pin] = (design.cell(instance).directions.get(pin, "INPUT"), net)
+    for instance, pin, (_, net) in sinks:
+        if instance == "PORT":
+            design.ports[pin] = ("OUTPUT", net)
+        else:
+            design.instances[instance].pins[pin] = (design.instances[instance].pins[pin][0], net)
+    for old, (_, net) in moves:
+        for instance, pin in list(design.loads[old]):
+            if instance == "PORT":
+                design.ports[pin] = ("OUTPUT", net)
+            else:
+                design.instances[instance].pins[pin] = (design.instances[instance].pins[pin][0], net)
+    design.connect()
+
+
 def main():
     sys.setrecursionlimit(100000)
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
@@ -867,138 +1057,87 @@ def main():
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
-    base = Design(arguments.base, cells, read_registers(arguments.base_registers))
-    new = Design(arguments.new, cells, read_registers(arguments.new_registers))
+    base_registers = read_registers(arguments.base_registers)
+    new_registers = read_registers(arguments.new_registers)
+    base = Design(arguments.base, cells, base_registers)
+    new = Design(arguments.new, cells, new_registers)
     buffers = arguments.buffers
-
-    # CLOCK GATES
-    gate_changes, clock_faults = compare_clocks(base, new, buffers)
-    for fault in clock_faults:
-        print(f"patch: {fault}")
-    for gate, _ in gate_changes:
-        print(f"patch: changed clock gate enable {gate}")
-    if clock_faults and not arguments.check:
-        raise SystemExit("patch: the frozen clock tree cannot follow the new clock gates")
-
-    # COMPARE
     clocks = arguments.clocks
     base_points = end_points(base, arguments.ignore_pins, arguments.ignore_ports, buffers, clocks)
     new_points = end_points(new, arguments.ignore_pins, arguments.ignore_ports, buffers, clocks)
-    # Random values miss a change that shows under rare conditions, such as
-    # one address. End points that agree on every pattern but read other
-    # sources go to the solver, and each counterexample becomes a pattern.
     proved = set()
     unproved = set()
-    for round in range(4):
-        changed = []
-        added = []
-        doubtful = []
-        new_support = {}
-        base_support = {}
-        for key, (instance, pin, net) in sorted(new_points.items()):
-            if key not in base_points:
-                added.append(key)
-                continue
-            base_net = base_points[key][2]
-            if new.value(net) != base.value(base_net):
-                changed.append((key, key))
-            elif key not in proved and \
-                    new.support(net, new_support) != base.support(base_net, base_support):
-                doubtful.append(key)
-        counterexamples = 0
-        for key in doubtful:
-            result = prove_equal(base, base_points[key][2], new, new_points[key][2])
-            if result is True:
-                proved.add(key)
-                continue
-            changed.append((key, key))
-            if result is None:
-                unproved.add(key)
-            elif counterexamples < 64:
-                add_pattern(result)
-                counterexamples += 1
-        print(f"patch: round {round + 1}, {len(doubtful)} end points sent to the solver, "
-              f"{counterexamples} counterexamples added as patterns")
-        if not counterexamples:
-            break
+
+    # Each try builds the patch, applies it to a model of the routed design and
+    # compares again. Counterexamples that the comparison finds become patterns
+    # of the next try.
+    for attempt in range(4):
+        changed, added = compare(base, new, base_points, new_points, proved, unproved)
+        gate_changes, clock_faults = compare_clocks(base, new, buffers)
+        if attempt == 0:
+            for fault in clock_faults:
+                print(f"patch: {fault}")
+            for gate, _ in gate_changes:
+                print(f"patch: changed clock gate enable {gate}")
+            removed = sorted(set(base.instance_of) - set(new.instance_of))
+            for register in removed:
+                print(f"patch: register {register} of the routed design is not in the new netlist")
+            for key in sorted(unproved):
+                print("patch: the solver gave up on", " ".join(key[1:]))
+            print(f"patch: {len(new_points)} end points compared, {len(changed)} changed, {len(added)} new, "
+                  f"{len(gate_changes)} clock gate enables changed")
+            for key in changed:
+                print("patch: changed", " ".join(key[1:]))
+            for key in added:
+                print("patch: new", " ".join(key[1:]))
+
+            if arguments.check:
+                faults = len(changed) + len([key for key in added if key[0] != "register"]) + len(removed)
+                faults += len(gate_changes) + len(clock_faults) + len(unproved)
+                new_flops = [key for key in added if key[0] == "register"]
+                if new_flops:
+                    print(f"patch: {len(new_flops)} register pins have no register in the routed design")
+                    faults += len(new_flops)
+                print(f"patch: check {'failed' if faults else 'passed'}")
+                return 1 if faults else 0
+            if clock_faults:
+                raise SystemExit("patch: the frozen clock tree cannot follow the new clock gates")
+
+        patch, sinks, moves, refuted = build_patch(base, new, base_points, new_points, changed, gate_changes,
+                                          buffers, clocks, arguments.inverter)
+        model = Design(arguments.base, cells, {**base_registers, **new_registers})
+        apply_patch(model, new, patch, sinks, moves)
+        model_points = end_points(model, arguments.ignore_pins, arguments.ignore_ports, buffers, clocks)
+        width = WIDTH
+        wrong, _ = compare(model, new, model_points, new_points, set(), set())
+        for counterexample in refuted[:64]:
+            add_pattern(counterexample)
+        # Every end point behind a new or rewired net is proved by the solver,
+        # since a copied cone may end on a net that agrees on every pattern only.
+        if not wrong:
+            counterexamples = []
+            keys = [key for key in touched_points(model, model_points, patch, sinks, moves) if key in new_points]
+            with ThreadPoolExecutor(max_workers=4) as pool:
+                results = pool.map(lambda key: prove_equal(model, model_points[key][2], new, new_points[key][2]), keys)
+            for key, result in zip(keys, results):
+                if result is not True:
+                    wrong.append(key)
+                    if isinstance(result, dict) and len(counterexamples) < 64:
+                        counterexamples.append(result)
+            for counterexample in counterexamples:
+                add_pattern(counterexample)
+            print(f"patch: try {attempt + 1}, the solver refutes {len(wrong)} of {len(keys)} end points behind the patch")
+        print(f"patch: try {attempt + 1}, {len(patch.cells)} cells, {len(wrong)} end points still differ")
         base.values = {}
         new.values = {}
-        gate_changes, clock_faults = compare_clocks(base, new, buffers)
-    changed.sort()
-    for key in sorted(unproved):
-        print("patch: the solver gave up on", " ".join(key[1:]))
-    removed = sorted(set(base.instance_of) - set(new.instance_of))
-    for register in removed:
-        print(f"patch: register {register} of the routed design is not in the new netlist")
+        if not wrong:
+            break
+        if WIDTH == width:
+            raise SystemExit("patch: the patched design differs from the new netlist: " +
+                             ", ".join(" ".join(key[1:]) for key in wrong[:10]))
+    else:
+        raise SystemExit("patch: no patch matched the new netlist in four tries")
 
-    print(f"patch: {len(new_points)} end points compared, {len(changed)} changed, {len(added)} new, "
-          f"{len(gate_changes)} clock gate enables changed")
-    for key, _ in changed:
-        print("patch: changed", " ".join(key[1:]))
-    for key in added:
-        print("patch: new", " ".join(key[1:]))
-
-    if arguments.check:
-        faults = len(changed) + len([key for key in added if key[0] != "register"]) + len(removed)
-        faults += len(gate_changes) + len(clock_faults)
-        new_registers = [key for key in added if key[0] == "register"]
-        if new_registers:
-            print(f"patch: {len(new_registers)} register pins have no register in the routed design")
-            faults += len(new_registers)
-        print(f"patch: check {'failed' if faults else 'passed'}")
-        return 1 if faults else 0
-
-    # INNER NETS
-    points = {}
-    targets = {}
-    new_nets = {}
-    for key, (instance, pin, net) in base_points.items():
-        points[(instance, pin)] = net
-    for gate in base.instances:
-        cell = base.cell(gate)
-        if cell is not None and cell.clock_gate:
-            pin = next(iter(cell.enable_pins))
-            points[(gate, pin)] = base.instances[gate].pins[pin][1]
-    for key, base_key in changed:
-        instance, pin, _ = base_points[base_key]
-        targets[(instance, pin)] = new.value(new_points[key][2])
-        new_nets[(instance, pin)] = new_points[key][2]
-    for gate, net in gate_changes:
-        pin = next(iter(base.cell(gate).enable_pins))
-        targets[(gate, pin)] = new.value(net)
-        new_nets[(gate, pin)] = net
-    rectifier = Rectifier(base, new, points, targets, new_nets)
-    substitutions = rectifier.run(Patch(base, new, buffers, clocks, arguments.inverter))
-    for net, eco_net, inverted, fixed, cost in substitutions:
-        print(f"patch: net {net} takes {'the complement of ' if inverted else ''}{eco_net}, "
-              f"which sets {fixed} end points for about {cost} cells")
-
-    # CONES
-    # Nets behind a new driver carry other values now, so no copied cone may end on them.
-    patch = Patch(base, new, buffers, clocks, arguments.inverter, frozenset(rectifier.tainted))
-    sinks = []
-    moves = []
-    for net, eco_net, inverted, _, _ in substitutions:
-        reference = patch.realize(eco_net)
-        if inverted:
-            output = patch.fresh("net")
-            name = patch.fresh("cell")
-            patch.cells.append((name, patch.inverter))
-            patch.pins.append((name, "A", reference))
-            patch.pins.append((name, "Y", ("new", output)))
-            reference = ("new", output)
-        moves.append((net, reference))
-    for (instance, pin), target in sorted(rectifier.targets.items()):
-        reference = patch.realize(new_nets[(instance, pin)])
-        sinks.append((*sink_point(base, instance, pin, points[(instance, pin)], buffers), reference))
-    # New registers pull in the cones of their own inputs, and a new register can feed another.
-    done = 0
-    while done < len(patch.flops):
-        instance = patch.flops[done]
-        for pin, (direction, net) in sorted(new.instances[instance].pins.items()):
-            if direction != "OUTPUT" and net != "-" and pin not in new.cell(instance).clock_pins:
-                patch.pins.append((instance, pin, patch.realize(net)))
-        done += 1
     unread = {key[1] for key in added if key[0] == "register"} - {new.register_of[flop] for flop in patch.flops}
     for register in sorted(unread):
         print(f"patch: new register {register} feeds no changed end point and is left out")

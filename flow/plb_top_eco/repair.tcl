@@ -31,7 +31,7 @@ puts [format "repair: global routes, setup %.1f ps, hold %.1f ps" $setup_before 
 # REPAIR
 # Repair may only size the new cells and buffer the new nets. Every other cell
 # and net is held, and the cells that repair adds count against a budget.
-set budget $eco_repair_budget
+set budget [expr {[info exists env(ECO_REPAIR_BUDGET)] ? $env(ECO_REPAIR_BUDGET) : $eco_repair_budget}]
 if {$setup_before < 0 || $hold_before < 0} {
   set new_insts [eco_instances]
   set held_insts {}
@@ -49,8 +49,17 @@ if {$setup_before < 0 || $hold_before < 0} {
   set_dont_touch [get_cells $held_insts]
   set_dont_touch [get_nets $held_nets]
   set names [dict create]
+  set places [dict create]
+  set locked {}
   foreach inst [$block getInsts] {
-    dict set names [$inst getName] 1
+    dict set names [$inst getName] [[$inst getMaster] getName]
+    if {[odb::dbBoolProperty_find $inst eco_new] eq "NULL"} {
+      dict set places [$inst getName] [$inst getLocation]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
   }
   global_route -start_incremental
   if {$setup_before < 0} {
@@ -67,16 +76,21 @@ if {$setup_before < 0 || $hold_before < 0} {
   if {[llength $added] > $budget} {
     error "repair: [llength $added] cells added, over the budget of $budget"
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [odb::dbBoolProperty_find $inst eco_new] eq "NULL"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+
+  # The cells of the routed design keep their places and masters.
+  set changed 0
+  dict for {name place} $places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getLocation] ne $place || [[$inst getMaster] getName] ne [dict get $names $name]} {
+      incr changed
+    }
+  }
+  if {$changed} {
+    error "repair: $changed cells of the routed design were moved, resized or removed"
   }
   global_route -end_incremental
   unset_dont_touch [get_cells $held_insts]
