@@ -41,7 +41,7 @@ eco_files = $(shell $(PYTHON) -c 'import json, os, sys; root = sys.argv[1]; \
 eco-synth: $(ECO_DB)/synth/plb_top.v
 
 eco-route: $(foreach mode,$(REPORT_MODES),$(ECO_DB)/reports/e7_fill.$(mode).txt) \
-  $(ECO_DB)/reports/e7_fill.loop_summary.txt $(ECO_DB)/reports/e7_fill.check.txt
+  $(ECO_DB)/reports/e7_fill.loop_summary.txt $(ECO_DB)/reports/e7_fill.check.txt $(ECO_DB)/reports/e7_fill.cells.txt
 
 eco-gds: $(ECO_DB)/plb_top.gds
 
@@ -126,6 +126,20 @@ $(ECO_DB)/reports/e7_fill.check.txt: $(ECO_DB)/e7_fill.odb $(ECO_DB)/patch/new.t
 	  $(ECO_PATCH_ARGUMENTS) --check > $@.new 2>&1 || (cat $@.new; exit 1)
 	mv $@.new $@
 	@tail -1 $@
+
+# Cells added against the specification's budget for added or moved cells.
+# The placement and repair stages stop if a base cell moves, so every change
+# of the budget is a new cell.
+ECO_CELL_BUDGET := 250
+
+$(ECO_DB)/reports/e7_fill.cells.txt: $(ECO_DB)/e7_fill.odb
+	@mkdir -p $(@D)
+	@awk '/^fill: [0-9]+ cells added/ { print "cells_added", $$2; print "cells_removed", $$5; found = 1 } \
+	  END { if (!found) exit 1 }' $(ECO_DB)/logs/e7_fill.log > $@.new || (echo "no cell count in $(ECO_DB)/logs/e7_fill.log"; exit 1)
+	@echo "cell_budget $(ECO_CELL_BUDGET)" >> $@.new
+	@cat $@.new
+	@awk '$$1 == "cells_added" && $$2 > $(ECO_CELL_BUDGET) { exit 1 }' $@.new || (echo "eco: over the cell budget"; exit 1)
+	@mv $@.new $@
 
 # GDS
 # The ECO's DEF with the kit's cell layouts and the lanes' unchanged GDS.
