@@ -1,18 +1,4 @@
 #!/usr/bin/env python3
-"""Finds the logic that a functional change adds to a routed design.
-
-Both designs are read from connection dumps. Registers are paired by their
-RTL names, macros, blocks and ports by their own names. Every net of both
-designs is simulated on the same random values of these sources, and each
-register input, clock gate enable, macro or block input and output port whose
-value differs is a changed end point. The changed end points' cones are copied
-from the new netlist as far back as a net of the routed design carries the
-same value from the same sources, and the patch lists the new cells, their
-connections and the end points to rewire.
-
-With --check, nothing is written, and the run fails if an end point differs.
-"""
-
 import argparse
 import fnmatch
 import gzip
@@ -1040,7 +1026,7 @@ def apply_patch(design, new, patch, sinks, moves):
 
 def main():
     sys.setrecursionlimit(100000)
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Finds the cells and connections that take a routed design to a new netlist.")
     parser.add_argument("--base", required=True, help="dump of the routed design")
     parser.add_argument("--base-registers", nargs="*", default=[],
                         help="register records of the routed design's synthesis")
@@ -1053,7 +1039,7 @@ def main():
     parser.add_argument("--buffers", default=r"^(BUF|HB)", help="masters that only pass a signal on")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
     parser.add_argument("--patch", help="patch to write")
-    parser.add_argument("--check", action="store_true", help="only compare the end points")
+    parser.add_argument("--check", action="store_true", help="only compare the end points, and fail where one differs")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
