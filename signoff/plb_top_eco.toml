@@ -1,10 +1,10 @@
-include = ["signoff/plb_top.limits.toml", "$eco_build/frozen.toml"]
+include = ["signoff/plb_top.limits.toml", "signoff/plb_top_eco.frozen.toml"]
 name = "plb_top_eco"
 design = "$eco_source/design.json"
 
 # The patched copy of the sources, the ECO's build and the base build that it
-# starts from. The ECO's fill stage writes frozen.toml, which lists the new
-# flops and the removed cells under frozen.except.
+# starts from. The ECO's fill stage lists the new flops and the removed cells
+# under frozen.except, and plb_top_eco.frozen.toml is the committed copy.
 [vars]
 eco_source = "build/eco/src"
 eco_build = "build/plb_top_eco"

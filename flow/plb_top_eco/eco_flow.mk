@@ -41,7 +41,8 @@ eco_files = $(shell $(PYTHON) -c 'import json, os, sys; root = sys.argv[1]; \
 eco-synth: $(ECO_DB)/synth/plb_top.v
 
 eco-route: $(foreach mode,$(REPORT_MODES),$(ECO_DB)/reports/e7_fill.$(mode).txt) \
-  $(ECO_DB)/reports/e7_fill.loop_summary.txt $(ECO_DB)/reports/e7_fill.check.txt $(ECO_DB)/reports/e7_fill.cells.txt
+  $(ECO_DB)/reports/e7_fill.loop_summary.txt $(ECO_DB)/reports/e7_fill.check.txt $(ECO_DB)/reports/e7_fill.cells.txt \
+  $(ECO_DB)/reports/e7_fill.frozen.txt
 
 eco-gds: $(ECO_DB)/plb_top.gds
 
@@ -140,6 +141,20 @@ $(ECO_DB)/reports/e7_fill.cells.txt: $(ECO_DB)/e7_fill.odb
 	@cat $@.new
 	@awk '$$1 == "cells_added" && $$2 > $(ECO_CELL_BUDGET) { exit 1 }' $@.new || (echo "eco: over the cell budget"; exit 1)
 	@mv $@.new $@
+
+# The sign-off configuration includes a committed copy of the fill stage's
+# frozen exceptions, so that it reads without a build. A fresh list that
+# differs from it stops here.
+ECO_FROZEN := signoff/plb_top_eco.frozen.toml
+
+$(ECO_DB)/reports/e7_fill.frozen.txt: $(ECO_DB)/e7_fill.odb $(ECO_FROZEN)
+	@mkdir -p $(@D)
+	@test -f $(ECO_DB)/frozen.toml || (echo "eco: no $(ECO_DB)/frozen.toml from the fill stage"; exit 1)
+	@diff $(ECO_FROZEN) $(ECO_DB)/frozen.toml > $@.new \
+	  || (head -20 $@.new; echo "eco: $(ECO_DB)/frozen.toml differs from $(ECO_FROZEN), copy it over"; exit 1)
+	@echo "frozen exceptions $$(grep -c "^  '" $(ECO_FROZEN)), as committed" >> $@.new
+	@mv $@.new $@
+	@cat $@
 
 # GDS
 # The ECO's DEF with the kit's cell layouts and the lanes' unchanged GDS.
