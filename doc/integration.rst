@@ -3,25 +3,266 @@ swansea-plb integration notes
 
 The block is one pair-list builder of the chip's sixteen. It sits two blocks
 away from the integrator, which sends the atoms, and abuts the force
-pipelines, which take the list. These notes give what the chip needs to know
-to place, connect and program it.
+pipelines, which take the list. It ships in two revisions. The base revision
+is the signed-off design. The ECO revision drops list entries whose
+interaction mask is all zero and reports the drop in ``STATUS``. It is a
+functional ECO on the routed base top, so both revisions have the same ports,
+pins, outline, lanes, macros and clock tree. These notes give what the chip
+needs to place, connect, time and program the block. Everything up to the
+section *ECO revision* describes the base revision.
 
-Connection
-----------
+Unless a table says otherwise, the figures come from the final base layouts
+(the routed top after its last repair stage and the filled lane) of commit
+``478f9fa`` and from the sign-off runs of that commit,
+``signoff run signoff/plb_lane.toml`` and ``signoff run signoff/plb_top.toml``.
+Where we measured with timing scripts of our own, they read the routed
+database one corner a session, and the clock arrivals take the parasitics of
+the top's sign-off run.
+
+Outline and pins
+----------------
+
+The top is a 2:1 rectangle with the four lanes in a 2 x 2 block in its middle.
+The load stream enters on the west edge, the list and the credit return leave
+and enter on the east edge, and APB, scan, clocks and resets are on the south
+edge. Pins on the west and east edges are on M4, and pins on the south edge
+are on M5.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - signal routing
+     - supply pins
+   * - top (``plb_top``)
+     - 377.136 x 189.270
+     - M2 to M7
+     - VDD and VSS on M7, 35 shapes each
+   * - lane (``plb_lane``)
+     - 116.910 x 78.300
+     - M2 to M6
+     - VDD and VSS on M6, 15 shapes each
+
+.. list-table:: Top pins (routed top, die coordinates)
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - edge
+     - layer
+     - span (um)
+   * - ``ld_*``
+     - 293
+     - west
+     - M4
+     - y 94.67 to 134.89
+   * - ``lst_*``, ``crd_return``
+     - 263
+     - east
+     - M4
+     - y 53.00 to 83.24
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 22
+     - south
+     - M5
+     - x 158.41 to 196.04
+   * - ``pclk``, ``presetn``, ``apb_*``
+     - 83
+     - south
+     - M5
+     - x 301.74 to 323.15
+
+The stream and list pins face the gaps between the memory columns of the west
+and east strips. The clock, reset and scan pins stand below the vertical
+channel between the lane columns, where the clock root climbs, and the APB
+pins below the register file in the south of the east strip.
+
+Every lane pin is on the lane's north edge on M5. The south row of lanes is
+placed as drawn (``u_lane_0`` at x 55.968 um, ``u_lane_1`` at x 184.848 um,
+both at y 10.26 um) and the north row is mirrored about x (``u_lane_2`` and
+``u_lane_3`` at y 100.56 um), so every pin edge faces the 12.0 um horizontal
+channel. The vertical channel is 11.97 um wide.
+
+.. list-table:: Lane pins (lane coordinates)
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - span along the north edge (um)
+   * - ``bus_*``
+     - 331
+     - x 2.41 to 67.79
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``
+     - 5
+     - x 70.19 to 70.57
+   * - ``scan_out``
+     - 2
+     - x 79.12 to 79.21
+   * - ``jq_*``, ``res_*``
+     - 39
+     - x 86.60 to 90.25
+
+Clocks
+------
 
 - ``clk`` is the 1.0 GHz core clock, an eighth of the 8.0 Gb/s HBM3E pin
   rate. ``pclk`` is the 100 MHz APB clock and may have any phase or frequency
   relation to ``clk`` up to 100 MHz.
-- The load stream enters on the west edge, the list and the credit return leave
-  and enter on the east edge, and APB, scan, clocks and resets are on the south
-  edge.
-- Port budgets are counted from the mean clock arrival at the block's
-  registers: load stream inputs and ``ld_tready`` 450 ps, ``crd_return``
-  350 ps, list outputs 350 ps, APB 4 ns of the ``pclk`` period.
-- The list receiver must be reset with ``rst_n``. A core reset drops the list
-  beats in flight and the credits the receiver owed, and the next START loads
-  the programmed credit count afresh.
-- Both resets must be asserted together at power-up, each for at least 40 ns.
+- In scan shift both clocks run at 100 MHz.
+- The top's tree drives the top's registers, its 12 SRAMs and the four lane
+  clock pins. Each lane has a tree of its own, and the top's tree counts the
+  lane view's clock latency when it balances the lane clock pins.
+- The constraints take 30 ps of setup and 8 ps of hold uncertainty on both
+  clocks, 5% on-chip variation on cells and wires, and 10% on SRAM arcs.
+
+The table gives the clock insertion delay from each clock port, midway
+between the early and late arrival. The means at the registers are those of
+sign-off's clocks check. They are the reference of every port budget. The
+arrivals at the lane clock pins come from our timing script on the same
+parasitics, which gives the same means at the top's registers as sign-off to
+within 0.1 ps.
+
+.. list-table:: Clock insertion delay (ps)
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, mean at the top's registers
+     - ``clk`` at the lane clock pins
+     - ``clk`` inside a lane, mean at its registers
+     - ``pclk``, mean at the registers
+   * - SS
+     - 420.7
+     - 236.9 to 243.5
+     - 211.0
+     - 173.9
+   * - TT
+     - 309.6
+     - 170.8 to 175.8
+     - 150.5
+     - 125.8
+   * - FF
+     - 247.3
+     - 133.9 to 137.6
+     - 117.4
+     - 98.9
+
+``u_lane_1`` and ``u_lane_3`` get the clock about 6.5 ps after ``u_lane_0``
+and ``u_lane_2`` at SS. A lane's registers therefore see ``clk`` 447.9 to
+454.5 ps after the port at SS, 27 to 34 ps after the mean of the top's own
+registers. Sign-off's clocks check reads a port skew of 10.7 ps at the top's
+``clk`` port registers and 6.5 ps at the lane's (limit 50 ps), 1.3 ps at the
+top's ``pclk`` port registers (limit 500 ps), and a worst clock slew of
+32.0 ps at the top and 43.4 ps in a lane (limit 60 ps).
+
+The chip should treat the ``clk`` pin as a clock sink with about 421 ps of
+insertion delay at SS (310 ps at TT, 247 ps at FF), and the ``pclk`` pin with
+174 ps at SS. The timing views give the spread (section *Timing model*).
+
+Port budgets
+------------
+
+A budget is the delay outside the block, counted from the clock edge at the
+mean arrival at the block's registers, so it holds no clock latency of the
+chip. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every port carries
+a 5 fF load. Every minimum delay is 0, so hold is checked with no delay
+outside the block. The same budgets apply in shift mode, with ``clk`` at
+10 ns. Sign-off met every budget in both modes at every corner.
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget (max)
+   * - ``ld_tdata``, ``ld_tkeep``, ``ld_tuser``, ``ld_tlast``, ``ld_tvalid``
+     - ``clk``
+     - input 450 ps
+   * - ``ld_tready``
+     - ``clk``
+     - output 450 ps
+   * - ``lst_valid``, ``lst_data``, ``lst_keep``, ``lst_last``
+     - ``clk``
+     - output 350 ps
+   * - ``crd_return``
+     - ``clk``
+     - input 350 ps
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - ``pclk``
+     - input 4 ns
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     - output 4 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - input and output 450 ps
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``pclk``
+     - input and output 4 ns
+   * - ``scan_en``, ``test_mode``
+     - ``clk`` and ``pclk``
+     - input 450 ps and 4 ns, held constant in each mode
+   * - ``rst_n``, ``presetn``
+     -
+     - none, bounded from the port (section *Timing exceptions*)
+
+The ``ld_tready`` budget is ours, because the integrator is the same two
+blocks away as for the stream's inputs. ``ld_tready`` and ``lst_valid`` are
+each a register ANDed with ``rst_n``, and ``apb_pready`` a register ANDed with
+the register file's reset, so these three also have a path from their reset
+port.
+
+The lane's budgets split each cycle between the top and the lane, because
+every lane port is registered on both sides. The top takes 650 ps for its
+register's clock-to-output and up to 250 um of repeated channel wire, and the
+lane the remaining 350 ps.
+
+.. list-table:: Lane
+   :header-rows: 1
+
+   * - ports
+     - budget (max)
+   * - ``bus_*``, ``jq_*``, ``rst_n``, ``scan_en``, ``scan_in``
+     - input 650 ps
+   * - ``res_*``, ``scan_out``
+     - output 650 ps
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through its own two-flop
+synchronizer. The lengths below count clock periods (synchronizers, the
+lanes' copy of the core reset, the unit clock gates and the crossing of each
+reset into the other domain), so they assume both clocks running. Both resets
+must be asserted together at power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum
+     - as it asserts
+     - after it is released
+   * - ``rst_n``
+     - ``clk``
+     - 40 ns (40 ``clk`` and 4 ``pclk`` periods)
+     - ``ld_tready`` and ``lst_valid`` fall at once, the build is aborted, the ring is emptied and the credit counter returns to 0
+     - ``ld_tready`` stays low until a START, and ``crd_return`` pulses count from cycle 2
+   * - ``presetn``
+     - ``pclk``
+     - 40 ns (4 ``pclk`` periods)
+     - ``apb_pready`` falls at once, and every register returns to its reset value
+     - an APB access waits until edge 2, when the register file leaves reset
+
+The list receiver must be reset with ``rst_n``, because that reset drops the
+beats in flight and the credits that the receiver owed, and the next START
+loads the programmed credit count afresh. A reset of one domain alone, and the
+cycles after a release, are specified in the interface notes (*swansea-plb
+interface*, sections Resets and Release timing).
+
+In shift mode ``test_mode`` takes both resets past their synchronizers, so
+the tester must hold the resets still while it shifts.
 
 Capacity
 --------
@@ -59,18 +300,23 @@ Timing exceptions
 
 Sign-off reads each level's constraints in two modes, ``func`` and ``shift``
 (the shift constraints set the mode and read the same file). The top then
-holds eight path exceptions and four case analyses, which sign-off counts as 12
-exceptions with 3,002 excepted endpoints: 504 in ``func`` and 2,498 in
-``shift``, summed over the exceptions. The lane holds only its two case
+holds eight path exceptions and four case analyses, which sign-off counts as
+12 exceptions with 3,072 excepted endpoints: 504 in ``func`` and 2,568 in
+``shift``, summed over the path exceptions. The lane holds only its two case
 analyses and has no excepted endpoint. Two more bounds apply only when the
 layout's own runs leave the scan controls free (``scan_free``), and sign-off
 never reads them.
 
-We counted the endpoints on the routed top and lane of commit ``ad3ae0c`` at
-the slow corner. A timing script finds every path that an exception's
-``-from`` and ``-to`` objects select and counts their distinct endpoints. For
-a case analysis it counts the pins reached from the port. The path exception
-counts equal those of the sign-off run.
+We counted the endpoints on the final routed top and lane at the slow corner.
+For a path exception, a timing script finds every path that the exception's
+``-from`` and ``-to`` objects select and counts their distinct endpoints. The
+hold false paths between the clocks are counted in a second session that
+reads the constraints without them. For a case analysis, the script counts
+the endpoints of the paths from the port with the scan controls left free.
+Every path exception count equals that of sign-off's run on the same layout,
+in both modes. The reset ports carry no input delay and so have no hold path
+of their own, and sign-off counts their hold false paths at the endpoints of
+the matching bound.
 
 .. list-table:: Top (``plb_top.sdc``)
    :header-rows: 1
@@ -87,8 +333,8 @@ counts equal those of the sign-off run.
      - Functional mode holds the scan enable low.
    * - ``set_case_analysis 0 [get_ports test_mode]``
      - func
-     - 1,001
-     - 995 register D pins and 6 clock gate enables, reached through the two reset bypass cells
+     - 1,037
+     - 1,030 register D pins and 6 clock gate enables reached through the two reset bypass cells, and ``apb_pready``
      - Functional mode takes the resets through their synchronizers.
    * - ``set_case_analysis 1 [get_ports scan_en]``
      - shift
@@ -97,13 +343,13 @@ counts equal those of the sign-off run.
      - Every flop loads from its scan input.
    * - ``set_case_analysis 1 [get_ports test_mode]``
      - shift
-     - 1,001
+     - 1,037
      - as in func
      - The resets pass their synchronizers.
    * - ``set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]`` (1 ns in func, 10 ns in shift)
      - both
      - 5 / 740
-     - func: the core reset synchronizer's two reset pins, ``ld_tready`` and ``lst_valid`` (gated by ``rst_n``), one input of the reset bypass cell. Shift: the two reset pins and the two ports, and through the bypass 730 register D pins (synchronous resets) and 6 clock gate enables.
+     - func: the core reset synchronizer's two reset pins, ``ld_tready`` and ``lst_valid``, one input of the reset bypass cell. Shift: the two reset pins and the two ports, and through the bypass 730 register D pins (synchronous resets, the lanes' reset copies among them) and 6 clock gate enables.
      - The reset asserts asynchronously and leaves through its own synchronizer, so its paths are bounded to one clock period.
    * - ``set_false_path -hold -from [get_ports rst_n]``
      - both
@@ -112,12 +358,12 @@ counts equal those of the sign-off run.
      - A reset input has no edge to refer a hold check to.
    * - ``set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn]`` (10 ns)
      - both
-     - 4 / 268
-     - func: the APB reset synchronizer's two reset pins, ``apb_pready``, one input of the reset bypass cell. Shift: 264 registers of ``plb_regs`` and the first flop of the APB reset level synchronizer in ``plb_control``, with the two reset pins and ``apb_pready``.
+     - 4 / 303
+     - func: the APB reset synchronizer's two reset pins, ``apb_pready``, one input of the reset bypass cell. Shift: the two reset pins and ``apb_pready``, and through the bypass the D pins of 299 registers of ``plb_regs`` and of the first flop of the APB reset level synchronizer in ``plb_control``.
      - As for ``rst_n``, bounded to one ``pclk`` period.
    * - ``set_false_path -hold -from [get_ports presetn]``
      - both
-     - 4 / 268
+     - 4 / 303
      - as above
      - As for ``rst_n``.
    * - ``set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_clocks clk]``
@@ -142,7 +388,7 @@ counts equal those of the sign-off run.
      - The two clocks have no fixed phase.
    * - ``set_max_delay -ignore_clock_latency 10000 -from [get_ports {scan_en test_mode}]``
      - layout only
-     - 10,741
+     - 10,777
      - the pins of the two case analyses above
      - The scan controls switch only with both clocks at the shift period.
 
@@ -170,6 +416,16 @@ counts equal those of the sign-off run.
      - as in func
      - The scan enable switches only at the shift period.
 
+On the layouts of commit ``ad3ae0c`` sign-off counted 3,002 excepted
+endpoints. The 70 more of the final layouts all come from the ``presetn``
+bound and its hold false path in shift mode, 35 each. They are the APB
+response registers (``prdata``, ``pslverr``, ``response_ready`` and
+``write_ok``). Since commit ``77e2eb6`` their inputs read the register file's
+reset through the masked ``apb_pready``, and in shift ``test_mode`` takes that
+reset straight from ``presetn``. The ``test_mode`` case analysis gained the
+same 35 D pins and ``apb_pready`` (1,001 endpoints before). Every other count
+is unchanged.
+
 The layout-only bounds are the only exceptions inside one clock: they relax
 ``clk`` paths from the scan controls to 10 ns. No proof or testbench assertion
 covers them. Sign-off reads the constraints without them and times the same
@@ -177,6 +433,227 @@ paths in both modes, with the controls constant in ``func`` and at the 10 ns
 period in ``shift``.
 
 The reset ports carry no input delay, so the reset bounds are their only
-setup constraint. The clock-to-clock bounds rest on the synchronizers of the
-design plan (section *Crossings*). Sign-off's crossing check passed in its run
-on these layouts, with no crossing outside its list.
+setup constraint. In ``func`` sign-off reads a recovery slack of 961 ps at SS
+from ``rst_n`` to its synchronizer. The clock-to-clock bounds rest on the
+synchronizers of the design plan (section *Crossings*). Sign-off's crossing
+check passed in the final top's run with no crossing outside its list. It
+searches functional mode only.
+
+Timing model
+------------
+
+``make handoff`` writes each level's Liberty view at SS, TT and FF from the
+final database, one corner a session, with the tree propagated and the wires
+extracted. The view is written from the level's functional constraints in the
+form that the layout reads: no driving cell, the scan controls free (no case
+analysis) and the layout-only 10 ns bound on them. It therefore holds the arcs
+of both modes at once. We wrote the top's three views by the same script from
+the final top of commit ``478f9fa`` and read them back.
+
+- The clock tree paths of ``clk`` run from 365.7 to 490.5 ps at SS, 272.4 to
+  364.4 ps at TT and 217.7 to 291.8 ps at FF, and those of ``pclk`` from
+  176.3 to 184.2, 131.0 to 136.8 and 103.3 to 108.1 ps.
+- ``rst_n`` and ``presetn`` have setup arcs to both clocks and no hold arc.
+- ``ld_tready`` and ``lst_valid`` have a combinational arc from ``rst_n``, and
+  ``apb_pready`` from ``presetn`` and from ``test_mode``.
+- ``scan_en`` has a setup of 1,915.7 ps to ``clk`` at SS, which only the
+  shift period meets.
+
+The model leaves out every path exception with ``-through`` or ``-to``. Here
+those are the four exceptions between ``clk`` and ``pclk``. Inside the block
+they cover only register-to-register crossings, which the model does not hold
+and which sign-off checked in the block. At the boundary, the views hold arcs
+from four ports into registers of the other clock (table below).
+
+- ``scan_en`` and ``test_mode`` are timed on ``clk`` and reach ``pclk``
+  registers. The block's constraints waive the hold check of these paths, and
+  the model keeps it.
+- ``rst_n`` and ``presetn`` reach the first flop of the other domain's reset
+  level synchronizer through the test-mode bypass. The block times these paths
+  only in shift mode, under its reset bounds, and the model gives them in
+  every mode.
+
+In both cases the model is tighter than the block's own constraints.
+
+.. list-table:: Arcs into the other clock's registers (SS view, ps)
+   :header-rows: 1
+
+   * - port
+     - setup
+     - hold
+   * - ``scan_en`` to ``pclk``
+     - 1,351.5
+     - −307.3
+   * - ``test_mode`` to ``pclk``
+     - 812.3
+     - 89.1
+   * - ``rst_n`` to ``pclk``
+     - 54.3
+     -
+   * - ``presetn`` to ``clk``
+     - 433.5
+     -
+
+A user of the views should therefore do as follows.
+
+- Time the block in the same two modes, with ``scan_en`` and ``test_mode``
+  held by case analysis in each, as the block's own constraints hold them.
+  The arcs from those two ports then drop out.
+- Bound ``rst_n`` and ``presetn`` from their source to one period of their
+  own clock, ignoring clock latency, as the block does.
+- Take the crossings between ``clk`` and ``pclk`` inside the block as signed
+  off, since the views cannot show them.
+
+We checked the first point on a chip netlist that holds only the top's SS
+view, with ``clk`` at 1 GHz and ``pclk`` at 100 MHz. With the scan controls
+free and timed on ``clk``, ``scan_en`` misses setup by 1,171.4 ps to ``clk``
+and by 417.5 ps to ``pclk``. With both held by case analysis, no path from
+them is timed.
+
+Power and IR drop
+-----------------
+
+Sign-off measures power on the sustained workload of the testbench (run
+``test=workload``, 7,222.5 ns) at the typical corner, with activity from a
+simulation without cell delays, so glitch power is left out. The top counts
+each lane with the power of the lane's own run. The static IR drop is
+computed with ideal supplies at the level's own top-layer supply pins, so the
+chip's drop up to the top's M7 pins comes on top of these figures. The drops
+of the two levels add, and the 3% budget of each rail is shared out as 1.0%
+to the lane and 2.0% to the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power (mW)
+     - SRAMs (mW)
+     - standard cells (mW)
+     - static IR drop, worst rail
+     - share of the 3% budget
+   * - lane
+     - 17.96
+     - 12.67
+     - 5.29
+     - 0.255% (1.78 mV on VSS)
+     - 1.0%
+   * - top, its own
+     - 63.76
+     - 54.59
+     - 9.17
+     - 1.277% (8.94 mV on VSS, at a ring memory)
+     - 2.0%
+   * - top with its four lanes
+     - 135.58
+     -
+     -
+     - 1.53%, both levels added
+     - 3.0%
+
+Estimates
+---------
+
+Every SRAM of both levels (the kit's ``fakeram`` and ``fakeregfile`` macros)
+has a typical view only, which serves every corner. The constraints give its
+arcs a 10% derate at every corner. Every path that starts or ends at an SRAM
+pin is therefore an estimate, and sign-off says so for each level. The SRAMs'
+power is their view's typical power plus the per-macro figure of the locked
+limits (2.0 mW per 256x64, 1.2 per 256x32, 3.5 per 256x128, 3.0 per 64x256
+and 1.6 per 128x64), so the SRAM columns above, the totals that hold them and
+the IR drops are estimates too.
+
+ECO revision
+------------
+
+The ECO revision is the base revision's routed top with a scripted functional
+ECO (*swansea-plb design plan*, section ECO revision). Its ports, pin
+positions, outline, lanes, macros, clock tree and constraints are those of the
+base revision. It adds four flops on existing clock leaves and scan chains
+(three in ``plb_compactor`` and the DROPPED flag in ``plb_regs``) and at most
+250 top cells added or moved, which the plan estimates at about 183. The
+lanes are the base revision's lanes, with the same GDS and views. The top's
+GDS, abstract and timing views come from the ECO's own database.
+
+The force pipelines must approve this revision, because their per-cluster
+entry counts change, and both revisions ship. What a list receiver sees:
+
+- A lane result whose merged mask is all zero is dropped, so every listed
+  entry has a nonzero mask. The list is the base revision's list without the
+  dropped entries, in the same order.
+- Each i-cluster has as many entries as it has candidates with at least one
+  listed pair, which is anything from 0 to the base revision's count. An
+  i-cluster can have no entry at all.
+- Kept entries pack the rows as before, and every row but the last is full.
+  Each beat still takes one credit, and a list has fewer beats.
+- The last beat follows the kept count (table below). An empty closing beat
+  takes a credit as before.
+- The cycle timing follows the ECO revision's advance rule, so beats can come
+  earlier than in the base revision. The port rules (no ready, one
+  ``crd_return`` pulse a cycle at most) are unchanged.
+
+.. list-table:: Last beat of a list, ECO revision
+   :header-rows: 1
+
+   * - kept entries
+     - last beat
+   * - ``4m + r``, r from 1 to 3
+     - row m with the r low ``lst_keep`` bits set, ``lst_last = 1``
+   * - ``4m``, m at least 1, with or without dropped results after the last kept entry
+     - one more beat after the m full rows, ``lst_keep = 0``, ``lst_last = 1``
+   * - none (no candidate, or every result dropped)
+     - a single beat, ``lst_keep = 0``, ``lst_last = 1``
+
+What software sees:
+
+- ``STATUS[5]`` is DROPPED. It is set at the done event of every build that
+  dropped a result, in the same ``pclk`` cycle as DONE, and stays set through
+  later builds. Only a write to ``STATUS`` with bit 5 set (write one to clear)
+  or ``presetn`` clears it, and a set wins over a clear in the same cycle.
+- Every write to ``STATUS`` completes without ``apb_pslverr``, where the base
+  revision answers it with ``apb_pslverr``.
+- ``STAT_ENTRIES`` counts the kept entries and ``STAT_EMPTY`` the dropped
+  results, and for one domain their sum is the base revision's
+  ``STAT_ENTRIES`` unless a counter stopped at its highest value.
+  ``STAT_PAIRS`` and ``STAT_VISITS`` read as in the base revision.
+  ``STAT_ISSUE_SPAN`` and ``STAT_BUILD_CYCLES`` can read lower.
+- To see drops across several builds, software clears DROPPED once
+  (write 0x20 to ``STATUS``) and reads it after the last build, where
+  ``STAT_EMPTY`` describes only the last build.
+
+The interface notes give the full rules (*swansea-plb interface*, section ECO
+revision).
+
+The ECO revision signs off with its own configuration, on the same
+constraints and limits, with the ECO's changes listed against the frozen base
+top. Its list loop passes with setup slack of 0 or more at SS on its own
+extracted wires, because the ECO spends the base revision's 60 ps allowance.
+The figures below are not yet measured, because the ECO's layout and sign-off
+runs have not been made.
+
+.. list-table:: ECO revision figures
+   :header-rows: 1
+
+   * - figure
+     - base revision
+     - ECO revision
+   * - list loop setup slack, SS (pass line)
+     - +167.5 ps (at least +60 ps), the flow's loop report on the routed top
+     - not yet measured (at least 0 ps)
+   * - top cells added or moved
+     -
+     - not yet measured (at most 250)
+   * - worst setup and hold slack
+     - sign-off timing check
+     - not yet measured
+   * - clock insertion delay
+     - table in section *Clocks*
+     - not yet measured (tree frozen)
+   * - excepted endpoints
+     - 3,072
+     - not yet measured
+   * - power, top with its lanes
+     - 135.58 mW
+     - not yet measured
+   * - static IR drop, top
+     - 1.277%
+     - not yet measured
