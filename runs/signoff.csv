@@ -1,28 +1,28 @@
 name,figure,value
 plb_lane,bench_cluster_pairs_per_kcycle,1995
-plb_lane,cell_area_um2,2587.53
+plb_lane,cell_area_um2,2512.5
 plb_lane,core_area_um2,8944.39
 plb_lane,die_area_um2,9154.05
 plb_lane,excepted_endpoints,0
 plb_lane,exceptions,2
-plb_lane,hold_slack_ns,0.012806
+plb_lane,hold_slack_ns,0.006788
 plb_lane,period_ns,1
-plb_lane,power_mw,17.965
-plb_lane,setup_slack_ns,0.034885
+plb_lane,power_mw,17.9562
+plb_lane,setup_slack_ns,0.030568
 plb_lane,synth_cells,14745
 plb_lane,timed_endpoints,10822
-plb_lane,wire_length_um,93908.9
+plb_lane,wire_length_um,93073.5
 plb_top,bench_cluster_pairs_per_kcycle,1995
-plb_top,cell_area_um2,8071.94
+plb_top,cell_area_um2,7619.92
 plb_top,core_area_um2,70770
 plb_top,die_area_um2,71380.5
-plb_top,excepted_endpoints,3002
+plb_top,excepted_endpoints,3072
 plb_top,exceptions,12
-plb_top,hold_slack_ns,0.01225
+plb_top,hold_slack_ns,0.007197
 plb_top,max_delays_ns,11
 plb_top,period_ns,1
-plb_top,power_mw,136.026
-plb_top,setup_slack_ns,0.033905
-plb_top,synth_cells,36038
+plb_top,power_mw,135.584
+plb_top,setup_slack_ns,0.095234
+plb_top,synth_cells,35998
 plb_top,timed_endpoints,43952
-plb_top,wire_length_um,583892
+plb_top,wire_length_um,568270
