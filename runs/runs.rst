@@ -244,3 +244,13 @@ Runs
      - 0 beyond stock
      - top 52.2% of 34,337 um2
      - *Both levels on the frozen RTL*
+   * - hold repair with delay cells, 5 ps margin, SRAM pins at the SDC's uncertainty, three SRAM types clocked a level early
+     - lane, then top
+     - GDS, sign-off
+     - lane +30.6, top +95.2
+     - 0
+     - lane +6.8, top +7.2 (FF)
+     - 0 (top 18.2% of tracks used)
+     - 0 beyond stock
+     - top 50.9%, lane 52.0%
+     - *Hold buffers at both levels*

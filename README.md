@@ -14,40 +14,44 @@ placed four times.
 
 ![Top level after routing](runs/plb_top_routed.png)
 
-Both levels are signed off: `signoff run` ends SIGNOFF PASS for the lane
-partition and for the top with its four lanes, in both modes, on commit
-`9c6da12` and again in `make signoff` on commit `72ace32`, with the same
-figures. The RTL is frozen (see the design plan, section *RTL freeze*). The
-ECO revision is not started.
+The base revision is signed off at both levels: `signoff run` ends SIGNOFF
+PASS for the lane partition (28 passed) and for the top with its four lanes
+(29 passed), in both modes, on the fixed outlines and the current locked
+limits. The figures below come from whole runs on commit `478f9fa` (layout of
+commit `7afcf43`, RTL of commit `77e2eb6`). The RTL is frozen (design plan,
+section *RTL freeze*), with one later change for a review finding. The ECO
+revision (dropped empty entries and the DROPPED flag) is in progress; see
+*Open*.
 
 ## Targets and results
 
-Sign-off figures come from whole `signoff run`s of each level on commit
-`9c6da12`, in a fresh clone with an empty build folder, repeated by `make
-signoff` on commit `72ace32` (*Both levels on the frozen RTL*), at the slow (SS 0.63 V 100 C), typical and fast corners with 5%
-OCV and extracted parasitics. Other figures come from the runs named in the
-table of runs (*Runs*). SRAM paths and power rest on typical-only views and
-are estimates.
+Sign-off figures come from whole `signoff run`s of each level with
+`--record`, at the slow (SS 0.63 V 100 C), typical and fast corners with 5%
+OCV and extracted parasitics (run record *Hold buffers at both levels*). Other
+figures come from the runs named in the table of runs (*Runs*). SRAM paths
+and power rest on typical-only views and are estimates.
 
-| target | limit | measured | run |
+| target | limit | measured (base revision) | run |
 |---|---|---|---|
-| core clock, setup, SS | 1.0 GHz, no negative slack | lane +34.9 ps, top +33.9 ps, flat +33.7 ps | *Both levels on the frozen RTL* |
-| hold, SS and FF | no negative slack | lane +12.8 ps, top +12.3 ps, flat +12.2 ps | same |
-| shift mode (scan at 100 MHz) | no negative slack | top setup +569.2 ps, hold +12.3 ps | same |
-| list loop slack, SS | at least 60 ps | +124.7 ps after routing (+132.5 ps at placement) | same |
+| core clock, setup, SS | 1.0 GHz, no negative slack | lane +30.6 ps, top +95.2 ps | sign-off `slack`, commit `478f9fa` |
+| hold, SS and FF | no negative slack | lane +6.8 ps, top +7.2 ps (FF) | same |
+| shift mode (scan at 100 MHz) | no negative slack | top setup +546.3 ps, hold +7.2 ps | same |
+| list loop slack, SS | at least 60 ps in the base revision | +167.5 ps on extracted wires | `make top-route`, *Hold buffers at both levels* |
 | throughput, sustained workload | 90% of peak: 1,800 cluster pairs per 1000 cycles at TESTERS 8 | 1,995 | sign-off bench, run `test=workload` |
 | candidate issue to ring write, no contention | at most 20 cycles | 14 at TESTERS 8 (20 and 16 at 2 and 4) | reference model, every case |
-| lane cells | about 19,000 | 14,745 synthesized, 17,205 placed | *Lane sign-off pass* |
-| cells, all levels | about 94,000 | 95,003 | *Both levels on the frozen RTL* |
-| top own cells | about 18,000 | 36,038 synthesized, 55,662 placed | same |
-| utilization | lanes 54%, top 52% | lane 52.9%, top 52.2% of the core less the lanes | same |
-| channels between lanes | at most 12 um | 12.0 and 11.97 um | *Top placement with bounded scan controls* |
-| SLVT share | at most 32% | lane 11.9%, top 7.2% | *Both levels on the frozen RTL* |
-| static IR drop | 3% (lane 1.0%, top 2.0%) | lane 0.26%, top 1.28% | sign-off `ir` |
-| idle standard-cell power | at most 15% of full load | 2.98% (1.208 mW against 40.560 mW, typical corner) | *Idle standard-cell power* |
-| coverage | 90% of lines and branches | 100% lines, 98.9% branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | sign-off `mutants` |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (28 passed), top SIGNOFF PASS (29 passed) | *Both levels on the frozen RTL* |
+| outline (locked) | lane die at most 9,155 um2, top at most 71,381 um2 | lane 116.91 x 78.30 um (9,154.1 um2), top 377.14 x 189.27 um (71,380.5 um2) | sign-off `goals` |
+| placed cells, all levels | about 94,000 | 116,873 placed (taps and fill apart); 94,978 synthesized | `make cells`, design plan *Cell counts* |
+| lane cells | about 19,000 | 16,390 placed, 14,745 synthesized | same |
+| top own cells | about 18,000 | 51,313 placed, 35,998 synthesized | same |
+| hold buffers | as few as closure needs | top 5,473, lane 724 each (were 9,452 and 1,538) | *Hold buffers at both levels* |
+| utilization | lanes 54%, top 52% | lane 52.0%, top 50.9% of the core less the lanes | final report, floorplan check |
+| channels between lanes | at most 12 um | 12.0 and 11.97 um | floorplan check |
+| SLVT share | at most 32% | lane 14.1%, top 9.8% | `make own-checks` |
+| static IR drop | 3% (lane 1.0%, top 2.0%) | lane 0.25%, top 1.28% | sign-off `ir` |
+| idle standard-cell power | at most 15% of full load | 2.98% (1.208 mW against 40.560 mW, typical corner) | *Idle standard-cell power* (to be renewed by `make signoff`) |
+| coverage | 90% of lines and branches | top 100% lines, 98.9% branches; lane 100% and 100% | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | sign-off `mutants` |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (28 passed), top SIGNOFF PASS (29 passed) | whole runs, commit `478f9fa` |
 
 ## Layout
 
@@ -74,10 +78,13 @@ equivalence tools named in `tools/`, OpenROAD, Verilator, Python 3
 and the sign-off command `signoff`, which is the project's sign-off.
 
     make check          # the landing checks (also run by .ci/run)
-    make signoff        # both levels to GDS, their sign-off runs, own checks, flat timing
+    make signoff        # every level to GDS, their sign-off runs, own checks, flat timing
     make lane-route     # the lane to its routed and filled layout
-    make top-route      # the top to its routed layout and ECO
-    make handoff        # each level's GDS, LEF, Liberty by corner, netlist, SPEF and SDC in build/handoff
+    make top-route      # the base top to its routed layout and last repair stage
+    make eco-source     # the ECO revision's sources: eco/*.patch applied to a copy in build/eco/src
+    make eco-route      # the functional ECO on the routed base top, in build/plb_top_eco
+    make cells          # placed cells by kind and hold buffers by endpoint, each level
+    make handoff        # GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode in build/handoff/<revision>/<level>
     python3 model/gen_cases.py   # regenerate the testbench cases
 
 `make check` is the test command. It runs `signoff lock`, the sign-off
@@ -89,14 +96,10 @@ CI and takes about 50 minutes, most of it in the two sign-off runs.
 
 ## Open
 
-- The ECO revision (the compactor's dropped entries and their sticky status
-  flag) is not started.
+- The ECO revision is specified, reviewed and patched (`eco/`), and its
+  testbench passes on the patched sources, but its layout is not yet signed
+  off.
 - Every SRAM path and the SRAMs' power rest on typical-only views, so those
   figures are estimates.
-- The locked throughput goal is 900, the budget at TESTERS 4; at the chosen
-  TESTERS 8 the budget is 1,800, which the top's configuration sets as a goal
-  of its own. The row stands in `signoff/pending`.
-- The outlines are derived from the synthesized areas at each run of the
-  floorplan; they are not yet written into the limits.
 - The clock-path slew at every clock pin has no check of its own, because the
   SDC sets no clock-path slew limit; sign-off's clock-slew check passes.
