@@ -22,6 +22,10 @@ step() {
 
 step lock signoff lock
 step function signoff run signoff/plb_top.toml --only ${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 8 --out build/ci/function
+# The ECO revision's sources are the base's with eco/*.patch applied, and its
+# bench runs read the expected lists of the model's ECO mode.
+step eco-source make eco-source eco-cases
+step eco-function signoff run signoff/plb_top_eco.toml --only ${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 8 --out build/ci/eco_function
 step lane make lane-ci
 step top make top-ci
 step four-state make four-state
