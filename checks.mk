@@ -171,10 +171,13 @@ $(IDLE)/verdict.txt: $(IDLE)/idle.txt $(IDLE)/workload.txt scripts/idle_power_ra
 
 # SIGN-OFF
 # Every level to GDS and its whole sign-off run, lane first, then the
-# project's own checks on the routed layouts and flat timing across the levels.
+# project's own checks on the routed layouts and flat timing across the levels,
+# then the same for the ECO revision's top.
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-signoff
 	$(MAKE) top-signoff
 	$(MAKE) own-checks LANE_STAGE=10_fill TOP_STAGE=11_repair TOP_FINAL_DEF=$(BUILD)/plb_top/11_repair.def
 	$(MAKE) flat-timing
+	$(MAKE) eco-signoff
+	$(MAKE) -k eco-own-checks
