@@ -254,3 +254,13 @@ Runs
      - 0 beyond stock
      - top 50.9%, lane 52.0%
      - *Hold buffers at both levels*
+   * - make signoff in a fresh clone, commit 5031e72
+     - lane, top, own checks, flat timing
+     - GDS, sign-off
+     - lane +30.6, top +95.2, flat +30.3
+     - 0
+     - lane +6.8, top +7.2, flat +6.9 (FF)
+     - 0
+     - 0 beyond stock
+     - top 50.9%, lane 52.0%
+     - *Base revision signed off from a fresh clone*

@@ -18,7 +18,9 @@ The base revision is signed off at both levels: `signoff run` ends SIGNOFF
 PASS for the lane partition (28 passed) and for the top with its four lanes
 (29 passed), in both modes, on the fixed outlines and the current locked
 limits. The figures below come from whole runs on commit `478f9fa` (layout of
-commit `7afcf43`, RTL of commit `77e2eb6`). The RTL is frozen (design plan,
+commit `7afcf43`, RTL of commit `77e2eb6`), repeated with the same figures by
+`make signoff` in a fresh clone on commit `5031e72`, which is the base
+revision (*Base revision signed off from a fresh clone*). The RTL is frozen (design plan,
 section *RTL freeze*), with one later change for a review finding. The ECO
 revision (dropped empty entries and the DROPPED flag) is in progress; see
 *Open*.
@@ -33,8 +35,8 @@ and power rest on typical-only views and are estimates.
 
 | target | limit | measured (base revision) | run |
 |---|---|---|---|
-| core clock, setup, SS | 1.0 GHz, no negative slack | lane +30.6 ps, top +95.2 ps | sign-off `slack`, commit `478f9fa` |
-| hold, SS and FF | no negative slack | lane +6.8 ps, top +7.2 ps (FF) | same |
+| core clock, setup, SS | 1.0 GHz, no negative slack | lane +30.6 ps, top +95.2 ps, flat +30.3 ps | sign-off `slack` and flat timing, `make signoff` on commit `5031e72` |
+| hold, SS and FF | no negative slack | lane +6.8 ps, top +7.2 ps, flat +6.9 ps (FF) | same |
 | shift mode (scan at 100 MHz) | no negative slack | top setup +546.3 ps, hold +7.2 ps | same |
 | list loop slack, SS | at least 60 ps in the base revision | +167.5 ps on extracted wires | `make top-route`, *Hold buffers at both levels* |
 | throughput, sustained workload | 90% of peak: 1,800 cluster pairs per 1000 cycles at TESTERS 8 | 1,995 | sign-off bench, run `test=workload` |
@@ -48,7 +50,7 @@ and power rest on typical-only views and are estimates.
 | channels between lanes | at most 12 um | 12.0 and 11.97 um | floorplan check |
 | SLVT share | at most 32% | lane 14.1%, top 9.8% | `make own-checks` |
 | static IR drop | 3% (lane 1.0%, top 2.0%) | lane 0.25%, top 1.28% | sign-off `ir` |
-| idle standard-cell power | at most 15% of full load | 2.98% (1.208 mW against 40.560 mW, typical corner) | *Idle standard-cell power* (to be renewed by `make signoff`) |
+| idle standard-cell power | at most 15% of full load | 3.33% (1.338 mW against 40.127 mW, typical corner) | `make signoff`, commit `5031e72` |
 | coverage | 90% of lines and branches | top 100% lines, 98.9% branches; lane 100% and 100% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | sign-off `mutants` |
 | sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (28 passed), top SIGNOFF PASS (29 passed) | whole runs, commit `478f9fa` |
