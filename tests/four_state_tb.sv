@@ -312,6 +312,8 @@ module four_state_tb;
     // idle
     repeat (IDLE_CYCLES) @(posedge clk);
     #(CLK_NS);
+    if (list_beats != case_stats[7])
+      fail($sformatf("%0d list beats by the end of the run, %0d after lst_last", list_beats, list_beats - case_stats[7]));
 
     $display("four-state: %0d clk cycles checked, %0d with an unknown control output, %0d list beats, %0d errors",
              cycles_checked, unknown_cycles, list_beats, errors);
