@@ -1414,8 +1414,8 @@ off the path from S. The S update first forms ``S - (rel + D) + padding``, and
 the drain, which arrives late from the credit counter and the row count, only
 selects between that sum and the sum less four. In the base revision the drain
 rippled through the whole sum, which made the path into S the worst of the
-loop. ``STAT_EMPTY`` steps by the same register, so the base popcount behind
-the input registers goes.
+loop. ``STAT_EMPTY`` keeps the base popcount of ``res_valid_q & ~res_any_q``,
+which equals ``result_dropped_q`` in every cycle, so its counter stays as routed.
 
 The base revision's loop had to keep 60 ps of setup slack beyond the SDC's
 uncertainty, and that margin was the ECO's allowance. The ECO spends it, so

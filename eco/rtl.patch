@@ -44,7 +44,7 @@
    for (genvar l = 0; l < 4; l++) begin : g_result
      always_ff @(posedge gated_clock) begin
        if (res_valid[l]) begin
-@@ -92,21 +104,27 @@
+@@ -92,21 +104,30 @@
  
    // PREFIX SUM
    // Results are ranked in the lanes' rotating order from the lane pointer,
@@ -53,12 +53,15 @@
 +  // but every result pops its tag and moves the lane pointer.
    logic [1:0] lane_pointer;
 -  logic [3:0] rank_valid;
-+  logic [3:0] kept;
++  (* keep *) logic [3:0] kept;
 +  logic [3:0] rank_kept;
    logic [3:0][2:0] rank_position;
    logic [3:0][1:0] lane_position;
 +  logic [2:0] kept_count;
 +
++  // Synthesis keeps kept and each bank's tag offset as nets, so that the
++  // functional ECO can feed them to the routed logic where it reads
++  // res_valid_q and the write pointer.
 +  assign kept = res_valid_q & res_any_q;
  
    for (genvar r = 0; r < 4; r++) begin : g_rank
@@ -79,7 +82,7 @@
  
    for (genvar l = 0; l < 4; l++) begin : g_lane_position
      assign lane_position[l] = rank_position[2'(l) - lane_pointer][1:0];
-@@ -136,7 +154,7 @@
+@@ -136,7 +157,7 @@
    assign result_buffer_counts[0] = result_count - buffer_one_count;
  
    // RING WRITE
@@ -88,11 +91,12 @@
    logic [9:0] write_pointer;               // slot
    logic [7:0] read_row;
    logic [3:0][63:0] ring_read_data;
-@@ -147,22 +165,32 @@
+@@ -147,22 +168,34 @@
      logic write_enable;
      logic [6:0] write_address;
      logic [15:0] mask;
 +    logic [1:0] rank;
++    (* keep *) logic [1:0] tag_offset;
      logic [63:0] write_data;
  
      assign number = 2'(b) - write_pointer[1:0];
@@ -120,11 +124,12 @@
 +      end
 +    end
 +
-+    assign write_data = {16'd0, mask, 10'd0, tag_head[rank][21:0]};
++    assign tag_offset = 2'(b) - rank;
++    assign write_data = {16'd0, mask, 10'd0, tag_head[2'(b) - tag_offset][21:0]};
  
      plb_sram_128x64_1r1w u_ring (
        .clk           (gated_clock),
-@@ -196,7 +224,7 @@
+@@ -196,7 +229,7 @@
      if (!rst_n) begin
        write_pointer <= 10'd0;
      end else begin
@@ -133,31 +138,13 @@
      end
    end
  
-@@ -296,16 +324,11 @@
-   assign list_done = lst_valid_q && lst_last;
- 
-   // STATISTICS
--  logic [2:0] empty_count;
--
--  assign empty_count = 3'(res_valid_q[0] && !res_any_q[0]) + 3'(res_valid_q[1] && !res_any_q[1])
--                     + 3'(res_valid_q[2] && !res_any_q[2]) + 3'(res_valid_q[3] && !res_any_q[3]);
--
-   plb_saturating_counter #(.WIDTH(20), .STEP_BITS(3)) u_entries (
+@@ -305,7 +338,7 @@
      .clk   (gated_clock),
      .rst_n (rst_n),
      .clear (build_start),
 -    .step  (result_count),
 +    .step  (kept_count),
      .value (entries)
-   );
- 
-@@ -313,7 +336,7 @@
-     .clk   (gated_clock),
-     .rst_n (rst_n),
-     .clear (build_start),
--    .step  (empty_count),
-+    .step  (result_dropped_q),
-     .value (empty_entries)
    );
  
 --- a/rtl/plb_dispatcher.sv
