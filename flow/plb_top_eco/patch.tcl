@@ -30,10 +30,16 @@ close $handle
 set added 0
 set flops 0
 foreach fields $lines {
-  lassign $fields kind name master
+  lassign $fields kind name master twin
   if {$kind eq "cell"} {
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     incr added
+    # A copy of a routed cell starts where that cell stands.
+    if {$twin ne "" && [set original [$block findInst $twin]] ne "NULL"} {
+      lassign [$original getLocation] x y
+      odb::dbIntProperty_create $inst eco_x $x
+      odb::dbIntProperty_create $inst eco_y $y
+    }
   } elseif {$kind eq "flop"} {
     set twin [scan_twin $master]
     if {$twin eq ""} {

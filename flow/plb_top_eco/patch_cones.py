@@ -9,6 +9,7 @@ import subprocess
 import sys
 from collections import Counter, defaultdict
 from concurrent.futures import ThreadPoolExecutor
+from itertools import combinations
 
 # PATTERNS
 # Half the patterns draw each source at one half, a quarter at one eighth and
@@ -433,6 +434,39 @@ def prove_equal(base, base_net, new, new_net, seconds=30, replaced=None):
     return {key: values.get(name) == "true" for key, name in sources.items()}
 
 
+def prove_many(base, new, pairs, seconds=30):
+    """The solver on many end points in one session: for each pair of nets,
+    True if equal, a counterexample, or None where the solver gave up."""
+    sources = {}
+    declarations = []
+    definitions = []
+    names = {}
+    queries = []
+    for base_net, new_net in pairs:
+        left = smt_cone(base, base_net, "b", sources, declarations, definitions, names)
+        right = smt_cone(new, new_net, "n", sources, declarations, definitions, names)
+        queries.append(f"(push)(assert (not (= {left} {right})))(check-sat)(pop)")
+    script = "\n".join([f"(set-option :timeout {seconds * 1000})", *declarations, *definitions, *queries, ""])
+    try:
+        result = subprocess.run(["z3", "-in"], input=script, capture_output=True, text=True,
+                                timeout=seconds * len(pairs) + 120)
+    except (OSError, subprocess.TimeoutExpired):
+        return [None] * len(pairs)
+    answers = [line.strip() for line in result.stdout.split("\n") if line.strip() in ("sat", "unsat", "unknown")]
+    if len(answers) != len(pairs):
+        return [None] * len(pairs)
+    results = []
+    for (base_net, new_net), answer in zip(pairs, answers):
+        if answer == "unsat":
+            results.append(True)
+        elif answer == "sat":
+            # The counterexample itself comes from a session of its own.
+            results.append(prove_equal(base, base_net, new, new_net, seconds))
+        else:
+            results.append(None)
+    return results
+
+
 def read_registers(paths):
     registers = {}
     for path in paths:
@@ -660,6 +694,7 @@ class Rectifier:
         self.cost_memo = {}
         self.replaced = {}
         self.counterexamples = []
+        self.held_cells = set()       # routed cells that the kept cones changed
 
     def level(self, net):
         if net in self.levels:
@@ -789,7 +824,7 @@ class Rectifier:
             if net in self.tainted or not any(True for _ in self.base.loads[net]):
                 continue
             order, reached = self.fanout(net)
-            if order is None or not (reached & set(self.targets)):
+            if order is None or not (reached & set(self.targets)) or self.held_cells.intersection(order):
                 continue
             low = self.simulate(net, 0, order)
             high = self.simulate(net, MASK, order)
@@ -865,6 +900,285 @@ class Rectifier:
         return substitutions
 
 
+# KEPT NETS
+AUTO_NAME = re.compile(r"^_\d+_$")
+INDEX = re.compile(r"^(.*?)(\\?\[(\d+)\\?\])$")
+
+
+def split_index(name):
+    match = INDEX.match(name)
+    return (match.group(1), int(match.group(3))) if match else (name, None)
+
+
+class Resourcer:
+    """Feeds named nets of the new netlist into the routed logic in place of registers.
+
+    A net that synthesis kept by name (an ECO-friendly RTL marks them) can
+    stand where the routed logic reads a register of the same index: each
+    bit of the net's bus replaces the same bit of one register bus in its
+    support. Where that makes the routed cone of a changed end point give the
+    target, the cone is kept. Its cells that feed only such end points take
+    the new net on their pins, and cells that also feed others are copied."""
+
+    def __init__(self, rectifier, patch):
+        self.rectifier = rectifier
+        self.base = rectifier.base
+        self.new = rectifier.new
+        self.patch = patch
+        self.new_support = patch.new_support
+        self.base_support = {}
+        self.moved = set()            # pins that earlier cones take off their routed nets
+
+    def options(self):
+        """Each family of kept nets with each register bus that it can replace: leaf key to new net."""
+        new = self.new
+        ports = {net for _, net in new.ports.values()}
+        families = defaultdict(dict)
+        for net, (instance, _) in new.driver.items():
+            if instance == "PORT" or net in ports or AUTO_NAME.match(net) or not new.is_logic(instance):
+                continue
+            family, index = split_index(net)
+            if index is not None:
+                families[family][index] = net
+        buses = defaultdict(dict)
+        for register in self.base.instance_of:
+            bus, index = split_index(register)
+            if index is not None:
+                buses[bus][index] = register
+        options = []
+        for family, nets in sorted(families.items()):
+            supports = {index: {key[1] for key in new.support(net, self.new_support) if key[0] == "register"}
+                        for index, net in nets.items()}
+            for bus, registers in sorted(buses.items()):
+                if all(index in registers and registers[index] in supports[index] for index in nets):
+                    options.append((family, bus, {("register", registers[index]): net for index, net in nets.items()}))
+        return options
+
+    def value(self, net, leaves, memo):
+        """A net's value in the routed design with some registers' values replaced."""
+        base = self.base
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in memo:
+                stack.pop()
+                continue
+            key, inverted = base.source_key(top)
+            if key is not None:
+                if key in leaves:
+                    value = self.new.value(leaves[key])
+                    memo[top] = (MASK ^ value) if inverted else value
+                else:
+                    memo[top] = base.value(top)
+                stack.pop()
+                continue
+            instance, pin = base.driver[top]
+            inputs = {name: wire for name, (direction, wire) in base.instances[instance].pins.items()
+                      if direction != "OUTPUT"}
+            missing = [wire for wire in inputs.values() if wire != "-" and wire not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            known = {name: (memo[wire] if wire != "-" else 0) for name, wire in inputs.items()}
+            memo[top] = base.cell(instance).functions[pin](known, MASK)
+            stack.pop()
+        return memo[net]
+
+    def only_fixed(self, net, fixed, memo):
+        """True if every load behind a net through logic is one of the fixed end points."""
+        base = self.base
+        stack = [net]
+        seen = set()
+        while stack:
+            top = stack.pop()
+            if top in seen:
+                continue
+            seen.add(top)
+            if top in memo:
+                if not memo[top]:
+                    memo[net] = False
+                    return False
+                continue
+            for instance, pin in base.loads[top]:
+                if (instance, pin) in fixed or (instance, pin) in self.moved:
+                    continue
+                if instance == "PORT" or (instance, pin) in self.rectifier.points or not base.is_logic(instance):
+                    memo[net] = False
+                    return False
+                stack.extend(wire for direction, wire in base.instances[instance].pins.values()
+                             if direction == "OUTPUT" and wire != "-")
+        memo[net] = True
+        return True
+
+    def run(self):
+        base = self.base
+        rectifier = self.rectifier
+        options = self.options()
+        if not options:
+            return []
+        for family, bus, _ in options:
+            print(f"patch: kept nets {family} can stand for {bus}")
+
+        # END POINTS
+        # Each changed end point takes the first option, or pair of options,
+        # under which its routed cone gives the target.
+        memos = defaultdict(dict)
+        by_choice = defaultdict(list)
+        for point in sorted(rectifier.targets):
+            net = rectifier.points[point]
+            support = base.support(net, self.base_support)
+            usable = [index for index, (_, _, leaves) in enumerate(options) if support & set(leaves)]
+            tries = [(index,) for index in usable] + list(combinations(usable, 2))
+            for choice in tries:
+                leaves = {}
+                for index in choice:
+                    leaves.update(options[index][2])
+                if len(leaves) != sum(len(options[index][2]) for index in choice):
+                    continue
+                if self.value(net, leaves, memos[choice]) == rectifier.targets[point]:
+                    by_choice[choice].append(point)
+                    break
+
+        # CONES
+        plans = []
+        for choice, points in sorted(by_choice.items()):
+            leaves = {}
+            for index in choice:
+                leaves.update(options[index][2])
+            fixed = set(points)
+            memo = memos[choice]
+            # Cells between a replaced register and the fixed end points
+            region = set()
+            stack = [rectifier.points[point] for point in points]
+            seen = set()
+            while stack:
+                net = stack.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                driver = base.driver.get(net)
+                if driver is None or driver[0] == "PORT" or not base.is_logic(driver[0]):
+                    continue
+                if not (base.support(net, self.base_support) & set(leaves)):
+                    continue
+                region.add(driver[0])
+                stack.extend(wire for direction, wire in base.instances[driver[0]].pins.values()
+                             if direction != "OUTPUT" and wire != "-")
+            only = {}
+            in_place = set()
+            copied = set()
+            for cell in region:
+                outputs = [wire for direction, wire in base.instances[cell].pins.values()
+                           if direction == "OUTPUT" and wire != "-"]
+                if all(self.only_fixed(wire, fixed, only) for wire in outputs):
+                    in_place.add(cell)
+                else:
+                    copied.add(cell)
+            if rectifier.held_cells & in_place:
+                continue
+            plans.append((choice, points, leaves, in_place, copied))
+            # Cells shared with the following cones now feed only those, so
+            # that a later cone can keep them in place.
+            for cell in copied:
+                for direction, wire in base.instances[cell].pins.values():
+                    if direction == "OUTPUT" and wire != "-":
+                        self.moved |= {load for load in base.loads[wire] if load[0] in in_place or load in fixed}
+            # The routed design's values behind the kept cells follow the new nets.
+            changed = {wire: memo[wire] for cell in in_place
+                       for direction, wire in base.instances[cell].pins.values()
+                       if direction == "OUTPUT" and wire in memo}
+            base.values.update(changed)
+            rectifier.tainted |= set(changed)
+            rectifier.held_cells |= in_place
+            for point in points:
+                del rectifier.targets[point]
+            names = " and ".join(f"{options[index][0]} for {options[index][1]}" for index in choice)
+            print(f"patch: {len(points)} end points through their routed cones with {names}, "
+                  f"{len(in_place)} cells kept, {len(copied)} copied")
+        return plans
+
+
+def emit_resourced(patch, base, points, plans):
+    """Writes the copies and pin moves of the kept cones into the patch; returns the moved pins."""
+    sinks = []
+    complements = {}
+    inverse = {}
+
+    def leaf(net, leaves):
+        key, inverted = base.source_key(net)
+        reference = patch.realize(leaves[key])
+        if not inverted:
+            return reference
+        if leaves[key] not in complements:
+            output = patch.fresh("net")
+            name = patch.fresh("cell")
+            patch.cells.append((name, patch.inverter))
+            patch.pins.append((name, "A", reference))
+            patch.pins.append((name, "Y", ("new", output)))
+            complements[leaves[key]] = ("new", output)
+            inverse[("new", output)] = reference
+        return complements[leaves[key]]
+
+    for choice, fixed, leaves, in_place, copied in plans:
+        # Buffers of the routed design are not copied: their loads take the
+        # buffer's input, and repair buffers the new nets where they need it.
+        passed = {}
+        for cell in sorted(copied):
+            if re.match(patch.buffers, base.instances[cell].master):
+                pins = base.instances[cell].pins.values()
+                output = next(net for direction, net in pins if direction == "OUTPUT")
+                passed[output] = next(net for direction, net in pins if direction != "OUTPUT")
+        copied = {cell for cell in copied if not re.match(patch.buffers, base.instances[cell].master)}
+        # An inverter behind the complement of a new net is not copied: its
+        # loads take the net itself.
+        direct = {}
+        for cell in sorted(copied):
+            pins = base.instances[cell].pins
+            if base.instances[cell].master.startswith("INV"):
+                key, _ = base.source_key(pins["A"][1])
+                if key in leaves and leaf(pins["A"][1], leaves) in inverse:
+                    direct[pins["Y"][1]] = inverse[leaf(pins["A"][1], leaves)]
+        copied = {cell for cell in copied if base.instances[cell].pins.get("Y", ("", ""))[1] not in direct}
+        copy_of = {}
+        for cell in sorted(copied):
+            copy_of[cell] = patch.fresh("cell")
+            patch.cells.append((copy_of[cell], base.instances[cell].master, cell))
+        output_of = {}
+        for cell in copied:
+            for pin, (direction, net) in base.instances[cell].pins.items():
+                if direction == "OUTPUT" and net != "-":
+                    output_of[net] = ("new", patch.fresh("net"))
+                    patch.pins.append((copy_of[cell], pin, output_of[net]))
+
+        def source(net):
+            while net in passed and net not in output_of and net not in direct:
+                net = passed[net]
+            if net in direct:
+                return direct[net]
+            if net in output_of:
+                return output_of[net]
+            key, _ = base.source_key(net)
+            if key in leaves:
+                return leaf(net, leaves)
+            return None
+
+        for cell in sorted(copied):
+            patch.place_near(cell)
+            for pin, (direction, net) in sorted(base.instances[cell].pins.items()):
+                if direction != "OUTPUT" and net != "-":
+                    patch.pins.append((copy_of[cell], pin, source(net) or ("db", net)))
+        for cell in sorted(in_place):
+            patch.place_near(cell)
+            for pin, (direction, net) in sorted(base.instances[cell].pins.items()):
+                if direction != "OUTPUT" and net != "-" and source(net) is not None:
+                    sinks.append((cell, pin, source(net)))
+        for point in fixed:
+            reference = source(points[point])
+            if reference is not None:
+                sinks.append((*point, reference))
+    return sinks
+
+
 def sink_point(design, instance, pin, net, buffers):
     """Steps back from an end point through buffers that feed it alone, to keep their delay."""
     for _ in range(32):
@@ -879,12 +1193,14 @@ def sink_point(design, instance, pin, net, buffers):
     return instance, pin
 
 
-def compare(base, new, base_points, new_points, proved, unproved):
+def compare(base, new, base_points, new_points, proved, unproved, everything=True):
     """End points of the new netlist that differ from the routed design's, and those it adds.
 
     Random values miss a change that shows under rare conditions, such as one
-    address. End points that agree on every pattern but read other sources go
-    to the solver, and each counterexample becomes a pattern."""
+    address. End points that agree on every pattern go to the solver, those
+    that read other sources first, and each counterexample becomes a pattern.
+    A patched model is compared without the second step, because its caller
+    proves every end point behind the patch."""
     for round in range(4):
         changed = []
         added = []
@@ -913,7 +1229,31 @@ def compare(base, new, base_points, new_points, proved, unproved):
             elif counterexamples < 64:
                 add_pattern(result)
                 counterexamples += 1
-        print(f"patch: round {round + 1}, {len(doubtful)} end points sent to the solver, "
+        # End points that agree on every pattern and read the same sources
+        # go to the solver too, many in one session, once no pattern is added.
+        # Where the solver gives up, the end point gets a longer try alone.
+        rest = []
+        if everything and not counterexamples:
+            rest = [key for key in sorted(new_points) if key in base_points and key not in proved
+                    and key not in changed and key not in doubtful]
+            chunks = [rest[start:start + 1000] for start in range(0, len(rest), 1000)]
+            with ThreadPoolExecutor(max_workers=4) as pool:
+                answers = pool.map(lambda chunk: prove_many(
+                    base, new, [(base_points[key][2], new_points[key][2]) for key in chunk]), chunks)
+            for chunk, results in zip(chunks, answers):
+                for key, result in zip(chunk, results):
+                    if result is None:
+                        result = prove_equal(base, base_points[key][2], new, new_points[key][2], seconds=600)
+                    if result is True:
+                        proved.add(key)
+                        continue
+                    changed.append(key)
+                    if result is None:
+                        unproved.add(key)
+                    elif counterexamples < 64:
+                        add_pattern(result)
+                        counterexamples += 1
+        print(f"patch: round {round + 1}, {len(doubtful) + len(rest)} end points sent to the solver, "
               f"{counterexamples} counterexamples added as patterns")
         if not counterexamples:
             break
@@ -943,7 +1283,9 @@ def build_patch(base, new, base_points, new_points, changed, gate_changes, buffe
         targets[(gate, pin)] = new.value(net)
         new_nets[(gate, pin)] = net
     rectifier = Rectifier(base, new, points, targets, new_nets)
-    substitutions = rectifier.run(Patch(base, new, buffers, clocks, inverter))
+    first = Patch(base, new, buffers, clocks, inverter)
+    plans = Resourcer(rectifier, first).run()
+    substitutions = rectifier.run(first)
 
     # CONES
     # Nets behind a new driver carry other values now, so no copied cone may end on them.
@@ -963,6 +1305,7 @@ def build_patch(base, new, base_points, new_points, changed, gate_changes, buffe
             reference = ("new", output)
         moves.append((net, reference))
         print(f"patch: net {net} driven anew for {fixed} end points, {len(patch.cells) - before} cells")
+    sinks.extend(emit_resourced(patch, base, points, plans))
     for (instance, pin), target in sorted(rectifier.targets.items()):
         before = len(patch.cells)
         patch.place_near(instance)
@@ -986,6 +1329,10 @@ def touched_points(design, points, patch, sinks, moves):
     by_pin = {(instance, pin): key for key, (instance, pin, _) in points.items()}
     start = {net for _, _, (kind, net) in patch.pins if kind == "new"} | {net for _, (_, net) in moves}
     reached = {by_pin[(instance, pin)] for instance, pin, _ in sinks if (instance, pin) in by_pin}
+    for instance, pin, _ in sinks:
+        if instance != "PORT" and (instance, pin) not in by_pin and design.is_logic(instance):
+            start |= {wire for direction, wire in design.instances[instance].pins.values()
+                      if direction == "OUTPUT" and wire != "-"}
     seen = set()
     stack = list(start)
     while stack:
@@ -1004,7 +1351,7 @@ def touched_points(design, points, patch, sinks, moves):
 
 def apply_patch(design, new, patch, sinks, moves):
     """The routed design's model with the patch applied, clocks of new flops aside."""
-    for name, master in patch.cells:
+    for name, master, *_ in patch.cells:
         design.instances[name] = Instance(name, master, "CORE", 0, 0, "NONE")
     for flop in patch.flops:
         design.instances[flop] = Instance(flop, new.instances[flop].master, "CORE", 0, 0, "NONE")
@@ -1095,7 +1442,7 @@ def main():
         apply_patch(model, new, patch, sinks, moves)
         model_points = end_points(model, arguments.ignore_pins, arguments.ignore_ports, buffers, clocks)
         width = WIDTH
-        wrong, _ = compare(model, new, model_points, new_points, set(), set())
+        wrong, _ = compare(model, new, model_points, new_points, set(), set(), everything=False)
         for counterexample in refuted[:64]:
             add_pattern(counterexample)
         # Every end point behind a new or rewired net is proved by the solver,
@@ -1105,6 +1452,11 @@ def main():
             keys = [key for key in touched_points(model, model_points, patch, sinks, moves) if key in new_points]
             with ThreadPoolExecutor(max_workers=4) as pool:
                 results = pool.map(lambda key: prove_equal(model, model_points[key][2], new, new_points[key][2]), keys)
+            results = list(results)
+            # A cone that the solver gave up on gets a longer try.
+            for index, key in enumerate(keys):
+                if results[index] is None:
+                    results[index] = prove_equal(model, model_points[key][2], new, new_points[key][2], seconds=600)
             for key, result in zip(keys, results):
                 if result is not True:
                     wrong.append(key)
@@ -1139,8 +1491,8 @@ def main():
         if not flop_clocks[instance]:
             raise SystemExit(f"patch: no clock gate of the routed design lets the clock of {instance} through")
     with open(arguments.patch, "w") as out:
-        for name, master in patch.cells:
-            print("cell", name, master, sep="\t", file=out)
+        for name, master, *twin in patch.cells:
+            print("cell", name, master, *twin, sep="\t", file=out)
         for instance in patch.flops:
             print("flop", instance, new.instances[instance].master,
                   *[f"{kind}:{source}" for kind, source in flop_clocks[instance]], sep="\t", file=out)

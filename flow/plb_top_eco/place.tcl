@@ -17,10 +17,11 @@ close $handle
 remove_fillers
 
 # START POINTS
-# Each new cell starts at the mean of what it connects to: the driver of each
-# input and the loads of each output. A new flop is also drawn to the nearest
-# bit of the register whose clock leaf it is to join. Cells that only meet
-# other new cells follow them over a few rounds.
+# A copy of a routed cell starts at that cell's place. Every other new cell
+# starts at the mean of what it connects to: the driver of each input and the
+# loads of each output. A new flop is also drawn to the nearest bit of the
+# register whose clock leaf it is to join. Cells that only meet other new
+# cells follow them over a few rounds.
 set new_insts [eco_instances]
 set references [dict create]
 foreach inst $new_insts {
@@ -30,8 +31,14 @@ foreach inst $new_insts {
   }
 }
 set core [$block getCoreArea]
+set copies {}
 foreach inst $new_insts {
   set where($inst) [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+  set x [odb::dbIntProperty_find $inst eco_x]
+  if {$x ne "NULL"} {
+    set where($inst) [list [$x getValue] [[odb::dbIntProperty_find $inst eco_y] getValue]]
+    lappend copies $inst
+  }
 }
 proc anchors {inst} {
   global where
@@ -79,6 +86,7 @@ proc anchors {inst} {
 }
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $new_insts {
+    if {$inst in $copies} continue
     set sum_x 0.0
     set sum_y 0.0
     set weight 0
