@@ -62,10 +62,33 @@ if {$setup_before < 0 || $hold_before < 0} {
     }
   }
   global_route -start_incremental
+
+  # SIZING FIRST
+  # The copied cells keep the drive that synthesis gave them without wires,
+  # and most of their misses close by sizing alone. Buffers come only where
+  # sizing leaves a miss, and then with no margin beyond the SDC's.
   if {$setup_before < 0} {
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_cell_moves
+    set setup_sized [worst_slack -max]
+    puts [format "repair: sizing alone, setup %.1f ps" $setup_sized]
+    if {$setup_sized < 0} {
+      repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_pin_swap -skip_cell_moves
+    }
+    # What buffering leaves goes to the whole repair, pin swaps and logic
+    # rebuilt included.
+    if {[worst_slack -max] < 0} {
+      puts [format "repair: buffered, setup %.1f ps" [worst_slack -max]]
+      repair_timing -setup -setup_margin 0 -skip_cell_moves
+    }
   }
-  repair_hold
+
+  # HOLD
+  # Only ends that miss the margin take hold cells. The padding that the
+  # repair gives narrow passes cost over a hundred cells on the ECO.
+  set hold_lib_cells [get_lib_cells $hold_cells]
+  unset_dont_use $hold_lib_cells
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  set_dont_use $hold_lib_cells
   set added {}
   foreach inst [$block getInsts] {
     if {![dict exists $names [$inst getName]]} {
