@@ -1578,7 +1578,7 @@ Flops, clock leaves and scan
    * - ``u_compactor.result_dropped_q[2:0]``
      - 3
      - ``u_compactor.u_clock_gate``, on a leaf that clocks ``u_compactor.res_valid_q``
-     - one flop each into chains 0, 2 and 3, right after ``res_any_q[0]``, ``res_valid_q[1]`` and ``res_valid_q[0]``
+     - one flop each into chains 0, 2 and 3, right after ``u_dispatcher.bus_box_q[75]``, ``res_valid_q[1]`` and ``lane_pointer[1]``
    * - ``u_regs.dropped``
      - 1
      - ``pclk``, on the leaf that clocks ``u_regs.load_error``
