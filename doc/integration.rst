@@ -15,6 +15,9 @@ Unless a table says otherwise, the figures come from the final base layouts
 (the routed top after its last repair stage and the filled lane) of commit
 ``478f9fa`` and from the sign-off runs of that commit,
 ``signoff run signoff/plb_lane.toml`` and ``signoff run signoff/plb_top.toml``.
+``make signoff`` on commit ``5031e72`` rebuilt both levels in a fresh clone
+and gave the same sign-off figures (run record *Base revision signed off from
+a fresh clone*).
 Where we measured with timing scripts of our own, they read the routed
 database one corner a session, and the clock arrivals take the parasitics of
 the top's sign-off run.
@@ -637,7 +640,7 @@ runs have not been made.
      - base revision
      - ECO revision
    * - list loop setup slack, SS (pass line)
-     - +167.5 ps (at least +60 ps), the flow's loop report on the routed top
+     - +167.5 ps (at least +60 ps), the flow's loop report on the routed top (``make top-route``)
      - not yet measured (at least 0 ps)
    * - top cells added or moved
      -
