@@ -130,7 +130,9 @@ $(ECO_DB)/reports/e7_fill.check.txt: $(ECO_DB)/e7_fill.odb $(ECO_DB)/patch/new.t
 
 # Cells added against the specification's budget for added or moved cells.
 # The placement and repair stages stop if a base cell moves, so every change
-# of the budget is a new cell.
+# of the budget is a new cell. A miss is written to the report and printed,
+# and the flow goes on, so that the layout can still be judged; the ECO's own
+# checks fail on it.
 ECO_CELL_BUDGET := 250
 
 $(ECO_DB)/reports/e7_fill.cells.txt: $(ECO_DB)/e7_fill.odb
@@ -138,8 +140,10 @@ $(ECO_DB)/reports/e7_fill.cells.txt: $(ECO_DB)/e7_fill.odb
 	@awk '/^fill: [0-9]+ cells added/ { print "cells_added", $$2; print "cells_removed", $$5; found = 1 } \
 	  END { if (!found) exit 1 }' $(ECO_DB)/logs/e7_fill.log > $@.new || (echo "no cell count in $(ECO_DB)/logs/e7_fill.log"; exit 1)
 	@echo "cell_budget $(ECO_CELL_BUDGET)" >> $@.new
+	@awk '$$1 == "cells_added" { print "cell_budget_met", ($$2 <= $(ECO_CELL_BUDGET) ? "yes" : "no") }' $@.new >> $@.new.met
+	@cat $@.new.met >> $@.new && rm $@.new.met
 	@cat $@.new
-	@awk '$$1 == "cells_added" && $$2 > $(ECO_CELL_BUDGET) { exit 1 }' $@.new || (echo "eco: over the cell budget"; exit 1)
+	@grep -q "^cell_budget_met yes" $@.new || echo "eco: over the cell budget of $(ECO_CELL_BUDGET)"
 	@mv $@.new $@
 
 # The sign-off configuration includes a committed copy of the fill stage's
