@@ -13,4 +13,4 @@ set eco_flops {
 }
 
 # REPAIR
-set eco_repair_budget 420         ;# cells that timing repair may add, a little over what the committed patch takes
+set eco_repair_budget 450         ;# cells that timing repair may add, a little over what the committed patch takes
