@@ -141,9 +141,17 @@ to = ["u_control.cfg_*"]
 reason = "loaded on start, which follows the start toggle's synchronizer; the words settle two cycles before the toggle moves"
 
 # Build results, held in the core once the build ends, are taken into the
-# registers when the synchronized done toggle arrives.
+# registers when the synchronized done toggle arrives. The ECO revision's
+# DROPPED flag is set from the held empty count in the same way.
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.held_*"]
-to = ["u_regs.stat_*", "u_regs.error_cause", "u_regs.load_error"]
+to = ["u_regs.stat_*", "u_regs.error_cause", "u_regs.load_error", "u_regs.dropped"]
 reason = "loaded on done_event, which follows the done toggle's synchronizer; the held words stay still until the next START"
+
+# At most 250 top cells added or moved by the ECO, against the base revision's
+# routed top.
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 250
