@@ -23,11 +23,12 @@ $(ECO)/source.done: $(ECO_INPUTS) eco/eco.mk
 	    || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
 	@if find $(ECO_SOURCE) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "eco: rejects left"; exit 1; fi
+	cd $(ECO_SOURCE) && $(PYTHON) model/gen_cases.py --eco > $(abspath $(ECO)/cases.log).new 2>&1 \
+	  || { tail -20 $(abspath $(ECO)/cases.log).new; exit 1; }
+	@tail -1 $(ECO)/cases.log.new
+	mv $(ECO)/cases.log.new $(ECO)/cases.log
 	touch $@
 
-# The ECO revision's expected lists, written by its own model into the copy.
+# The ECO revision's expected lists are written by its own model into the copy
+# with the sources, since the copy brings the base revision's cases.
 $(ECO)/cases.log: $(ECO)/source.done
-	cd $(ECO_SOURCE) && $(PYTHON) model/gen_cases.py --eco > $(abspath $@).new 2>&1 \
-	  || { tail -20 $(abspath $@).new; exit 1; }
-	@tail -1 $@.new
-	mv $@.new $@
