@@ -194,24 +194,24 @@ with the ECO cases, and its directed checks are named below.
      - The interface notes did not describe the ECO revision, so STATUS bit 5, the changed statistics, the list without zero-mask results and START meeting a done event could not be verified from them.
      - serious
      - The interface notes have an ECO revision section with the list rules, the register fields, the DROPPED rules and the requests that meet on the flag.
-     - ECO bench run (to be written), every case against the ECO cases
+     - ECO bench, all twelve runs against the ECO cases (``signoff run signoff/plb_top_eco.toml``, bench)
    * - E2
      - The loop's pass line of +64.7 ps took the base slack less 60 ps and did not count the new term's derate and depth.
      - minor
      - The loop passes with setup slack of 0 or more at SS on the ECO's extracted wires with the SDC's uncertainty, since the ECO spends the 60 ps allowance. +64.7 ps is an estimate. The plan names the ``rel + D`` side of the ring term as the critical one and gives the S update's slack on synthesized netlists.
-     - ECO revision's layout run, loop slack on its extracted wires (not run yet)
+     - ECO layout's loop report on extracted wires: +104.9 ps at SS, run record *ECO revision: list loop closure and cell budget*
    * - E3
      - After ``presetn`` alone during a build, BUSY rests on the busy level and DONE on the done toggle, so BUSY might fall before DONE is set and a START in between would lose that build's DONE and DROPPED.
      - minor
      - No RTL change. BUSY also covers a done toggle still in its synchronizer, so it falls at the edge at which DONE is set, with or without ``presetn``, and software needs no wait. The interface notes state this for both revisions, and that a build whose end reaches ``pclk`` before edge 2 after ``presetn`` rises is never reported.
-     - ECO bench run (to be written): ``presetn`` alone during a build, then a STATUS read and a START in the first cycle with BUSY low
+     - ECO bench runs ``apb`` (back-to-back STATUS reads: BUSY, DONE and DROPPED change at one edge) and ``reset_apb`` (a build that ends after ``presetn`` in its load reports DONE and DROPPED); a START in the first cycle with BUSY low after ``presetn`` alone is not run
    * - E4
      - The plan said that ``STAT_BUILD_CYCLES`` is lower only where the ring term held advances, but fewer beats also shorten a list that waits on credits, and it said that the empty last row sees the base revision's S.
      - minor
      - Both statements are reworded: ``STAT_BUILD_CYCLES`` can also be lower wherever the list waits on credits, and only D = 0 at the close holds.
-     - ECO bench run (to be written): ``ring_drop`` with its ``STAT_ISSUE_SPAN`` and ``full_row``; the ECO cases' own checks
+     - ECO bench run ``long``: ``ring_drop`` with its ``STAT_ISSUE_SPAN`` and ``full_row``; the ECO cases' own checks
    * - E5
      - DROPPED was cleared by START, so it described only the last build and equalled ``STAT_EMPTY != 0``, and a drop in one of several builds was lost at the next START. The specification asks for a sticky flag.
      - minor
      - DROPPED is set at the done event of every build that dropped a result, kept through later builds and cleared only by a write to ``STATUS`` with bit 5 set or by ``presetn``. A set wins over a clear in the same cycle. The RTL and model patches, the cell budget and the ECO cases follow.
-     - ECO bench run (to be written): flag set, sticky across builds, cleared by software, clear meets set, ``presetn``, ``rst_n`` alone, START
+     - ECO bench runs ``apb`` (set, sticky across builds and START, cleared by software, clear two edges before to two after the set), ``reset_apb`` (``presetn``), ``reset_core`` (``rst_n`` alone), ``reset_both``
