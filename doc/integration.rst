@@ -572,8 +572,9 @@ The ECO revision is the base revision's routed top with a scripted functional
 ECO (*swansea-plb design plan*, section ECO revision). Its ports, pin
 positions, outline, lanes, macros, clock tree and constraints are those of the
 base revision. It adds four flops on existing clock leaves and scan chains
-(three in ``plb_compactor`` and the DROPPED flag in ``plb_regs``) and at most
-250 top cells added or moved, which the plan estimates at about 183. The
+(three in ``plb_compactor`` and the DROPPED flag in ``plb_regs``). The
+requirements allow at most 250 top cells added or moved, and the plan
+estimated about 183. The first ECO database added 663 (table below). The
 lanes are the base revision's lanes, with the same GDS and views. The top's
 GDS, abstract and timing views come from the ECO's own database.
 
@@ -630,33 +631,82 @@ The ECO revision signs off with its own configuration, on the same
 constraints and limits, with the ECO's changes listed against the frozen base
 top. Its list loop passes with setup slack of 0 or more at SS on its own
 extracted wires, because the ECO spends the base revision's 60 ps allowance.
-The figures below are not yet measured, because the ECO's layout and sign-off
-runs have not been made.
+
+The figures below come from the first ECO database, built by
+``make eco-route eco-gds`` on commit ``146f3cb`` and read by the flow's final
+report, and from its sign-off run, ``signoff run signoff/plb_top_eco.toml``
+on commit ``3918549``. That run ended SIGNOFF FAIL, so every figure of the
+ECO column can still change.
+
+- The gate-level runs of the testbench failed on both ECO netlists, and the
+  comparison of the netlist's registers with the patched RTL found 117
+  registers and 177 macro inputs that differ.
+- Power and IR drop were not measured, because both take their activity from
+  the workload run on the final netlist, which failed.
+- The cell count misses the budget of 250 and stands in the pending list.
+- The frozen check passed. Ports, pins and their order, the outline, the
+  clock tree and the placement of every base cell are unchanged, apart from
+  the four new flops on the tree and the 94 removed cells that the
+  configuration lists.
 
 .. list-table:: ECO revision figures
    :header-rows: 1
 
    * - figure
      - base revision
-     - ECO revision
+     - ECO revision (first database)
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL
    * - list loop setup slack, SS (pass line)
      - +167.5 ps (at least +60 ps), the flow's loop report on the routed top (``make top-route``)
-     - not yet measured (at least 0 ps)
-   * - top cells added or moved
+     - +104.9 ps (at least 0 ps), the flow's loop report on the ECO database
+   * - top cells added, moved, removed
      -
-     - not yet measured (at most 250)
-   * - worst setup and hold slack
-     - sign-off timing check
-     - not yet measured
-   * - clock insertion delay
-     - table in section *Clocks*
-     - not yet measured (tree frozen)
-   * - excepted endpoints
-     - 3,072
-     - not yet measured
+     - 663, 0, 94 (at most 250 added or moved)
+   * - placed cells, top
+     - 51,313
+     - 51,882
+   * - worst setup slack, ``func`` at SS
+     - +95.2 ps
+     - +46.1 ps
+   * - worst setup slack, ``shift`` at SS
+     - +546.3 ps
+     - +541.7 ps
+   * - worst hold slack, every mode and corner
+     - +7.2 ps
+     - +5.1 ps
+   * - ``clk``, mean at the top's registers, SS / TT / FF
+     - 420.7 / 309.6 / 247.3 ps
+     - 421.3 / 310.0 / 247.7 ps
+   * - ``clk`` at the lane clock pins, SS
+     - 236.9 to 243.5 ps
+     - 237.4 to 243.6 ps
+   * - ``pclk``, mean at the registers, SS / TT / FF
+     - 173.9 / 125.8 / 98.9 ps
+     - 174.2 / 126.0 / 99.1 ps
+   * - port skew at the ``clk`` port registers, SS
+     - 10.7 ps
+     - 10.5 ps
+   * - excepted endpoints, func / shift
+     - 504 / 2,568 (3,072)
+     - 506 / 2,578 (3,084)
    * - power, top with its lanes
      - 135.58 mW
-     - not yet measured
+     - not measured
    * - static IR drop, top
      - 1.277%
-     - not yet measured
+     - not measured
+
+The ECO's new flops account for all 12 more excepted endpoints, which our
+timing script counts on the ECO database as sign-off does. ``u_regs.dropped``
+joins the bound from ``clk`` to ``pclk`` and its hold false path in both
+modes (131 and 130) and the ``presetn`` bound and its hold false path in
+shift (304). ``u_compactor.result_dropped_q[2:0]`` join the ``rst_n`` bound
+and its hold false path in shift (743). The case analyses reach the four new
+scan enables (9,744) and four more D pins through the reset bypass (1,041).
+
+We wrote the ECO top's SS view by the same script from the ECO database. It
+holds the same arcs, port by port, as the base revision's, with a ``clk``
+tree path of 365.9 to 493.6 ps, so the section *Timing model* holds for the
+ECO revision too.
