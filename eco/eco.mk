@@ -12,7 +12,7 @@ eco-source: $(ECO)/source.done
 
 eco-cases: $(ECO)/cases.log
 
-$(ECO)/source.done: $(ECO_INPUTS) eco/eco.mk
+$(ECO)/source.done: $(ECO_INPUTS) eco/eco.mk eco/design_paths.py
 	rm -rf $(ECO_SOURCE) $@
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
@@ -23,6 +23,7 @@ $(ECO)/source.done: $(ECO_INPUTS) eco/eco.mk
 	    || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
 	@if find $(ECO_SOURCE) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "eco: rejects left"; exit 1; fi
+	$(PYTHON) eco/design_paths.py --copy $(ECO_SOURCE) --design $(ECO_SOURCE)/design.json
 	cd $(ECO_SOURCE) && $(PYTHON) model/gen_cases.py --eco > $(abspath $(ECO)/cases.log).new 2>&1 \
 	  || { tail -20 $(abspath $(ECO)/cases.log).new; exit 1; }
 	@tail -1 $(ECO)/cases.log.new
