@@ -1421,9 +1421,12 @@ The base revision's loop had to keep 60 ps of setup slack beyond the SDC's
 uncertainty, and that margin was the ECO's allowance. The ECO spends it, so
 the pass line of the ECO revision's loop is setup slack of 0 or more at SS on
 the ECO's own extracted wires, with the SDC's uncertainty and derates and no
-extra margin. The base loop closes with +124.7 ps, so the term would leave
-about +64.7 ps if it took its whole allowance. That figure is an estimate,
-because the term's derate and depth only show on the ECO's own wires.
+extra margin. The first routed base closed the loop with +124.7 ps, so the
+term would leave about +64.7 ps if it took its whole allowance. That figure
+was an estimate, because the term's derate and depth only show on the ECO's
+own wires. The final base (hold rework, commit ``7afcf43``) closes it with
++167.5 ps, and the ECO's routed top reads +104.9 ps (run record *ECO
+revision: list loop closure and cell budget*).
 
 Before layout we compared the two revisions on synthesized netlists. The top
 was synthesized by the project's synthesis script at seeds 0, 1 and 2, from
