@@ -264,3 +264,13 @@ Runs
      - 0 beyond stock
      - top 50.9%, lane 52.0%
      - *Base revision signed off from a fresh clone*
+   * - functional ECO on the routed base top, commit 146f3cb
+     - top (ECO revision)
+     - GDS, sign-off
+     - +46.8 (flat +30.3)
+     - 0
+     - +3.5 (FF), flat +5.6
+     - 0 router violations
+     - 0 beyond stock
+     - top 51.1%, 683 cells added
+     - *ECO revision: list loop closure and cell budget*

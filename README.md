@@ -14,46 +14,52 @@ placed four times.
 
 ![Top level after routing](runs/plb_top_routed.png)
 
-The base revision is signed off at both levels: `signoff run` ends SIGNOFF
-PASS for the lane partition (28 passed) and for the top with its four lanes
-(29 passed), in both modes, on the fixed outlines and the current locked
-limits. The figures below come from whole runs on commit `478f9fa` (layout of
-commit `7afcf43`, RTL of commit `77e2eb6`), repeated with the same figures by
-`make signoff` in a fresh clone on commit `5031e72`, which is the base
-revision (*Base revision signed off from a fresh clone*). The RTL is frozen (design plan,
-section *RTL freeze*), with one later change for a review finding. The ECO
-revision (dropped empty entries and the DROPPED flag) is in progress; see
-*Open*.
+Release 1.0 holds two revisions. The base revision is signed off at both
+levels: `signoff run` ends SIGNOFF PASS for the lane partition (29 passed) and
+for the top with its four lanes (30 passed), in both modes, on the fixed
+outlines and the current locked limits, in `make signoff` from a fresh clone on
+commit `5031e72` and again with `--release`. The ECO revision (results with an
+all-zero mask dropped, and the sticky DROPPED flag) is built by a functional
+ECO on the routed base top and passes its tests, timing and layout checks, but
+it is **not signed off**: it adds 663 to 683 top cells against the budget of 250
+(see *Open*). Its hand-off views come from that best routed database. The RTL
+is frozen (design plan, section *RTL freeze*), with one later change for a
+review finding; the ECO's changes stand as patches in `eco/`.
 
 ## Targets and results
 
-Sign-off figures come from whole `signoff run`s of each level with
-`--record`, at the slow (SS 0.63 V 100 C), typical and fast corners with 5%
-OCV and extracted parasitics (run record *Hold buffers at both levels*). Other
-figures come from the runs named in the table of runs (*Runs*). SRAM paths
+Base-revision sign-off figures come from whole `signoff run`s of each level
+with `--record` on commit `478f9fa`, repeated by `make signoff` in a fresh
+clone on commit `5031e72` (*Base revision signed off from a fresh clone*), at
+the slow (SS 0.63 V 100 C), typical and fast corners with 5% OCV and extracted
+parasitics. ECO-revision figures come from the ECO database built by `make
+eco-route` at commit `146f3cb` and its sign-off run (*ECO revision: list loop
+closure and cell budget*). The lane is the same in both revisions. SRAM paths
 and power rest on typical-only views and are estimates.
 
-| target | limit | measured (base revision) | run |
-|---|---|---|---|
-| core clock, setup, SS | 1.0 GHz, no negative slack | lane +30.6 ps, top +95.2 ps, flat +30.3 ps | sign-off `slack` and flat timing, `make signoff` on commit `5031e72` |
-| hold, SS and FF | no negative slack | lane +6.8 ps, top +7.2 ps, flat +6.9 ps (FF) | same |
-| shift mode (scan at 100 MHz) | no negative slack | top setup +546.3 ps, hold +7.2 ps | same |
-| list loop slack, SS | at least 60 ps in the base revision | +167.5 ps on extracted wires | `make top-route`, *Hold buffers at both levels* |
-| throughput, sustained workload | 90% of peak: 1,800 cluster pairs per 1000 cycles at TESTERS 8 | 1,995 | sign-off bench, run `test=workload` |
-| candidate issue to ring write, no contention | at most 20 cycles | 14 at TESTERS 8 (20 and 16 at 2 and 4) | reference model, every case |
-| outline (locked) | lane die at most 9,155 um2, top at most 71,381 um2 | lane 116.91 x 78.30 um (9,154.1 um2), top 377.14 x 189.27 um (71,380.5 um2) | sign-off `goals` |
-| placed cells, all levels | about 94,000 | 116,873 placed (taps and fill apart); 94,978 synthesized | `make cells`, design plan *Cell counts* |
-| lane cells | about 19,000 | 16,390 placed, 14,745 synthesized | same |
-| top own cells | about 18,000 | 51,313 placed, 35,998 synthesized | same |
-| hold buffers | as few as closure needs | top 5,473, lane 724 each (were 9,452 and 1,538) | *Hold buffers at both levels* |
-| utilization | lanes 54%, top 52% | lane 52.0%, top 50.9% of the core less the lanes | final report, floorplan check |
-| channels between lanes | at most 12 um | 12.0 and 11.97 um | floorplan check |
-| SLVT share | at most 32% | lane 14.1%, top 9.8% | `make own-checks` |
-| static IR drop | 3% (lane 1.0%, top 2.0%) | lane 0.25%, top 1.28% | sign-off `ir` |
-| idle standard-cell power | at most 15% of full load | 3.33% (1.338 mW against 40.127 mW, typical corner) | `make signoff`, commit `5031e72` |
-| coverage | 90% of lines and branches | top 100% lines, 98.9% branches; lane 100% and 100% | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | sign-off `mutants` |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (28 passed), top SIGNOFF PASS (29 passed) | whole runs, commit `478f9fa` |
+| target | limit | base revision | ECO revision | run |
+|---|---|---|---|---|
+| core clock, setup, SS | 1.0 GHz, no negative slack | lane +30.6 ps, top +95.2 ps, flat +30.3 ps | top +46.8 ps, flat +30.3 ps | sign-off `slack`; flat timing |
+| hold, SS and FF | no negative slack | lane +6.8 ps, top +7.2 ps, flat +6.9 ps (FF) | top +3.5 ps, flat +5.6 ps (FF) | same |
+| shift mode (scan at 100 MHz) | no negative slack | top setup +546.3 ps, hold +7.2 ps | top setup +540.1 ps, hold +3.5 ps | same |
+| list loop slack, SS | base at least 60 ps; ECO at least 0 | +167.5 ps | +104.9 ps | flow loop report on extracted wires |
+| ECO cells added or moved | at most 250 | | sign-off 683 added, 0 moved; own count 663 added, 94 removed (missed) | sign-off `frozen`, `make eco-changes` |
+| throughput, sustained workload | 90% of peak: 1,800 cluster pairs per 1000 cycles at TESTERS 8 | 1,995 | 1,995 | sign-off bench, run `test=workload` |
+| candidate issue to ring write, no contention | at most 20 cycles | 14 at TESTERS 8 | 14 at TESTERS 8 | reference model, every case |
+| outline (locked) | lane die at most 9,155 um2, top at most 71,381 um2 | lane 9,154.1 um2, top 71,380.5 um2 | same outline (frozen) | sign-off `goals`, `frozen` |
+| placed cells, all levels | about 94,000 | 116,873 placed (taps and fill apart); 94,978 synthesized | top 51,882 placed | `make cells`; ECO SLVT check |
+| top own cells | about 18,000 | 51,313 placed, 35,998 synthesized | 51,882 placed | same |
+| lane cells | about 19,000 | 16,390 placed, 14,745 synthesized | same lane | same |
+| hold buffers | as few as closure needs | top 5,473, lane 724 each (were 9,452 and 1,538) | | *Hold buffers at both levels* |
+| utilization | lanes 54%, top 52% | lane 52.0%, top 50.9% of the core less the lanes | top 51.1% | final report, floorplan check |
+| channels between lanes | at most 12 um | 12.0 and 11.97 um | frozen | floorplan check |
+| SLVT share | at most 32% | lane 14.1%, top 9.8% | top 10.1% | own checks |
+| static IR drop | 3% (lane 1.0%, top 2.0%) | lane 0.25%, top 1.28% | top 1.26% | sign-off `ir` |
+| idle standard-cell power | at most 15% of full load | 3.33% (1.338 mW against 40.127 mW) | 3.34% (1.347 mW against 40.306 mW) | idle-power check, typical corner |
+| scan shift | every chain | lane 1,270 x 2; top 2,377 to 2,378 and 311 | top 2,378 to 2,379 and 312 | own scan checks |
+| coverage | 90% of lines and branches | top 100% lines, 98.9% branches; lane 100% and 100% | 100% lines, 98.9% branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | sign-off `mutants` |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (29 passed), top SIGNOFF PASS (30 passed), both also with `--release` | SIGNOFF FAIL: 29 passed, goals open (cells), record failed (no recorded ECO figures yet) | whole runs |
 
 ## Layout
 
@@ -98,9 +104,18 @@ CI and takes about 50 minutes, most of it in the two sign-off runs.
 
 ## Open
 
-- The ECO revision is specified, reviewed and patched (`eco/`), and its
-  testbench passes on the patched sources, but its layout is not yet signed
-  off.
+- The ECO revision misses its cell budget: 663 cells added against at most
+  250, after three attempts (copied cones 1,535; an ECO-shaped RTL patch with
+  reused routed cones; sizing before buffering). The ring's tag select shares
+  its second level between bank pairs, so about 176 cells are copied per pair,
+  and repair of the copied logic adds 380 to 420. It stands in
+  `signoff/pending`, so the ECO's sign-off ends SIGNOFF OPEN at best, and
+  `signoff run --release` on its configuration was not run.
+- The ECO's repair added 383 to 417 cells in runs of the same patch, so its
+  layout does not repeat exactly between runs.
+- `make signoff` covers both revisions, but it was run from a fresh clone only
+  before the ECO steps were added; the ECO figures come from the ECO's own
+  sign-off run on the ECO database of commit `146f3cb`.
 - Every SRAM path and the SRAMs' power rest on typical-only views, so those
   figures are estimates.
 - The clock-path slew at every clock pin has no check of its own, because the
