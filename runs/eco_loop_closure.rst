@@ -134,5 +134,24 @@ Not checked or not settled
 - Repair added 399, 417 and 383 cells in three runs of the same patch, so the
   ECO's added count varies by a few percent between runs.
 - Hold at FF is +3.5 ps, under the base's 5 ps repair margin.
-- The ECO's own checks and its sign-off run are recorded in the README and
-  the table of runs.
+- ``signoff run --release`` was not run on the ECO configuration, and
+  ``make signoff`` with the ECO steps was not run from a fresh clone.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/plb_top_eco.toml -j 6`` on the ECO database (commit
+``880b52c`` of the configuration)::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  lvs          7 of 7 items passed
+    SIGNOFF FAIL plb_top_eco (not signed off): 29 passed; failed: record; open: goals
+
+The goal row is the cell budget (683 added by sign-off's count). The record
+failed because ``runs/signoff.csv`` holds no ECO figures yet. Own checks on
+the same database: four-state runs pass (20 list beats), scan shift passes on
+every chain (2,378 to 2,379 and 312), SLVT 10.1%, utilization 51.1%, flat
+timing func SS +30.3 ps and FF hold +5.6 ps, idle power 3.34% (1.347 mW against
+40.306 mW), and the cell-change count fails (663 added, 94 removed).
