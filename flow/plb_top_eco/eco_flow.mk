@@ -55,7 +55,12 @@ include tools/eco.mk
 
 # E2 PATCH
 # Both designs are dumped, the changed cones are found and copied into the
-# base database, and the dead gates behind the old cones go.
+# base database, and the dead gates behind the old cones go. The cone finder
+# runs with a fixed string hash, because the order of its sets names the new
+# cells and nets, and a run-to-run change of names changed placement and
+# repair (383 to 417 repair cells on one patch).
+ECO_PYTHON := PYTHONHASHSEED=0 $(PYTHON)
+
 $(ECO_DB)/macros/%.lef: $(ECO_BASE_MACROS)/%.lef
 	@mkdir -p $(@D)
 	cp $< $@
@@ -73,7 +78,7 @@ $(ECO_DB)/patch/new.tsv: $(ECO_DB)/synth/plb_top.v flow/plb_top_eco/dump.tcl $(E
 	  || (tail -20 $(ECO_DB)/logs/dump_new.log; exit 1)
 
 $(ECO_DB)/patch/patch.tsv: $(ECO_DB)/patch/base.tsv $(ECO_DB)/patch/new.tsv flow/plb_top_eco/patch_cones.py
-	$(PYTHON) flow/plb_top_eco/patch_cones.py --base $(ECO_DB)/patch/base.tsv --base-registers $(ECO_BASE_REGISTERS) \
+	$(ECO_PYTHON) flow/plb_top_eco/patch_cones.py --base $(ECO_DB)/patch/base.tsv --base-registers $(ECO_BASE_REGISTERS) \
 	  --new $(ECO_DB)/patch/new.tsv --new-registers $(ECO_DB)/synth/registers.tsv \
 	  $(ECO_PATCH_ARGUMENTS) --patch $@ > $(ECO_DB)/logs/patch_cones.log 2>&1 \
 	  || (tail -20 $(ECO_DB)/logs/patch_cones.log; rm -f $@; exit 1)
@@ -121,7 +126,7 @@ $(ECO_DB)/reports/e7_fill.check.txt: $(ECO_DB)/e7_fill.odb $(ECO_DB)/patch/new.t
 	@mkdir -p $(@D)
 	$(ECO_LAYOUT) DUMP_DB=$< DUMP_OUT=$(ECO_DB)/patch/final.tsv $(RUN_LAYOUT) flow/plb_top_eco/dump.tcl \
 	  > $(ECO_DB)/logs/dump_final.log 2>&1 || (tail -20 $(ECO_DB)/logs/dump_final.log; exit 1)
-	$(PYTHON) flow/plb_top_eco/patch_cones.py --base $(ECO_DB)/patch/final.tsv \
+	$(ECO_PYTHON) flow/plb_top_eco/patch_cones.py --base $(ECO_DB)/patch/final.tsv \
 	  --base-registers $(ECO_BASE_REGISTERS) $(ECO_DB)/synth/registers.tsv \
 	  --new $(ECO_DB)/patch/new.tsv --new-registers $(ECO_DB)/synth/registers.tsv \
 	  $(ECO_PATCH_ARGUMENTS) --check > $@.new 2>&1 || (cat $@.new; exit 1)
