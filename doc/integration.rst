@@ -18,7 +18,7 @@ Unless a table says otherwise, the figures come from the final base layouts
 ``make signoff`` on commit ``5031e72`` rebuilt both levels in a fresh clone
 and gave the same sign-off figures (run record *Base revision signed off from
 a fresh clone*).
-Where we measured with timing scripts of our own, they read the routed
+Where the project's own timing scripts measured, they read the routed
 database one corner a session, and the clock arrivals take the parasitics of
 the top's sign-off run.
 
@@ -122,7 +122,7 @@ Clocks
 The table gives the clock insertion delay from each clock port, midway
 between the early and late arrival. The means at the registers are those of
 sign-off's clocks check. They are the reference of every port budget. The
-arrivals at the lane clock pins come from our timing script on the same
+arrivals at the lane clock pins come from the project's timing script on the same
 parasitics, which gives the same means at the top's registers as sign-off to
 within 0.1 ps.
 
@@ -310,7 +310,7 @@ analyses and has no excepted endpoint. Two more bounds apply only when the
 layout's own runs leave the scan controls free (``scan_free``), and sign-off
 never reads them.
 
-We counted the endpoints on the final routed top and lane at the slow corner.
+The endpoints were counted on the final routed top and lane at the slow corner.
 For a path exception, a timing script finds every path that the exception's
 ``-from`` and ``-to`` objects select and counts their distinct endpoints. The
 hold false paths between the clocks are counted in a second session that
@@ -450,8 +450,8 @@ final database, one corner a session, with the tree propagated and the wires
 extracted. The view is written from the level's functional constraints in the
 form that the layout reads: no driving cell, the scan controls free (no case
 analysis) and the layout-only 10 ns bound on them. It therefore holds the arcs
-of both modes at once. We wrote the top's three views by the same script from
-the final top of commit ``478f9fa`` and read them back.
+of both modes at once. The top's three views were written by the same script from
+the final top of commit ``478f9fa`` and read back.
 
 - The clock tree paths of ``clk`` run from 365.7 to 490.5 ps at SS, 272.4 to
   364.4 ps at TT and 217.7 to 291.8 ps at FF, and those of ``pclk`` from
@@ -507,7 +507,7 @@ A user of the views should therefore do as follows.
 - Take the crossings between ``clk`` and ``pclk`` inside the block as signed
   off, since the views cannot show them.
 
-We checked the first point on a chip netlist that holds only the top's SS
+The first point was checked on a chip netlist that holds only the top's SS
 view, with ``clk`` at 1 GHz and ``pclk`` at 100 MHz. With the scan controls
 free and timed on ``clk``, ``scan_en`` misses setup by 1,171.4 ps to ``clk``
 and by 417.5 ps to ``pclk``. With both held by case analysis, no path from

@@ -176,7 +176,7 @@ clock. A read of a word in the cycle after its write returns the new data. A
 read and a write of the same word in one cycle never happen.
 
 The macros have no write mask. The fakeram views are typical only, so every
-macro arc carries the 10% derate. We write our own simulation models for all
+macro arc carries the 10% derate. The project has its own simulation models for all
 five macro types (``macros/``), because the kit's models OR each write into the
 old word and some ship only a stub.
 
@@ -649,7 +649,7 @@ fit in about 810 ps.
 Cell counts
 -----------
 
-We count cells on the final base layouts, built from commit ``b5d814d``, whose
+Cells are counted on the final base layouts, built from commit ``b5d814d``, whose
 layout is that of commit ``7afcf43``: the lane after fill and the top after its
 last repair stage. Synthesized counts come from the flat netlists that layout
 starts from. Placed counts leave out taps and fill, which are given apart, and
@@ -1396,7 +1396,7 @@ reserved. At the close no result is in the input registers, so D is 0 there
 and the close test reads S alone. That S counts only kept entries, so it
 can differ from the base revision's S at the same point of the same domain.
 
-The ring term now reads a lane result in the loop. We take D from a
+The ring term now reads a lane result in the loop. D comes from a
 three-bit register, ``result_dropped_q``, which the compactor loads with the
 other input registers from the count of ``res_valid & ~res_any`` at its lane
 ports. It therefore always equals the count of ``res_valid_q & ~res_any_q``,
@@ -1428,7 +1428,7 @@ own wires. The final base (hold rework, commit ``7afcf43``) closes it with
 +167.5 ps, and the ECO's routed top reads +104.9 ps (run record *ECO
 revision: list loop closure and cell budget*).
 
-Before layout we compared the two revisions on synthesized netlists. The top
+Before layout the two revisions were compared on synthesized netlists. The top
 was synthesized by the project's synthesis script at seeds 0, 1 and 2, from
 the frozen RTL and from the frozen RTL with the ECO patches, and each netlist
 was timed at SS in functional mode with ideal clocks and no wires. The loop figure is the worst of the three path
@@ -1620,7 +1620,7 @@ ports.
 Cell budget
 ~~~~~~~~~~~
 
-We synthesized each changed unit alone, with the libraries and register
+Each changed unit was synthesized alone, with the libraries and register
 rules of the project's synthesis script and no clock, so that it builds for
 area. The difference between the revisions is the logic that the ECO adds.
 
@@ -1650,7 +1650,7 @@ area. The difference between the revisions is the logic that the ECO adds.
 
 The register file's share includes the write-one-to-clear decode of
 ``STATUS``. With repair and hold buffers and the cells that legalization
-moves, which we estimate at 50, the ECO comes to about 183 of the 250 cells. The whole top,
+moves, estimated at 50, the ECO comes to about 183 of the 250 cells. The whole top,
 synthesized for timing at seeds 0, 1 and 2, has 36,014, 36,056 and 36,180
 cells in the base revision and 36,096, 36,237 and 36,368 in the ECO revision
 with DROPPED cleared by START. With the write-one-to-clear flag the ECO

@@ -3,7 +3,7 @@ Hold buffers at both levels
 
 The signed-off layouts of commit ``ad3ae0c`` spent a large share of their
 cells on hold: 9,452 hold buffers at the top beside 36,038 synthesized cells,
-and 1,538 in each lane for 2,540 flops. We classified every hold buffer by
+and 1,538 in each lane for 2,540 flops. Every hold buffer was classified by
 the pin that its chain of buffers ends on (``make cells``, which writes
 ``build/<level>/reports/cells.txt`` from the final database), found the
 causes, and rebuilt both levels with the fixes on commit ``7afcf43``.

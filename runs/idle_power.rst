@@ -109,7 +109,7 @@ The top accounts for 0.68 mW and the four lanes for 0.55 mW.
 Failing inputs
 --------------
 
-We gave the check two bad inputs, reusing the dumps of the run above
+The check was given two bad inputs, reusing the dumps of the run above
 (``make -o``) in their own folders. Both exited with 2.
 
 With the dumps read one level too high (``IDLE_SCOPE=plb_tb``), no signal

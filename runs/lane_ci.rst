@@ -47,8 +47,8 @@ Floorplan check
 
 ``scripts/check_floorplan.py`` passed all 36 items on the detailed placement
 and 35 on the global placement (cells in macro halos are judged only once
-legal). To see it fail, we turned the z copy to ``FN``, so that its pins face
-the core's east edge, and moved the ``clk`` pin to the south edge, in a copy of
+legal). To see it fail, the z copy was turned to ``FN``, so that its pins face
+the core's east edge, and the ``clk`` pin moved to the south edge, in a copy of
 the DEF::
 
    FAIL  u_copy_z.u_macro faces its pins east onto 0.0 um of rows (at least 18.0)

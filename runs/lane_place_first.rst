@@ -19,7 +19,7 @@ each flop counted at the area of its SDFH twin, and the macros' LEF area::
 The first run allowed 10% of the cell area for tree and repair and reached
 53.1% utilization at detailed placement, before any clock buffer or hold
 buffer. The fakeram inputs need about five hold buffers each (three macros of
-72 inputs, some 95 um2), so we raised the allowance to 15%. The core then grew
+72 inputs, some 95 um2), so the allowance was raised to 15%. The core then grew
 from 7,043.7 to 7,198 um2 and placement ends at 52.0%, which leaves about two
 points for the tree and hold repair below the 54% target.
 

@@ -58,8 +58,8 @@ RTL change itself; the lane was rebuilt from synthesis on the committed RTL.
 The second run passed everything but the mutants (80%, at least 85), which
 belong to the testbench, and ``record``, which asks for ``runs/signoff.csv``.
 Its hold slack at FF was 9.9 ps. Hold inside a block reads a few picoseconds
-worse in flat timing than in the block alone, so we raised the repair's hold
-margin from 10 to 15 ps. That added 80 hold buffers (1,538 against 1,458), and the third run,
+worse in flat timing than in the block alone, so the repair's hold
+margin was raised from 10 to 15 ps. That added 80 hold buffers (1,538 against 1,458), and the third run,
 made with ``--record``, gave::
 
    OPEN  mutants      1 of 2 items passed

@@ -61,7 +61,7 @@ Cell count against TESTERS
 --------------------------
 
 The plan sets TESTERS once, after the first synthesis, to bring the lane
-nearest 19,000 cells. We synthesized the same RTL at each accepted value in
+nearest 19,000 cells. The same RTL was synthesized at each accepted value in
 scratch runs with the parameter overridden, without changing the package.
 
 .. list-table::

@@ -3,7 +3,7 @@ Own checks: four-state run, scan shift and SLVT share
 
 These are the checks that the sign-off command does not make. Each has a make
 target in ``checks.mk``, and ``make own-checks`` runs them all. They read the
-layouts in the build folder. For these runs we took the databases as they
+layouts in the build folder. These runs took the databases as they
 stood (``make -o``), the lane routed to fill and the top through detailed
 placement, so that no layout was rebuilt under the checks.
 
@@ -72,7 +72,7 @@ real gate could have latched shut. The RTL run therefore reads
 latch is unknown. The netlist runs use the kit's models, whose flops already
 go unknown on an unknown clock edge.
 
-To see it fail, we removed ``!rst_n`` from ``gate_enable`` of
+To see it fail, ``!rst_n`` was removed from ``gate_enable`` of
 ``plb_compactor`` in a copy of the RTL in the build folder. The list outputs
 were unknown from the first checked cycle on, and no list came::
 
@@ -80,8 +80,8 @@ were unknown from the first checked cycle on, and no list came::
    four-state: 2517 clk cycles checked, 2517 with an unknown control output, 0 list beats, 2520 errors
 
 With the plain model of ``sim/cells`` the same copy passed, which is why the
-bench has its own. In the lane netlist we then tied the ``reset_n_q`` input
-of the gate that forms the lane's unit enable to 1. The idle part stayed
+bench has its own. In the lane netlist the ``reset_n_q`` input
+of the gate that forms the lane's unit enable was then tied to 1. The idle part stayed
 clean, and ``lst_valid`` went unknown only once the first lane results
 reached the compactor, so the START is needed to show the fault::
 
@@ -115,8 +115,8 @@ after exactly its length::
 The routed lane netlist, with its clock tree, passed the same way
 (``LANE_STAGE=10_fill``), as did the four-state run on it.
 
-To see it fail, we connected the SI of the 501st flop of lane chain 0
-(``i_words[248]``) to the SI net of the 500th (``i_words[237]``) in a copy of
+To see it fail, the SI of the 501st flop of lane chain 0
+(``i_words[248]``) was connected to the SI net of the 500th (``i_words[237]``) in a copy of
 the lane netlist, so that one flop dropped out of the chain::
 
    chain 0: length 1270, output known after 1269 shifts, 33 of 64 bits wrong: FAIL
@@ -176,7 +176,7 @@ setting. When each level is within the limit, the chip is too.
      - 50.0%
      - 21.1%
 
-The top's global placement is over the limit, and we used it as the failing
+The top's global placement is over the limit, and served as the failing
 input (``make slvt-top TOP_FINAL_DEF=build/plb_top/4_global_place.def``,
 exit 2)::
 

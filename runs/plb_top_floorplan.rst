@@ -22,7 +22,7 @@ their own size and 9,654.2 um2 of macros, with the lane abstract then at
 
 Four ring banks (33.6 um each) and the column table (42 um) stand in one
 column, and no other place keeps every macro's pin edge in front of at least
-18 um of rows (see below). We ran the first placements at 51%, the nearest
+18 um of rows (see below). The first placements ran at 51%, the nearest
 half point that fits (353.4 x 176.9 um). Once the lane grew to TESTERS = 8
 (about 117 x 78.6 um) the core at 52% became 186 um high, so the target is
 back at 52% (*Top placement at full size*).
@@ -43,7 +43,7 @@ bounds column. The bounds column stood between the channel's east mouth,
 where the lane results and issue registers are, and the field behind it, so
 the dispatcher was split across a 33 um wall.
 
-We swapped the columns: the ring banks and the column table now stand against
+The columns were swapped: the ring banks and the column table now stand against
 the lanes with their pins east, the column table across the mouth, and the
 bounds stand at the east edge with their pins west and one gap, where the
 list pins are. The mouth opens onto the field through one 8.4 um macro.

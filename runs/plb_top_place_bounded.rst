@@ -38,7 +38,7 @@ The outline allowed 15% over the scan netlist's cell area. The placement holds
 1.21 times that area with the taps, mostly in the 10,586 buffers of
 timing-driven placement, and the clock tree and hold repair are still to come.
 On the lane they added 1.6 points from detailed placement to routing (51.3% to
-52.9%). We raised the allowance to 1.30, which is the measured 1.21 plus about
+52.9%). The allowance was raised to 1.30, which is the measured 1.21 plus about
 0.08 for the tree and hold buffers, and the core grew from 371.4 x 185.8 um to
 376.5 x 188.5 um. The placement is now at 50.1%.
 
