@@ -26,3 +26,18 @@ plb_top,setup_slack_ns,0.095234
 plb_top,synth_cells,35998
 plb_top,timed_endpoints,43952
 plb_top,wire_length_um,568270
+plb_top_eco,bench_cluster_pairs_per_kcycle,1995
+plb_top_eco,cell_area_um2,7680.88
+plb_top_eco,core_area_um2,70770
+plb_top_eco,die_area_um2,71380.5
+plb_top_eco,eco_cells_added_or_moved,661
+plb_top_eco,excepted_endpoints,3084
+plb_top_eco,exceptions,12
+plb_top_eco,hold_slack_ns,0.00366
+plb_top_eco,max_delays_ns,11
+plb_top_eco,period_ns,1
+plb_top_eco,power_mw,135.339
+plb_top_eco,setup_slack_ns,0.062358
+plb_top_eco,synth_cells,36603
+plb_top_eco,timed_endpoints,43968
+plb_top_eco,wire_length_um,575269
