@@ -274,3 +274,13 @@ Runs
      - 0 beyond stock
      - top 51.1%, 683 cells added
      - *ECO revision: list loop closure and cell budget*
+   * - functional ECO, repeatable build, commit 51f460b
+     - top (ECO revision)
+     - GDS, sign-off with --record
+     - +62.4 (flow report +49.7)
+     - 0
+     - +3.7 (FF; flow report +2.1)
+     - 0 router violations
+     - 0 beyond stock
+     - top 51.1%, 661 cells added
+     - *ECO revision: list loop closure and cell budget*
