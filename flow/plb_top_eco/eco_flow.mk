@@ -175,3 +175,26 @@ $(ECO_DB)/plb_top.gds: $(ECO_DB)/e7_fill.def $(ECO_BLOCK_GDS) $(ECO_BLOCK_VIEWS)
 	  --blocks $(ECO_BLOCK_GDS) \
 	  --allow-empty '$(subst $(space),|,$(TOP_EMPTY_CELLS))' --out $@ > $(ECO_DB)/logs/gds.log 2>&1 \
 	  || (tail -5 $(ECO_DB)/logs/gds.log; exit 1)
+
+# PICTURE
+# The routed ECO top with every added cell highlighted, from a cell-change
+# list of its own (the budget is judged by the own checks, not here).
+.PHONY: eco-picture
+eco-picture: runs/plb_top_eco_routed.png
+
+$(ECO_DB)/picture/cells.txt: $(ECO_BASE)/$(ECO_BASE_STAGE).def $(ECO_DB)/e7_fill.def scripts/eco_changes.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_changes.py --base $(ECO_BASE)/$(ECO_BASE_STAGE).def --eco $(ECO_DB)/e7_fill.def \
+	  --limit 1000000 --list $@
+
+$(ECO_DB)/plb_top_eco_routed.png: $(ECO_DB)/e7_fill.def $(ECO_DB)/picture/cells.txt flow/plb_top_eco/picture.tcl
+	@mkdir -p $(ECO_DB)/logs
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(plb_top_MACROS)" BLOCK_LEFS="$(plb_top_BLOCK_LEFS)" \
+	  DEF=$< CELLS=$(ECO_DB)/picture/cells.txt IMAGE=$@ IMAGE_WIDTH=$(TOP_IMAGE_WIDTH) \
+	  openroad -no_splash -gui -exit flow/plb_top_eco/picture.tcl > $(ECO_DB)/logs/picture_routed.log 2>&1 \
+	  || (tail -5 $(ECO_DB)/logs/picture_routed.log; exit 1)
+	@grep -h "^picture:" $(ECO_DB)/logs/picture_routed.log
+	@test -s $@
+
+runs/plb_top_eco_routed.png: $(ECO_DB)/plb_top_eco_routed.png
+	magick $< -resize 640x -colors 32 $@

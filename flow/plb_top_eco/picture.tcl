@@ -1,0 +1,50 @@
+set platform $env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach macro $env(MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
+foreach lef $env(BLOCK_LEFS) {
+  read_lef $lef
+}
+read_def $env(DEF)
+
+# Every cell that the ECO added, from the cell-change list, is highlighted.
+set names {}
+set handle [open $env(CELLS) r]
+while {[gets $handle line] >= 0} {
+  lassign $line kind name
+  if {$kind eq "added"} { lappend names $name }
+}
+close $handle
+set block [ord::get_db_block]
+set count 0
+foreach name $names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set name [string map {[ \\[ ] \\]} $name]
+    set inst [$block findInst $name]
+  }
+  if {$inst eq "NULL"} { error "picture: no cell $name in the ECO layout" }
+  gui::highlight_inst $name 0
+  incr count
+}
+if {$count == 0} { error "picture: the cell-change list names no added cell" }
+puts "picture: $count added cells highlighted"
+
+# Supply straps and wires hide the cells, so the picture shows cells, macros
+# and pins over the die.
+set die [$block getDieArea]
+set unit [$block getDbUnitsPerMicron]
+set area [list [expr {[$die xMin] / double($unit)}] [expr {[$die yMin] / double($unit)}] \
+  [expr {[$die xMax] / double($unit)}] [expr {[$die yMax] / double($unit)}]]
+save_image -area $area -width $env(IMAGE_WIDTH) \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} \
+  -display_option {Layers/M1 false} \
+  -display_option {Layers/M2 false} \
+  $env(IMAGE)
