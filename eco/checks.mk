@@ -20,8 +20,10 @@ eco-own-checks: eco-four-state eco-four-state-lane eco-four-state-top eco-scan e
   eco-flat-timing eco-idle-power
 
 # SOURCES
-# The copy's files are listed when a check runs, after the copy is made.
-eco_rtl = $(addprefix $(ECO_SOURCE)/,$(call design_files,$(ECO_SOURCE)/design.json))
+# The copy's files are listed when a check runs, after the copy is made. The
+# copy's design file names them from the project's root, as the ECO's
+# synthesis reads them.
+eco_rtl = $(eco_files)
 ECO_MACRO_MODELS = $(foreach macro,$(plb_top_MACROS),$(ECO_SOURCE)/macros/$(macro).v)
 
 $(ECO_CHECKS)/netlists/plb_top.v: $(ECO_DB)/$(ECO_FINAL_STAGE).v
