@@ -199,7 +199,7 @@ with the ECO cases, and its directed checks are named below.
      - The loop's pass line of +64.7 ps took the base slack less 60 ps and did not count the new term's derate and depth.
      - minor
      - The loop passes with setup slack of 0 or more at SS on the ECO's extracted wires with the SDC's uncertainty, since the ECO spends the 60 ps allowance. +64.7 ps is an estimate. The plan names the ``rel + D`` side of the ring term as the critical one and gives the S update's slack on synthesized netlists.
-     - ECO layout's loop report on extracted wires: +104.9 ps at SS, run record *ECO revision: list loop closure and cell budget*
+     - ECO layout's loop report on extracted wires: +91.1 ps at SS (database of commit ``51f460b``), run record *ECO revision: list loop closure and cell budget*
    * - E3
      - After ``presetn`` alone during a build, BUSY rests on the busy level and DONE on the done toggle, so BUSY might fall before DONE is set and a START in between would lose that build's DONE and DROPPED.
      - minor

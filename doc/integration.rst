@@ -7,7 +7,9 @@ pipelines, which take the list. It ships in two revisions. The base revision
 is the signed-off design. The ECO revision drops list entries whose
 interaction mask is all zero and reports the drop in ``STATUS``. It is a
 functional ECO on the routed base top, so both revisions have the same ports,
-pins, outline, lanes, macros and clock tree. These notes give what the chip
+pins, outline, lanes, macros and clock tree. It is not signed off: it adds 661
+top cells against the budget of 250, and every other check passes (section
+*ECO revision*). These notes give what the chip
 needs to place, connect, time and program the block. Everything up to the
 section *ECO revision* describes the base revision.
 
@@ -17,7 +19,8 @@ Unless a table says otherwise, the figures come from the final base layouts
 ``signoff run signoff/plb_lane.toml`` and ``signoff run signoff/plb_top.toml``.
 ``make signoff`` on commit ``5031e72`` rebuilt both levels in a fresh clone
 and gave the same sign-off figures (run record *Base revision signed off from
-a fresh clone*).
+a fresh clone*), and ``make signoff`` on commit ``51f460b`` did so again (run
+record *Release 1.0*).
 Where the project's own timing scripts measured, they read the routed
 database one corner a session, and the clock arrivals take the parasitics of
 the top's sign-off run.
@@ -574,7 +577,7 @@ positions, outline, lanes, macros, clock tree and constraints are those of the
 base revision. It adds four flops on existing clock leaves and scan chains
 (three in ``plb_compactor`` and the DROPPED flag in ``plb_regs``). The
 requirements allow at most 250 top cells added or moved, and the plan
-estimated about 183. The first ECO database added 663 (table below). The
+estimated about 183. The ECO database adds 661 (table below). The
 lanes are the base revision's lanes, with the same GDS and views. The top's
 GDS, abstract and timing views come from the ECO's own database.
 
@@ -632,81 +635,80 @@ constraints and limits, with the ECO's changes listed against the frozen base
 top. Its list loop passes with setup slack of 0 or more at SS on its own
 extracted wires, because the ECO spends the base revision's 60 ps allowance.
 
-The figures below come from the first ECO database, built by
-``make eco-route eco-gds`` on commit ``146f3cb`` and read by the flow's final
-report, and from its sign-off run, ``signoff run signoff/plb_top_eco.toml``
-on commit ``3918549``. That run ended SIGNOFF FAIL, so every figure of the
-ECO column can still change.
-
-- The gate-level runs of the testbench failed on both ECO netlists, and the
-  comparison of the netlist's registers with the patched RTL found 117
-  registers and 177 macro inputs that differ.
-- Power and IR drop were not measured, because both take their activity from
-  the workload run on the final netlist, which failed.
-- The cell count misses the budget of 250 and stands in the pending list.
-- The frozen check passed. Ports, pins and their order, the outline, the
-  clock tree and the placement of every base cell are unchanged, apart from
-  the four new flops on the tree and the 94 removed cells that the
-  configuration lists.
+The figures below come from the ECO database built by ``make eco-route
+eco-gds`` on commit ``51f460b``, which builds the same database each time, and
+from the whole sign-off run on it, ``signoff run signoff/plb_top_eco.toml -j 6
+--record`` (run record *ECO revision: list loop closure and cell budget*).
+Every design check of that run passed: frozen, equivalence with the patched
+RTL, gate-level runs of the bench, slack in both modes at every corner,
+crossings, power, IR drop, DRC and LVS. The revision is not signed off,
+because the cell count misses the budget of 250 and stands in the pending
+list. The frozen check passed: ports, pins and their order, the outline, the
+clock tree and the placement of every base cell are unchanged, apart from the
+four new flops on the tree and the 94 removed cells that the configuration
+lists.
 
 .. list-table:: ECO revision figures
    :header-rows: 1
 
    * - figure
      - base revision
-     - ECO revision (first database)
+     - ECO revision
    * - sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL
+     - not signed off: every check passes but the cell budget (goals, open)
    * - list loop setup slack, SS (pass line)
      - +167.5 ps (at least +60 ps), the flow's loop report on the routed top (``make top-route``)
-     - +104.9 ps (at least 0 ps), the flow's loop report on the ECO database
+     - +91.1 ps (at least 0 ps), the flow's loop report on the ECO database
    * - top cells added, moved, removed
      -
-     - 663, 0, 94 (at most 250 added or moved)
+     - 661, 0, 94 (at most 250 added or moved)
    * - placed cells, top
      - 51,313
-     - 51,882
+     - 51,880
    * - worst setup slack, ``func`` at SS
      - +95.2 ps
-     - +46.1 ps
+     - +62.4 ps
    * - worst setup slack, ``shift`` at SS
      - +546.3 ps
-     - +541.7 ps
+     - +541.8 ps
    * - worst hold slack, every mode and corner
      - +7.2 ps
-     - +5.1 ps
+     - +3.7 ps (FF)
    * - ``clk``, mean at the top's registers, SS / TT / FF
      - 420.7 / 309.6 / 247.3 ps
-     - 421.3 / 310.0 / 247.7 ps
-   * - ``clk`` at the lane clock pins, SS
-     - 236.9 to 243.5 ps
-     - 237.4 to 243.6 ps
+     - 421.1 / 309.9 / 247.6 ps
    * - ``pclk``, mean at the registers, SS / TT / FF
      - 173.9 / 125.8 / 98.9 ps
-     - 174.2 / 126.0 / 99.1 ps
+     - 174.5 / 126.2 / 99.3 ps
    * - port skew at the ``clk`` port registers, SS
      - 10.7 ps
      - 10.5 ps
    * - excepted endpoints, func / shift
      - 504 / 2,568 (3,072)
      - 506 / 2,578 (3,084)
-   * - power, top with its lanes
+   * - power, top with its lanes (typical corner, sustained workload)
      - 135.58 mW
-     - not measured
+     - 135.34 mW
    * - static IR drop, top
      - 1.277%
-     - not measured
+     - 1.265%
 
-The ECO's new flops account for all 12 more excepted endpoints, which our
-timing script counts on the ECO database as sign-off does. ``u_regs.dropped``
-joins the bound from ``clk`` to ``pclk`` and its hold false path in both
-modes (131 and 130) and the ``presetn`` bound and its hold false path in
-shift (304). ``u_compactor.result_dropped_q[2:0]`` join the ``rst_n`` bound
-and its hold false path in shift (743). The case analyses reach the four new
-scan enables (9,744) and four more D pins through the reset bypass (1,041).
+The lane clock pins hang on the frozen tree; their arrivals were not measured
+again on the ECO database.
 
-We wrote the ECO top's SS view by the same script from the ECO database. It
-holds the same arcs, port by port, as the base revision's, with a ``clk``
-tree path of 365.9 to 493.6 ps, so the section *Timing model* holds for the
-ECO revision too.
+The ECO's new flops account for all 12 more excepted endpoints, which the
+project's timing script counted on the first ECO database as sign-off does
+(3,084 on both databases). ``u_regs.dropped`` joins the bound from ``clk`` to
+``pclk`` and its hold false path in both modes (131 and 130) and the
+``presetn`` bound and its hold false path in shift (304).
+``u_compactor.result_dropped_q[2:0]`` join the ``rst_n`` bound and its hold
+false path in shift (743). The case analyses reach the four new scan enables
+(9,744) and four more D pins through the reset bypass (1,041).
+
+``make handoff`` wrote the ECO top's abstract, its SS, TT and FF timing views
+(each corner in a session of its own), its netlist and SPEF by corner from the
+ECO database of commit ``51f460b``, beside the base revision's, in
+``build/handoff/eco/plb_top``. At each corner the ECO view holds the same
+1,028 timing arcs, counted by pin, related pin and arc type, as the base
+revision's, so the section *Timing model* holds for the ECO revision too.

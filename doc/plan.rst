@@ -1425,7 +1425,7 @@ extra margin. The first routed base closed the loop with +124.7 ps, so the
 term would leave about +64.7 ps if it took its whole allowance. That figure
 was an estimate, because the term's derate and depth only show on the ECO's
 own wires. The final base (hold rework, commit ``7afcf43``) closes it with
-+167.5 ps, and the ECO's routed top reads +104.9 ps (run record *ECO
++167.5 ps, and the ECO's routed top reads +91.1 ps (run record *ECO
 revision: list loop closure and cell budget*).
 
 Before layout the two revisions were compared on synthesized netlists. The top
@@ -1656,4 +1656,13 @@ cells in the base revision and 36,096, 36,237 and 36,368 in the ECO revision
 with DROPPED cleared by START. With the write-one-to-clear flag the ECO
 revision at seed 0 has 36,164 cells, 150 more than the base. Those builds remap the whole top, and the base builds alone spread over 166
 cells, so the unit builds are the better measure of what the ECO adds.
+
+The estimate missed. On the routed top the ECO adds 661 cells (run record
+*ECO revision: list loop closure and cell budget*, database of commit
+``51f460b``): the unit builds count the new logic, but an ECO on routed logic
+must also copy the base logic that the change reaches where that logic is
+shared. The ring's tag select shares its second mux level between bank pairs,
+and the ECO's per-bank tag index copies it (about 176 cells); the copies are
+deep, and repair adds about 400 cells to close them. The budget stands in the
+pending list, and the ECO revision is not signed off.
 

@@ -284,3 +284,13 @@ Runs
      - 0 beyond stock
      - top 51.1%, 661 cells added
      - *ECO revision: list loop closure and cell budget*
+   * - release 1.0: make signoff in a fresh clone, commit 51f460b; --release at 38ea8ad
+     - lane, top, ECO top, own checks, flat timing
+     - GDS, sign-off, hand-off views
+     - lane +30.6, top +95.2, ECO +62.4, flat +30.3
+     - 0
+     - lane +6.8, top +7.2, ECO +3.7 (FF)
+     - 0 router violations
+     - 0 beyond stock
+     - top 50.9%, ECO 51.1%, lane 52.0%; ECO 661 cells added
+     - *Release 1.0*
