@@ -630,7 +630,7 @@ What software sees:
 The interface notes give the full rules (*swansea-plb interface*, section ECO
 revision).
 
-The ECO revision signs off with its own configuration, on the same
+The ECO revision is checked by sign-off with its own configuration, on the same
 constraints and limits, with the ECO's changes listed against the frozen base
 top. Its list loop passes with setup slack of 0 or more at SS on its own
 extracted wires, because the ECO spends the base revision's 60 ps allowance.
@@ -656,7 +656,7 @@ lists.
      - ECO revision
    * - sign-off verdict
      - SIGNOFF PASS
-     - not signed off: every check passes but the cell budget (goals, open)
+     - not signed off: every check passes but the cell budget (goals: open in the ordinary runs, failed in the ``--release`` run)
    * - list loop setup slack, SS (pass line)
      - +167.5 ps (at least +60 ps), the flow's loop report on the routed top (``make top-route``)
      - +91.1 ps (at least 0 ps), the flow's loop report on the ECO database
@@ -686,7 +686,7 @@ lists.
      - 10.5 ps
    * - excepted endpoints, func / shift
      - 504 / 2,568 (3,072)
-     - 506 / 2,578 (3,084)
+     - 506 / 2,578 (3,084); the split counted on the first ECO database, the total by sign-off on both
    * - power, top with its lanes (typical corner, sustained workload)
      - 135.58 mW
      - 135.34 mW

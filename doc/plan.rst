@@ -1654,7 +1654,9 @@ moves, estimated at 50, the ECO comes to about 183 of the 250 cells. The whole t
 synthesized for timing at seeds 0, 1 and 2, has 36,014, 36,056 and 36,180
 cells in the base revision and 36,096, 36,237 and 36,368 in the ECO revision
 with DROPPED cleared by START. With the write-one-to-clear flag the ECO
-revision at seed 0 has 36,164 cells, 150 more than the base. Those builds remap the whole top, and the base builds alone spread over 166
+revision at seed 0 had 36,164 cells, 150 more than the base, with the patches of that time; the
+current patches give 36,619 at seed 0 (synthesis estimate in ``make signoff`` of release 1.0),
+605 more. Those builds remap the whole top, and the base builds alone spread over 166
 cells, so the unit builds are the better measure of what the ECO adds.
 
 The estimate missed. On the routed top the ECO adds 661 cells (run record

@@ -168,8 +168,8 @@ Sign-off and own checks
 ``signoff run signoff/plb_top_eco.toml -j 6 --record`` on the ECO database of
 commit ``51f460b`` (27 min 41 s)::
 
-    PASS  frozen       7 of 7 items passed
     PASS  equiv        6 of 6 items passed
+    PASS  frozen       7 of 7 items passed
     PASS  slack        42 of 42 items passed
     PASS  lvs          7 of 7 items passed
     PASS  gatesim      24 of 24 items passed

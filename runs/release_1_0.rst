@@ -63,7 +63,7 @@ Own checks in the same run
      - lane 14.1% of 16,390 cells, top 9.8% of 51,313
      - top 10.4% of 51,880
    * - utilization, floorplan check
-     - top 50.9%, lane 52.0%
+     - not run in this run (top 50.9%, lane 52.0% in *Hold buffers at both levels*)
      - top 51.1%
    * - cells added, moved, resized against the base (at most 250)
      -

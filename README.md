@@ -14,8 +14,10 @@ placed four times.
 
 ![Top level after routing](runs/plb_top_routed.png)
 
-Release 1.0 holds two revisions; its layouts, sign-off runs and hand-off
-views come from commit `51f460b` (run record *Release 1.0*). The base revision
+Release 1.0 holds two revisions; its layouts and `make signoff` come from
+commit `51f460b`, and its `--release` runs and hand-off views were made in the
+same clone at the release commit `38ea8ad`, which changes no layout (run
+record *Release 1.0*). The base revision
 is signed off at both levels: `signoff run` ends SIGNOFF PASS for the lane
 partition and for the top with its four lanes, in both modes, on the fixed
 outlines and the locked limits, in `make signoff` from a fresh clone and again
@@ -80,7 +82,7 @@ typical-only views and are estimates.
 | scan shift | every chain | lane 1,270 x 2; top 2,377 to 2,378 and 311 | top 2,378 to 2,379 and 312 | own scan checks |
 | coverage | 90% of lines and branches | top 100% lines, 98.9% branches; lane 100% and 100% | 100% lines, 98.9% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | sign-off `mutants` |
-| sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS in `make signoff` from a fresh clone (28 and 29 passed, lock not compared) and with `--release` (29 and 30 passed) | not signed off: `make signoff` SIGNOFF OPEN (goals); `--release` SIGNOFF FAIL, 30 passed, failed: goals (the cell budget); record passed | whole runs, *Release 1.0* |
+| sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS in `make signoff` from a fresh clone (28 and 29 passed, lock not compared) and with `--release` (29 and 30 passed) | not signed off: `make signoff` SIGNOFF OPEN, 29 passed, open: goals and record (no recorded ECO figures at `51f460b`); `--release` SIGNOFF FAIL, 30 passed, failed: goals (the cell budget); record passed | whole runs, *Release 1.0* |
 
 ## Layout
 
