@@ -137,5 +137,6 @@ include flow/handoff.mk
 include flow/plb_top/plb_top.mk
 include flow/plb_top_eco/eco_flow.mk
 include flow/cells.mk
+include tools/units.mk
 include checks.mk
 include eco/checks.mk
