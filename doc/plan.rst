@@ -798,6 +798,53 @@ to 1,310 each, 1,144 registers in all), and the rest of the lane, 4,439 cells
 with 1,396 registers and 89 clock gates. That sum equals the flat netlist's
 14,745. Built apart, the testers take 12,125 cells and the rest 3,388.
 
+Base revision 1.1 (*RTL freeze*) was measured the same way against the RTL of
+release 1.0: both through the production synthesis script with every module
+kept and logic optimized across the borders (``tools/unit_cells.tcl``, summed
+by ``scripts/unit_cells.py``, macros and the lane partitions apart).
+
+.. list-table:: Cells by unit, grouped, release 1.0 and base revision 1.1
+   :header-rows: 1
+
+   * - unit
+     - release 1.0
+     - base 1.1
+     - change
+   * - ``plb_compactor`` (ring wrappers with their write data, tag queue, counters)
+     - 3,385
+     - 3,481
+     - +96
+   * - ``plb_dispatcher`` (box test, queues, generator, issue)
+     - 14,455
+     - 14,480
+     - +25
+   * - ``plb_sorter`` with its network
+     - 12,340
+     - 12,363
+     - +23
+   * - ``plb_bus``, ``plb_loader``, ``plb_regs``, ``plb_control``, reset synchronizers
+     - 3,992
+     - 3,981
+     - −11
+   * - top module
+     - 1,843
+     - 1,852
+     - +9
+   * - sum
+     - 36,015
+     - 36,157
+     - +142
+
+The compactor's change is the per-bank rank behind each tag select, which the
+grouping puts into the ring wrappers (282 to 382 cells), and the second
+popcount. The dispatcher's is the release register and its copy of the count;
+inside it the grouping moved about 860 cells between the box test and the
+dispatcher's own logic, with the new port between them. The sorter, bus,
+loader and register file did not change; their differences, up to 23 cells,
+are the spread of two builds. The placed netlist names few cells by unit, so
+placed cells are given by kind (*Growth in layout*, run record *Base revision
+1.1*), not by unit.
+
 Growth in layout
 ~~~~~~~~~~~~~~~~
 
@@ -970,6 +1017,43 @@ because an access set up in the cycle in which ``presetn`` rose completed while
 the register file was still in reset, and a write was lost without
 ``apb_pslverr`` (design review, *Signed-off base revision*, case B1). The top's
 flat netlist went from 36,038 to 35,998 cells, and the outlines were kept.
+
+Base revision 1.1 changes the RTL once more, with the ECO's sign-off record as
+its reason: the functional ECO of release 1.0 added 661 top cells against its
+budget of 250, because the routed base shared logic between what the ECO
+changes and what it keeps (run record *ECO revision: list loop closure and
+cell budget*, attempts 1 to 3). The ring's tag select shared its second mux
+level between banks 0 and 2 and between banks 1 and 3, the prefix sum fed
+both the tag queue's pop count and the ring write, and the BT3 release count
+fed the ring term as well as the i-buffer counts. Each is now kept apart:
+
+- ``u_compactor.kept_q``, a register of its own beside ``res_valid_q``, kept
+  through synthesis, marks the results that take ring slots. In the base
+  revision it loads ``res_valid``, since every valid result is kept. The ring
+  write reads it alone: the ranking, the ring slots, the masks, the write
+  pointer's step and ``STAT_ENTRIES`` (``kept_count``). The tag queue's pop
+  count, the lane pointer and the i-buffer releases take ``result_count``, a
+  popcount of ``res_valid_q`` of their own.
+- Each ring bank has its own tag index, a kept net (``g_bank[b].tag_index``),
+  and its own select of the tag queue's four heads. The index is the rank of
+  the kept result that the bank's slot takes. A cycle's results come from
+  consecutive lanes from the lane pointer (*Compactor and list port*), so in
+  the base revision kept result n has rank n, and every bank reads the tag
+  that it read before.
+- ``u_dispatcher.ring_release_q``, a 4-bit register of its own, kept through
+  synthesis, loads what ``stage3_release_count`` loads, from the box test's
+  new internal port ``stage2_release_count``. The ring term and the S update
+  read it; the i-buffer counts still read ``stage3_release_count``.
+
+The top's ports, its function and its cycle timing are unchanged, and the
+locked testbench and cases pass on the new RTL. A functional ECO now changes
+the inputs of ``kept_q`` and ``ring_release_q`` and the register file, and
+copies no base logic. The readiness costs 185 synthesized cells (35,998 to
+36,183, sign-off's count) and 999 placed cells (51,313 to 52,312, most of them
+repair and hold buffers of a new placement), and the list loop keeps +121.9 ps
+at SS on extracted wires, against the 60 ps that it must keep for the ECO
+(*Top by unit*, *Advance rule and S*; run record *Base revision 1.1*). The
+outlines were kept.
 
 Module ports
 ------------

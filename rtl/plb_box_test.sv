@@ -24,6 +24,7 @@ module plb_box_test (
   output logic                 stage3_valid,
   output logic [3:0]           stage3_survivors,
   output logic [2:0]           stage3_survivor_count,
+  output logic [2:0]           stage2_release_count,
   output logic [2:0]           stage3_release_count,
   output logic [7:0]           stage3_cluster,
   output logic                 stage3_self,
@@ -193,6 +194,10 @@ module plb_box_test (
 
   assign survive_count = 3'(survive[0]) + 3'(survive[1]) + 3'(survive[2]) + 3'(survive[3]);
 
+  // The slots that BT3 gives back are also put out a cycle early, for the
+  // dispatcher's own copy of the count.
+  assign stage2_release_count = stage2_valid ? 3'd4 - survive_count : 3'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
@@ -205,7 +210,7 @@ module plb_box_test (
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
       stage3_survivor_count <= stage2_valid ? survive_count : 3'd0;
-      stage3_release_count <= stage2_valid ? 3'd4 - survive_count : 3'd0;
+      stage3_release_count <= stage2_release_count;
     end
   end
 

@@ -51,15 +51,22 @@ module plb_compactor
   );
 
   // LANE RESULT INPUT REGISTERS
+  // kept_q marks the results that take ring slots; in this revision every
+  // valid result does. It is a register of its own beside res_valid_q, kept
+  // through synthesis, so that the ring write reads it alone and a revision
+  // that keeps fewer results changes only its input.
   logic [3:0] res_valid_q;
+  (* keep *) logic [3:0] kept_q;
   logic [3:0][15:0] res_mask_q;
   logic [3:0] res_any_q;
 
   always_ff @(posedge gated_clock) begin
     if (!rst_n) begin
       res_valid_q <= 4'd0;
+      kept_q <= 4'd0;
     end else begin
       res_valid_q <= res_valid;
+      kept_q <= res_valid;
     end
   end
 
@@ -92,21 +99,26 @@ module plb_compactor
 
   // PREFIX SUM
   // Results are ranked in the lanes' rotating order from the lane pointer,
-  // which moves as the issue pointer did.
+  // which moves as the issue pointer did. Every result pops its tag and moves
+  // the lane pointer (result_count); the kept results take ring slots
+  // (kept_count). The two counts are built apart, so that the ring write
+  // shares no logic with the tag queue and the lane pointer.
   logic [1:0] lane_pointer;
-  logic [3:0] rank_valid;
+  logic [3:0] rank_kept;
   logic [3:0][2:0] rank_position;
   logic [3:0][1:0] lane_position;
+  logic [2:0] kept_count;
 
   for (genvar r = 0; r < 4; r++) begin : g_rank
-    assign rank_valid[r] = res_valid_q[lane_pointer + 2'(r)];
+    assign rank_kept[r] = kept_q[lane_pointer + 2'(r)];
   end
 
   assign rank_position[0] = 3'd0;
-  assign rank_position[1] = 3'(rank_valid[0]);
-  assign rank_position[2] = 3'(rank_valid[0]) + 3'(rank_valid[1]);
-  assign rank_position[3] = 3'(rank_valid[0]) + 3'(rank_valid[1]) + 3'(rank_valid[2]);
-  assign result_count = rank_position[3] + 3'(rank_valid[3]);
+  assign rank_position[1] = 3'(rank_kept[0]);
+  assign rank_position[2] = 3'(rank_kept[0]) + 3'(rank_kept[1]);
+  assign rank_position[3] = 3'(rank_kept[0]) + 3'(rank_kept[1]) + 3'(rank_kept[2]);
+  assign kept_count = rank_position[3] + 3'(rank_kept[3]);
+  assign result_count = 3'(res_valid_q[0]) + 3'(res_valid_q[1]) + 3'(res_valid_q[2]) + 3'(res_valid_q[3]);
 
   for (genvar l = 0; l < 4; l++) begin : g_lane_position
     assign lane_position[l] = rank_position[2'(l) - lane_pointer][1:0];
@@ -136,7 +148,11 @@ module plb_compactor
   assign result_buffer_counts[0] = result_count - buffer_one_count;
 
   // RING WRITE
-  // Result n of the cycle takes slot write_pointer+n, in bank slot mod 4.
+  // Kept result n of the cycle takes slot write_pointer+n, in bank slot mod 4.
+  // Its tag is the one of its rank, since every result pops a tag. A cycle's
+  // results come from consecutive lanes from the lane pointer, so in this
+  // revision the rank of kept result n is n. Each bank's tag index is a net of
+  // its own, kept through synthesis, and so is the select behind it.
   logic [9:0] write_pointer;               // slot
   logic [7:0] read_row;
   logic [3:0][63:0] ring_read_data;
@@ -147,22 +163,34 @@ module plb_compactor
     logic write_enable;
     logic [6:0] write_address;
     logic [15:0] mask;
+    logic [1:0] rank;
+    (* keep *) logic [1:0] tag_index;
     logic [63:0] write_data;
 
     assign number = 2'(b) - write_pointer[1:0];
-    assign write_enable = 3'(number) < result_count;
+    assign write_enable = 3'(number) < kept_count;
     assign write_address = write_pointer[8:2] + 7'(2'(b) < write_pointer[1:0]);
 
     always_comb begin
       mask = 16'd0;
       for (int l = 0; l < 4; l++) begin
-        if (res_valid_q[l] && lane_position[l] == number) begin
+        if (kept_q[l] && lane_position[l] == number) begin
           mask = mask | res_mask_q[l];
         end
       end
     end
 
-    assign write_data = {16'd0, mask, 10'd0, tag_head[number][21:0]};
+    always_comb begin
+      rank = 2'd0;
+      for (int r = 0; r < 4; r++) begin
+        if (rank_kept[r] && rank_position[r][1:0] == number) begin
+          rank = 2'(r);
+        end
+      end
+    end
+
+    assign tag_index = rank;
+    assign write_data = {16'd0, mask, 10'd0, tag_head[tag_index][21:0]};
 
     plb_sram_128x64_1r1w u_ring (
       .clk           (gated_clock),
@@ -196,7 +224,7 @@ module plb_compactor
     if (!rst_n) begin
       write_pointer <= 10'd0;
     end else begin
-      write_pointer <= write_pointer + 10'(result_count) + 10'(row_padding);
+      write_pointer <= write_pointer + 10'(kept_count) + 10'(row_padding);
     end
   end
 
@@ -305,7 +333,7 @@ module plb_compactor
     .clk   (gated_clock),
     .rst_n (rst_n),
     .clear (build_start),
-    .step  (result_count),
+    .step  (kept_count),
     .value (entries)
   );
 

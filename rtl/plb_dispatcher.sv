@@ -173,6 +173,7 @@ module plb_dispatcher
   logic stage3_valid;
   logic [3:0] stage3_survivors;
   logic [2:0] stage3_survivor_count;
+  logic [2:0] stage2_release_count;
   logic [2:0] stage3_release_count;
   logic [7:0] stage3_cluster;
   logic stage3_self;
@@ -206,6 +207,7 @@ module plb_dispatcher
     .stage3_valid          (stage3_valid),
     .stage3_survivors      (stage3_survivors),
     .stage3_survivor_count (stage3_survivor_count),
+    .stage2_release_count  (stage2_release_count),
     .stage3_release_count  (stage3_release_count),
     .stage3_cluster        (stage3_cluster),
     .stage3_self           (stage3_self),
@@ -288,9 +290,25 @@ module plb_dispatcher
     .issue_span  (issue_span)
   );
 
+  // RING RELEASE
+  // The slots that come back to the ring in a cycle. ring_release_q is a
+  // register of its own, kept through synthesis, that loads what the BT3
+  // release count loads; the ring term and the S update read it alone, so
+  // that a revision that gives back more slots changes only its input.
+  (* keep *) logic [3:0] ring_release_q;
+
+  always_ff @(posedge gated_clock) begin
+    if (!rst_n) begin
+      ring_release_q <= 4'd0;
+    end else begin
+      ring_release_q <= 4'(stage2_release_count);
+    end
+  end
+
   // ADVANCE RULE
-  // Every term comes from registers: S, the survivor count and the BT3
-  // counts, the BT1 and BT2 valids and the i-buffer zero flags.
+  // Every term comes from registers: S, the survivor count and the ring
+  // release, the BT3 counts, the BT1 and BT2 valids and the i-buffer zero
+  // flags.
   logic [9:0] ring_slots;                  // S
   logic [1:0][5:0] buffer_outstanding;
   logic [1:0] buffer_empty;
@@ -299,7 +317,7 @@ module plb_dispatcher
   logic buffer_ok;
   logic [6:0] reserve;
 
-  assign ring_ok = ring_slots <= 10'(RING_SLOTS - 4) + 10'(stage3_release_count);
+  assign ring_ok = ring_slots <= 10'(RING_SLOTS - 4) + 10'(ring_release_q);
   assign reserve = 7'(queue_count) + 7'(stage3_survivor_count) + {4'd0, stage1_valid, 2'd0} + {4'd0, stage2_valid, 2'd0};
   assign reserve_ok = reserve <= 7'(SURVIVOR_DEPTH - 4);
   assign buffer_ok = !head_self || buffer_empty[head_cluster[0]];
@@ -355,7 +373,7 @@ module plb_dispatcher
   // RING SLOTS
   logic [9:0] ring_base;
 
-  assign ring_base = ring_slots - 10'(stage3_release_count) - {7'd0, row_drained, 2'd0} + 10'(row_padding);
+  assign ring_base = ring_slots - 10'(ring_release_q) - {7'd0, row_drained, 2'd0} + 10'(row_padding);
 
   always_ff @(posedge gated_clock) begin
     if (!rst_n) begin
