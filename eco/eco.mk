@@ -12,7 +12,12 @@ eco-source: $(ECO)/source.done
 
 eco-cases: $(ECO)/cases.log
 
-$(ECO)/source.done: $(ECO_INPUTS) eco/eco.mk eco/design_paths.py
+# The copy is made again only when the content of its inputs changes (see the
+# stamp in tools/), so that the ECO stages behind it keep their results.
+$(ECO)/source.sha: FORCE
+	$(call stamp,$(ECO_INPUTS) eco/eco.mk eco/design_paths.py)
+
+$(ECO)/source.done: $(ECO)/source.sha
 	rm -rf $(ECO_SOURCE) $@
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/

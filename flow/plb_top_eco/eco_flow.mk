@@ -67,37 +67,59 @@ $(ECO_DB)/macros/%.lef: $(ECO_BASE_MACROS)/%.lef
 
 ECO_LEF_COPIES = $(addprefix $(ECO_DB)/macros/,$(notdir $(TOP_LEF_COPIES)))
 
-$(ECO_DB)/patch/base.tsv: $(ECO_BASE_DB) flow/plb_top_eco/dump.tcl $(ECO_FLOW)
+# Each step has a stamp of its inputs' content, as the base's stages have, so
+# that a step is redone only when the content of its inputs changes: the base
+# database, the new netlist, the patch and the scripts.
+$(ECO_DB)/patch/base.sha: FORCE | $(ECO_BASE_DB)
+	$(call stamp,$(ECO_BASE_DB) flow/plb_top_eco/dump.tcl $(ECO_FLOW))
+
+$(ECO_DB)/patch/new.sha: FORCE $(ECO_LEF_COPIES) | $(ECO_DB)/synth/plb_top.v
+	$(call stamp,$(ECO_DB)/synth/plb_top.v $(ECO_DB)/synth/registers.tsv flow/plb_top_eco/dump.tcl $(ECO_FLOW) $(ECO_LEF_COPIES))
+
+$(ECO_DB)/patch/cones.sha: $(ECO_DB)/patch/base.sha $(ECO_DB)/patch/new.sha FORCE
+	$(call stamp,$(ECO_DB)/patch/base.sha $(ECO_DB)/patch/new.sha $(ECO_BASE_REGISTERS) flow/plb_top_eco/patch_cones.py \
+	  flow/plb_top_eco/eco_flow.mk)
+
+$(ECO_DB)/patch/base.tsv: $(ECO_DB)/patch/base.sha
 	@mkdir -p $(@D) $(ECO_DB)/logs
-	$(ECO_LAYOUT) DUMP_DB=$< DUMP_OUT=$@ $(RUN_LAYOUT) flow/plb_top_eco/dump.tcl > $(ECO_DB)/logs/dump_base.log 2>&1 \
+	$(ECO_LAYOUT) DUMP_DB=$(ECO_BASE_DB) DUMP_OUT=$@ $(RUN_LAYOUT) flow/plb_top_eco/dump.tcl > $(ECO_DB)/logs/dump_base.log 2>&1 \
 	  || (tail -20 $(ECO_DB)/logs/dump_base.log; exit 1)
 
-$(ECO_DB)/patch/new.tsv: $(ECO_DB)/synth/plb_top.v flow/plb_top_eco/dump.tcl $(ECO_FLOW) $(ECO_LEF_COPIES)
+$(ECO_DB)/patch/new.tsv: $(ECO_DB)/patch/new.sha
 	@mkdir -p $(@D) $(ECO_DB)/logs
-	$(ECO_LAYOUT) DUMP_NETLIST=$< DUMP_OUT=$@ $(RUN_LAYOUT) flow/plb_top_eco/dump.tcl > $(ECO_DB)/logs/dump_new.log 2>&1 \
+	$(ECO_LAYOUT) DUMP_NETLIST=$(ECO_DB)/synth/plb_top.v DUMP_OUT=$@ $(RUN_LAYOUT) flow/plb_top_eco/dump.tcl > $(ECO_DB)/logs/dump_new.log 2>&1 \
 	  || (tail -20 $(ECO_DB)/logs/dump_new.log; exit 1)
 
-$(ECO_DB)/patch/patch.tsv: $(ECO_DB)/patch/base.tsv $(ECO_DB)/patch/new.tsv flow/plb_top_eco/patch_cones.py
+$(ECO_DB)/patch/patch.tsv: $(ECO_DB)/patch/cones.sha | $(ECO_DB)/patch/base.tsv $(ECO_DB)/patch/new.tsv
 	$(ECO_PYTHON) flow/plb_top_eco/patch_cones.py --base $(ECO_DB)/patch/base.tsv --base-registers $(ECO_BASE_REGISTERS) \
 	  --new $(ECO_DB)/patch/new.tsv --new-registers $(ECO_DB)/synth/registers.tsv \
 	  $(ECO_PATCH_ARGUMENTS) --patch $@ > $(ECO_DB)/logs/patch_cones.log 2>&1 \
 	  || (tail -20 $(ECO_DB)/logs/patch_cones.log; rm -f $@; exit 1)
 	@grep -h "^patch: [0-9]" $(ECO_DB)/logs/patch_cones.log
 
-$(ECO_DB)/e2_patch.odb: $(ECO_DB)/patch/patch.tsv $(ECO_BASE_DB) flow/plb_top_eco/patch.tcl $(ECO_FLOW)
-	$(ECO_LAYOUT) ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH=$< $(RUN_LAYOUT) flow/plb_top_eco/patch.tcl \
+# The patch itself is hashed, so that a cone finder that finds the same patch
+# again leaves the layout stages as they are.
+$(ECO_DB)/e2_patch.sha: $(ECO_DB)/patch/base.sha FORCE | $(ECO_DB)/patch/patch.tsv
+	$(call stamp,$(ECO_DB)/patch/base.sha $(ECO_DB)/patch/patch.tsv flow/plb_top_eco/patch.tcl $(ECO_FLOW))
+
+$(ECO_DB)/e2_patch.odb: $(ECO_DB)/e2_patch.sha
+	$(ECO_LAYOUT) ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH=$(ECO_DB)/patch/patch.tsv $(RUN_LAYOUT) flow/plb_top_eco/patch.tcl \
 	  > $(ECO_DB)/logs/e2_patch.log 2>&1 || (tail -20 $(ECO_DB)/logs/e2_patch.log; exit 1)
 	@grep -h "^patch:" $(ECO_DB)/logs/e2_patch.log
 
 # E3 TO E7
 # $(1) stage, $(2) stage before, $(3) script, $(4) prefix of its log lines
 define ECO_STAGE
-$(ECO_DB)/$(1).odb: $(ECO_DB)/$(2).odb flow/plb_top_eco/$(3) $(ECO_FLOW)
+$(ECO_DB)/$(1).sha: $(ECO_DB)/$(2).sha FORCE
+	$$(call stamp,$(ECO_DB)/$(2).sha flow/plb_top_eco/$(3) $(ECO_FLOW) $(ECO_BASE_CHAINS))
+
+$(ECO_DB)/$(1).odb: $(ECO_DB)/$(1).sha | $(ECO_DB)/$(2).odb
 	$(ECO_LAYOUT) ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) $(RUN_LAYOUT) flow/plb_top_eco/$(3) \
 	  > $(ECO_DB)/logs/$(1).log 2>&1 || (tail -20 $(ECO_DB)/logs/$(1).log; exit 1)
 	@grep -h "^$(4):" $(ECO_DB)/logs/$(1).log
 
 $(ECO_DB)/$(1).def: $(ECO_DB)/$(1).odb
+	@test -s $$@ && touch $$@
 endef
 $(eval $(call ECO_STAGE,e3_place,e2_patch,place.tcl,place))
 $(eval $(call ECO_STAGE,e4_scan_clock,e3_place,scan_clock.tcl,scan_clock))
