@@ -21,6 +21,10 @@ ECO_SCAN_PORTS := scan_out*
 
 ECO_FLOW := flow/common.tcl flow/corners.tcl flow/scan.tcl flow/plb_top/config.tcl \
   flow/plb_top_eco/eco.tcl flow/plb_top_eco/config.tcl
+# The scripts that the dumps and the patch stage source, which the ECO's own
+# settings (flow/plb_top_eco/config.tcl) do not reach.
+ECO_DUMP_FLOW := flow/common.tcl flow/plb_top/config.tcl
+ECO_PATCH_FLOW := $(ECO_DUMP_FLOW) flow/scan.tcl flow/plb_top_eco/eco.tcl
 ECO_LAYOUT = LEVEL=plb_top BUILD_DIR=$(ECO_DB) PLATFORM_DIR=$(PLATFORM_DIR)
 ECO_CELL_LIBS = $(foreach vt,$(SYNTH_VT),\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -71,14 +75,21 @@ ECO_LEF_COPIES = $(addprefix $(ECO_DB)/macros/,$(notdir $(TOP_LEF_COPIES)))
 # that a step is redone only when the content of its inputs changes: the base
 # database, the new netlist, the patch and the scripts.
 $(ECO_DB)/patch/base.sha: FORCE | $(ECO_BASE_DB)
-	$(call stamp,$(ECO_BASE_DB) flow/plb_top_eco/dump.tcl $(ECO_FLOW))
+	$(call stamp,$(ECO_BASE_DB) flow/plb_top_eco/dump.tcl $(ECO_DUMP_FLOW))
 
 $(ECO_DB)/patch/new.sha: FORCE $(ECO_LEF_COPIES) | $(ECO_DB)/synth/plb_top.v
-	$(call stamp,$(ECO_DB)/synth/plb_top.v $(ECO_DB)/synth/registers.tsv flow/plb_top_eco/dump.tcl $(ECO_FLOW) $(ECO_LEF_COPIES))
+	$(call stamp,$(ECO_DB)/synth/plb_top.v $(ECO_DB)/synth/registers.tsv flow/plb_top_eco/dump.tcl $(ECO_DUMP_FLOW) $(ECO_LEF_COPIES))
 
-$(ECO_DB)/patch/cones.sha: $(ECO_DB)/patch/base.sha $(ECO_DB)/patch/new.sha FORCE
+# The cone finder's arguments are kept in a file of their own, rewritten only
+# when they change, so that its stamp reads them and not this whole file.
+$(ECO_DB)/patch/arguments.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(ECO_PATCH_ARGUMENTS)' > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(ECO_DB)/patch/cones.sha: $(ECO_DB)/patch/base.sha $(ECO_DB)/patch/new.sha $(ECO_DB)/patch/arguments.txt FORCE
 	$(call stamp,$(ECO_DB)/patch/base.sha $(ECO_DB)/patch/new.sha $(ECO_BASE_REGISTERS) flow/plb_top_eco/patch_cones.py \
-	  flow/plb_top_eco/eco_flow.mk)
+	  $(ECO_DB)/patch/arguments.txt)
 
 $(ECO_DB)/patch/base.tsv: $(ECO_DB)/patch/base.sha
 	@mkdir -p $(@D) $(ECO_DB)/logs
@@ -100,7 +111,7 @@ $(ECO_DB)/patch/patch.tsv: $(ECO_DB)/patch/cones.sha | $(ECO_DB)/patch/base.tsv 
 # The patch itself is hashed, so that a cone finder that finds the same patch
 # again leaves the layout stages as they are.
 $(ECO_DB)/e2_patch.sha: $(ECO_DB)/patch/base.sha FORCE | $(ECO_DB)/patch/patch.tsv
-	$(call stamp,$(ECO_DB)/patch/base.sha $(ECO_DB)/patch/patch.tsv flow/plb_top_eco/patch.tcl $(ECO_FLOW))
+	$(call stamp,$(ECO_DB)/patch/base.sha $(ECO_DB)/patch/patch.tsv flow/plb_top_eco/patch.tcl $(ECO_PATCH_FLOW))
 
 $(ECO_DB)/e2_patch.odb: $(ECO_DB)/e2_patch.sha
 	$(ECO_LAYOUT) ECO_BASE_DB=$(ECO_BASE_DB) ECO_PATCH=$(ECO_DB)/patch/patch.tsv $(RUN_LAYOUT) flow/plb_top_eco/patch.tcl \
