@@ -1,3 +1,21 @@
+--- a/rtl/plb_box_test.sv
++++ b/rtl/plb_box_test.sv
+@@ -24,6 +24,7 @@
+   output logic                 stage3_valid,
+   output logic [3:0]           stage3_survivors,
+   output logic [2:0]           stage3_survivor_count,
++  output logic [2:0]           stage2_survivor_count,
+   output logic [2:0]           stage2_release_count,
+   output logic [2:0]           stage3_release_count,
+   output logic [7:0]           stage3_cluster,
+@@ -197,6 +198,7 @@
+   // The slots that BT3 gives back are also put out a cycle early, for the
+   // dispatcher's own copy of the count.
+   assign stage2_release_count = stage2_valid ? 3'd4 - survive_count : 3'd0;
++  assign stage2_survivor_count = survive_count;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
 --- a/rtl/plb_compactor.sv
 +++ b/rtl/plb_compactor.sv
 @@ -1,4 +1,4 @@
@@ -14,139 +32,49 @@
    output logic                 list_done,
    output logic [19:0]          entries,
    output logic [19:0]          empty_entries
-@@ -51,18 +52,29 @@
+@@ -51,10 +52,10 @@
    );
  
    // LANE RESULT INPUT REGISTERS
-+  // Results with an empty mask are dropped. Their count is taken ahead of the
-+  // input registers, so that the advance rule reads it from a flop.
+-  // kept_q marks the results that take ring slots; in this revision every
+-  // valid result does. It is a register of its own beside res_valid_q, kept
+-  // through synthesis, so that the ring write reads it alone and a revision
+-  // that keeps fewer results changes only its input.
++  // kept_q marks the results that take ring slots: those with a nonempty
++  // mask. Results with an empty mask are dropped; their count is taken ahead
++  // of the input registers and goes to the dispatcher, which adds it to the
++  // slots that come back to the ring in the next cycle.
    logic [3:0] res_valid_q;
+   (* keep *) logic [3:0] kept_q;
    logic [3:0][15:0] res_mask_q;
-   logic [3:0] res_any_q;
-+  logic [2:0] dropped_count;
-+  logic [2:0] result_dropped_q;
-+
-+  assign dropped_count = 3'(res_valid[0] && !res_any[0]) + 3'(res_valid[1] && !res_any[1])
-+                       + 3'(res_valid[2] && !res_any[2]) + 3'(res_valid[3] && !res_any[3]);
- 
-   always_ff @(posedge gated_clock) begin
-     if (!rst_n) begin
-       res_valid_q <= 4'd0;
-+      result_dropped_q <= 3'd0;
+@@ -66,10 +67,13 @@
+       kept_q <= 4'd0;
      end else begin
        res_valid_q <= res_valid;
-+      result_dropped_q <= dropped_count;
+-      kept_q <= res_valid;
++      kept_q <= res_valid & res_any;
      end
    end
  
-+  assign result_dropped = result_dropped_q;
++  assign result_dropped = 3'(res_valid[0] && !res_any[0]) + 3'(res_valid[1] && !res_any[1])
++                        + 3'(res_valid[2] && !res_any[2]) + 3'(res_valid[3] && !res_any[3]);
 +
    for (genvar l = 0; l < 4; l++) begin : g_result
      always_ff @(posedge gated_clock) begin
        if (res_valid[l]) begin
-@@ -92,21 +104,30 @@
- 
-   // PREFIX SUM
-   // Results are ranked in the lanes' rotating order from the lane pointer,
--  // which moves as the issue pointer did.
-+  // which moves as the issue pointer did. Only kept results take ring slots,
-+  // but every result pops its tag and moves the lane pointer.
-   logic [1:0] lane_pointer;
--  logic [3:0] rank_valid;
-+  (* keep *) logic [3:0] kept;
-+  logic [3:0] rank_kept;
-   logic [3:0][2:0] rank_position;
-   logic [3:0][1:0] lane_position;
-+  logic [2:0] kept_count;
-+
-+  // Synthesis keeps kept and each bank's tag offset as nets, so that the
-+  // functional ECO can feed them to the routed logic where it reads
-+  // res_valid_q and the write pointer.
-+  assign kept = res_valid_q & res_any_q;
- 
-   for (genvar r = 0; r < 4; r++) begin : g_rank
--    assign rank_valid[r] = res_valid_q[lane_pointer + 2'(r)];
-+    assign rank_kept[r] = kept[lane_pointer + 2'(r)];
-   end
- 
-   assign rank_position[0] = 3'd0;
--  assign rank_position[1] = 3'(rank_valid[0]);
--  assign rank_position[2] = 3'(rank_valid[0]) + 3'(rank_valid[1]);
--  assign rank_position[3] = 3'(rank_valid[0]) + 3'(rank_valid[1]) + 3'(rank_valid[2]);
--  assign result_count = rank_position[3] + 3'(rank_valid[3]);
-+  assign rank_position[1] = 3'(rank_kept[0]);
-+  assign rank_position[2] = 3'(rank_kept[0]) + 3'(rank_kept[1]);
-+  assign rank_position[3] = 3'(rank_kept[0]) + 3'(rank_kept[1]) + 3'(rank_kept[2]);
-+  assign kept_count = rank_position[3] + 3'(rank_kept[3]);
-+  assign result_count = 3'(res_valid_q[0]) + 3'(res_valid_q[1]) + 3'(res_valid_q[2]) + 3'(res_valid_q[3]);
- 
-   for (genvar l = 0; l < 4; l++) begin : g_lane_position
-     assign lane_position[l] = rank_position[2'(l) - lane_pointer][1:0];
-@@ -136,7 +157,7 @@
-   assign result_buffer_counts[0] = result_count - buffer_one_count;
- 
+@@ -150,9 +154,9 @@
    // RING WRITE
--  // Result n of the cycle takes slot write_pointer+n, in bank slot mod 4.
-+  // Kept result n of the cycle takes slot write_pointer+n, in bank slot mod 4.
+   // Kept result n of the cycle takes slot write_pointer+n, in bank slot mod 4.
+   // Its tag is the one of its rank, since every result pops a tag. A cycle's
+-  // results come from consecutive lanes from the lane pointer, so in this
+-  // revision the rank of kept result n is n. Each bank's tag index is a net of
+-  // its own, kept through synthesis, and so is the select behind it.
++  // results come from consecutive lanes from the lane pointer, but a dropped
++  // result takes no slot, so the rank of kept result n can be above n. Each
++  // bank's tag index is a net of its own, kept through synthesis.
    logic [9:0] write_pointer;               // slot
    logic [7:0] read_row;
    logic [3:0][63:0] ring_read_data;
-@@ -147,22 +168,34 @@
-     logic write_enable;
-     logic [6:0] write_address;
-     logic [15:0] mask;
-+    logic [1:0] rank;
-+    (* keep *) logic [1:0] tag_offset;
-     logic [63:0] write_data;
- 
-     assign number = 2'(b) - write_pointer[1:0];
--    assign write_enable = 3'(number) < result_count;
-+    assign write_enable = 3'(number) < kept_count;
-     assign write_address = write_pointer[8:2] + 7'(2'(b) < write_pointer[1:0]);
- 
-     always_comb begin
-       mask = 16'd0;
-       for (int l = 0; l < 4; l++) begin
--        if (res_valid_q[l] && lane_position[l] == number) begin
-+        if (kept[l] && lane_position[l] == number) begin
-           mask = mask | res_mask_q[l];
-         end
-       end
-     end
- 
--    assign write_data = {16'd0, mask, 10'd0, tag_head[number][21:0]};
-+    always_comb begin
-+      rank = 2'd0;
-+      for (int r = 0; r < 4; r++) begin
-+        if (rank_kept[r] && rank_position[r][1:0] == number) begin
-+          rank = 2'(r);
-+        end
-+      end
-+    end
-+
-+    assign tag_offset = 2'(b) - rank;
-+    assign write_data = {16'd0, mask, 10'd0, tag_head[2'(b) - tag_offset][21:0]};
- 
-     plb_sram_128x64_1r1w u_ring (
-       .clk           (gated_clock),
-@@ -196,7 +229,7 @@
-     if (!rst_n) begin
-       write_pointer <= 10'd0;
-     end else begin
--      write_pointer <= write_pointer + 10'(result_count) + 10'(row_padding);
-+      write_pointer <= write_pointer + 10'(kept_count) + 10'(row_padding);
-     end
-   end
- 
-@@ -305,7 +338,7 @@
-     .clk   (gated_clock),
-     .rst_n (rst_n),
-     .clear (build_start),
--    .step  (result_count),
-+    .step  (kept_count),
-     .value (entries)
-   );
- 
 --- a/rtl/plb_dispatcher.sv
 +++ b/rtl/plb_dispatcher.sv
 @@ -33,6 +33,7 @@
@@ -157,63 +85,49 @@
    output logic                 idle,
    output logic [19:0]          visits,
    output logic [19:0]          pairs,
-@@ -290,7 +291,8 @@
- 
-   // ADVANCE RULE
-   // Every term comes from registers: S, the survivor count and the BT3
--  // counts, the BT1 and BT2 valids and the i-buffer zero flags.
-+  // counts, the compactor's dropped count, the BT1 and BT2 valids and the
-+  // i-buffer zero flags.
-   logic [9:0] ring_slots;                  // S
-   logic [1:0][5:0] buffer_outstanding;
-   logic [1:0] buffer_empty;
-@@ -298,8 +300,30 @@
-   logic reserve_ok;
-   logic buffer_ok;
-   logic [6:0] reserve;
-+  logic [3:0] ring_release;                // rel + D
-+  logic ring_near_full;                    // S from 508 to 511
-+  logic [3:0] release_at_least;
-+
-+  // The ring term is S <= 508 + rel + D. S never exceeds 512, so it is built
-+  // from thresholds of rel + D against S - 508, which keeps the sum off the
-+  // path from S.
-+  assign ring_release = 4'(stage3_release_count) + 4'(result_dropped);
-+  assign ring_near_full = ring_slots[8:2] == 7'((RING_SLOTS >> 2) - 1);
-+
-+  for (genvar m = 0; m < 4; m++) begin : g_release_at_least
-+    assign release_at_least[m] = ring_release > 4'(m);
-+  end
-+
-+  always_comb begin
-+    if (ring_slots[9]) begin
-+      ring_ok = release_at_least[3];
-+    end else if (!ring_near_full || ring_slots[1:0] == 2'd0) begin
-+      ring_ok = 1'b1;
-+    end else begin
-+      ring_ok = release_at_least[ring_slots[1:0] - 2'd1];
-+    end
-+  end
- 
--  assign ring_ok = ring_slots <= 10'(RING_SLOTS - 4) + 10'(stage3_release_count);
-   assign reserve = 7'(queue_count) + 7'(stage3_survivor_count) + {4'd0, stage1_valid, 2'd0} + {4'd0, stage2_valid, 2'd0};
-   assign reserve_ok = reserve <= 7'(SURVIVOR_DEPTH - 4);
-   assign buffer_ok = !head_self || buffer_empty[head_cluster[0]];
-@@ -353,9 +377,13 @@
+@@ -173,6 +174,7 @@
+   logic stage3_valid;
+   logic [3:0] stage3_survivors;
+   logic [2:0] stage3_survivor_count;
++  logic [2:0] stage2_survivor_count;
+   logic [2:0] stage2_release_count;
+   logic [2:0] stage3_release_count;
+   logic [7:0] stage3_cluster;
+@@ -207,6 +209,7 @@
+     .stage3_valid          (stage3_valid),
+     .stage3_survivors      (stage3_survivors),
+     .stage3_survivor_count (stage3_survivor_count),
++    .stage2_survivor_count (stage2_survivor_count),
+     .stage2_release_count  (stage2_release_count),
+     .stage3_release_count  (stage3_release_count),
+     .stage3_cluster        (stage3_cluster),
+@@ -291,17 +294,21 @@
    );
  
-   // RING SLOTS
-+  // A dropped result gives back the slot that its visit reserved. The drain
-+  // only selects between two sums, because it arrives late.
-+  logic [9:0] ring_held;
-   logic [9:0] ring_base;
- 
--  assign ring_base = ring_slots - 10'(stage3_release_count) - {7'd0, row_drained, 2'd0} + 10'(row_padding);
-+  assign ring_held = ring_slots - 10'(ring_release) + 10'(row_padding);
-+  assign ring_base = row_drained ? ring_held - 10'd4 : ring_held;
+   // RING RELEASE
+-  // The slots that come back to the ring in a cycle. ring_release_q is a
+-  // register of its own, kept through synthesis, that loads what the BT3
+-  // release count loads; the ring term and the S update read it alone, so
+-  // that a revision that gives back more slots changes only its input.
++  // The slots that come back to the ring in a cycle: those that BT3 gives
++  // back and those of the compactor's dropped results (rel + D). Both counts
++  // are known a cycle early, so ring_release_q loads their sum, and the ring
++  // term and the S update read it from a register. The survivor count of
++  // BT3 comes late, after the distance compares, so the sum takes it last:
++  // four plus D is ready early, and the survivor count is taken from it.
+   (* keep *) logic [3:0] ring_release_q;
  
    always_ff @(posedge gated_clock) begin
      if (!rst_n) begin
+       ring_release_q <= 4'd0;
++    end else if (stage2_valid) begin
++      ring_release_q <= 4'(result_dropped) + 4'd4 - 4'(stage2_survivor_count);
+     end else begin
+-      ring_release_q <= 4'(stage2_release_count);
++      ring_release_q <= 4'(result_dropped);
+     end
+   end
+ 
 --- a/rtl/plb_regs.sv
 +++ b/rtl/plb_regs.sv
 @@ -120,6 +120,7 @@
