@@ -1480,37 +1480,44 @@ reserved. At the close no result is in the input registers, so D is 0 there
 and the close test reads S alone. That S counts only kept entries, so it
 can differ from the base revision's S at the same point of the same domain.
 
-The ring term now reads a lane result in the loop. D comes from a
-three-bit register, ``result_dropped_q``, which the compactor loads with the
-other input registers from the count of ``res_valid & ~res_any`` at its lane
-ports. It therefore always equals the count of ``res_valid_q & ~res_any_q``,
-and it reaches the dispatcher as ``result_dropped``. D leaves a flop at the
-same edge as S and ``rel``, and the popcount sits on the lane result path,
-which starts at the lane's output register. Decoding D from ``res_valid_q``
-and ``res_any_q`` would add that popcount, about three cells, to the loop.
+The ring term now reads a lane result in the loop. In release 1.1 the base
+revision already reads its ring release from a register of its own,
+``ring_release_q`` (*RTL freeze*), and the ECO revision loads that register
+with ``rel + D`` instead of ``rel``. Both counts are known a cycle early: the
+box test's stage-2 survivor count gives the next ``rel``, and the compactor
+counts ``res_valid & ~res_any`` at its lane ports, ahead of its input
+registers, as ``result_dropped`` (0 to 4). The register then holds ``rel + D``
+of the results that sit in the input registers, at the same edge as S. The
+ring term ``S <= 508 + (rel + D)`` and the S update ``S - (rel + D) -
+4*drained + padding + 4*adv`` are the base revision's logic on the same
+register, so the ECO changes neither, and the loop keeps its slack (+121.9 ps
+in the base revision, +122.0 ps in the ECO revision, run record *ECO
+revision: list loop closure and cell budget*). ``STAT_EMPTY`` keeps the base
+popcount of ``res_valid_q & ~res_any_q``, the same count a cycle later, so its
+counter stays as routed.
 
-S is at most 512, so the ring term is ``S <= 508`` or ``rel + D >= S - 508``
-with ``S - 508`` between 1 and 4, and the ECO revision's RTL builds it in that
-form. The sum ``rel + D`` (0 to 8) and its four thresholds ``rel + D >= m`` (m
-= 1 to 4) come from ``stage3_release_count`` and ``result_dropped_q`` alone,
-and a decode of ``S - 508`` from S alone picks one of them. The sum then stays
-off the path from S. The S update first forms ``S - (rel + D) + padding``, and
-the drain, which arrives late from the credit counter and the row count, only
-selects between that sum and the sum less four. In the base revision the drain
-rippled through the whole sum, which made the path into S the worst of the
-loop. ``STAT_EMPTY`` keeps the base popcount of ``res_valid_q & ~res_any_q``,
-which equals ``result_dropped_q`` in every cycle, so its counter stays as routed.
+The sum moves to the path into ``ring_release_q``. The survivor count arrives
+late there, after the distance compares, so the ECO's RTL forms ``4 + D``,
+which is ready early, and takes the survivor count from it last; the dropped
+count comes from the lanes' output registers across the top. In the routed
+ECO these are the worst new paths: +6.2 ps from the survivor count and
++32.1 ps from the lanes at SS in the flow's report.
+
+Release 1.0 built the term in the loop instead: D came from a three-bit
+register ``result_dropped_q`` beside the input registers, and the ring term
+was rebuilt as thresholds of ``rel + D`` against ``S - 508``, with the drain
+selecting between two sums in the S update. That took 76.4 ps of the loop's
+slack and copied the term's logic into the routed top. The rest of this
+section, to the table, describes that structure and its figures before
+layout; they no longer describe the release 1.1 RTL.
 
 The base revision's loop had to keep 60 ps of setup slack beyond the SDC's
-uncertainty, and that margin was the ECO's allowance. The ECO spends it, so
-the pass line of the ECO revision's loop is setup slack of 0 or more at SS on
-the ECO's own extracted wires, with the SDC's uncertainty and derates and no
-extra margin. The first routed base closed the loop with +124.7 ps, so the
-term would leave about +64.7 ps if it took its whole allowance. That figure
-was an estimate, because the term's derate and depth only show on the ECO's
-own wires. The final base (hold rework, commit ``7afcf43``) closes it with
-+167.5 ps, and the ECO's routed top reads +91.1 ps (run record *ECO
-revision: list loop closure and cell budget*).
+uncertainty, and that margin was the ECO's allowance. The pass line of the
+ECO revision's loop is setup slack of 0 or more at SS on the ECO's own
+extracted wires, with the SDC's uncertainty and derates and no extra margin.
+The first routed base closed the loop with +124.7 ps, the final base of
+release 1.0 (hold rework, commit ``7afcf43``) with +167.5 ps, and that
+release's ECO read +91.1 ps. Base revision 1.1 closes it with +121.9 ps.
 
 Before layout the two revisions were compared on synthesized netlists. The top
 was synthesized by the project's synthesis script at seeds 0, 1 and 2, from
@@ -1566,8 +1573,9 @@ the ports. The model's case ``ring_drop`` shows it. Without D in the ring
 term, its last lane issue comes a cycle later, and ``STAT_ISSUE_SPAN`` reads
 3,116 instead of 3,115.
 
-The only new unit port is ``result_dropped`` (3 bits), an output of
-``plb_compactor`` and an input of ``plb_dispatcher``. The ports of
+The ECO's new unit ports are ``result_dropped`` (3 bits), an output of
+``plb_compactor`` and an input of ``plb_dispatcher``, and
+``stage2_survivor_count`` (3 bits), an output of ``plb_box_test``. The ports of
 ``plb_control``, ``plb_regs`` and the top are unchanged.
 
 Statistics
@@ -1655,6 +1663,9 @@ among the endpoints of that crossing.
 Flops, clock leaves and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+In release 1.1 the ECO adds one flop; ``kept_q`` and ``ring_release_q`` are
+base flops whose inputs change.
+
 .. list-table::
    :header-rows: 1
 
@@ -1662,23 +1673,24 @@ Flops, clock leaves and scan
      - count
      - clock leaf
      - scan chain
-   * - ``u_compactor.result_dropped_q[2:0]``
-     - 3
-     - ``u_compactor.u_clock_gate``, on a leaf that clocks ``u_compactor.res_valid_q``
-     - one flop each into chains 0, 2 and 3, right after ``u_dispatcher.bus_box_q[75]``, ``res_valid_q[1]`` and ``lane_pointer[1]``
    * - ``u_regs.dropped``
      - 1
      - ``pclk``, on the leaf that clocks ``u_regs.load_error``
-     - chain 8
+     - chain 8, ahead of ``u_regs.load_error`` (after ``u_regs.done_toggle_late``)
 
-Each new flop is a scan flop inserted into its chain right after the named
-flop. The top's share of chain 0 grows from 1,107 to 1,108 flops and those of
-chains 2 and 3 from 1,108 to 1,109, so the ``clk`` chains stay within one flop
-of each other, and chain 8 grows from 311 to 312. ``result_dropped_q`` resets to 0 with ``rst_n`` and
-loads in every cycle that the unit gate opens, like ``res_valid_q``, so it is
-0 whenever the input registers hold no result. ``u_regs.dropped`` resets with
-``presetn``. The ECO revision's scan shift run through every chain and its
-equivalence run cover these flops (design review R14).
+The new flop is a scan flop inserted into chain 8 ahead of LOAD_ERROR, which
+sits 18.5 um from it. Placed after LOAD_ERROR, as in release 1.0, its scan
+output drove the 200 um hop to the next flop of the chain without the buffers
+that the base has on that hop, and sign-off's slew check failed there. The
+base's chains hold 1,108 to 1,109 flops (``clk``) and 311 (``pclk``); chain 8
+grows to 312. ``u_regs.dropped`` resets with ``presetn``. The ECO revision's
+scan shift run through every chain and its equivalence run cover it (design
+review R14).
+
+Release 1.0 added three more flops, ``u_compactor.result_dropped_q[2:0]``,
+on the compactor's gated clock in chains 0, 2 and 3. Release 1.1 has no such
+register: the dropped count enters ``ring_release_q`` a cycle early
+(*Advance rule and S*).
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -1739,16 +1751,24 @@ synthesized for timing at seeds 0, 1 and 2, has 36,014, 36,056 and 36,180
 cells in the base revision and 36,096, 36,237 and 36,368 in the ECO revision
 with DROPPED cleared by START. With the write-one-to-clear flag the ECO
 revision at seed 0 had 36,164 cells, 150 more than the base, with the patches of that time; the
-current patches give 36,619 at seed 0 (synthesis estimate in ``make signoff`` of release 1.0),
-605 more. Those builds remap the whole top, and the base builds alone spread over 166
+patches of release 1.0 gave 36,619 at seed 0 (synthesis estimate in ``make signoff`` of release 1.0),
+605 more, and those of release 1.1 give 36,292 against the base revision 1.1's 36,199 (synthesis
+estimates of the builds in run record *ECO revision: list loop closure and cell budget*). Those
+builds remap the whole top, and the base builds alone spread over 166
 cells, so the unit builds are the better measure of what the ECO adds.
 
-The estimate missed. On the routed top the ECO adds 661 cells (run record
-*ECO revision: list loop closure and cell budget*, database of commit
-``51f460b``): the unit builds count the new logic, but an ECO on routed logic
-must also copy the base logic that the change reaches where that logic is
-shared. The ring's tag select shares its second mux level between bank pairs,
-and the ECO's per-bank tag index copies it (about 176 cells); the copies are
-deep, and repair adds about 400 cells to close them. The budget stands in the
-pending list, and the ECO revision is not signed off.
+Release 1.0 missed the estimate. On its routed top the ECO added 661 cells
+(run record *ECO revision: list loop closure and cell budget*, database of
+commit ``51f460b``): the unit builds count the new logic, but an ECO on routed
+logic must also copy the base logic that the change reaches where that logic
+is shared. The ring's tag select shared its second mux level between bank
+pairs, and the ECO's per-bank tag index copied it (about 176 cells); the
+copies were deep, and repair added about 400 cells to close them.
 
+Release 1.1 removes that cause in the base revision (*RTL freeze*). The ECO
+then changes the inputs of ``kept_q`` (four AND gates) and of
+``ring_release_q`` (the sum ``4 + D - survivors``), and the register file. On
+the routed top it adds 145 cells and removes 21: 50 cells of the patch (of 70
+placed; repair rebuilt the others), the DROPPED flop, and 94 from repair (40
+timing buffers, 35 rebuilt cells and 19 design-rule buffers), within the
+budget of 250 (run record, attempt 4).

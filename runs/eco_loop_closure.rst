@@ -7,122 +7,128 @@ functional ECO to the routed base top (``make eco-route eco-gds``, stages
 ``e1_synth`` to ``e7_fill`` in ``build/plb_top_eco``), with the lanes, the
 macros and the clock tree frozen.
 
-The figures below come from the ECO database built on commit ``51f460b``,
-read with the flow's final report on extracted wires, four threads, and from
-the whole sign-off run on it (``signoff run signoff/plb_top_eco.toml -j 6
---record``). That commit runs the cone finder with a fixed string hash. Before
-it, the order of the finder's sets named the new cells and nets, so placement
-and repair changed from run to run (383, 399 and 417 repair cells on one
-patch). Two builds of commit ``51f460b`` in separate folders gave the same
-patch file, the same repair (398 cells) and the same routed DEF, byte for
-byte. An earlier database, built on commit ``146f3cb``, gave the figures of
-the first sign-off run (683 added, setup +46.8 ps, hold +3.5 ps at FF); the
-database of ``51f460b`` replaces it.
+Release 1.1 applies it to base revision 1.1, whose RTL keeps apart the logic
+that the ECO changes (run record *Base revision 1.1*, design plan *RTL
+freeze*). The figures below come from the ECO database built on commit
+``6833de3`` (the base database of commit ``5f7ce1c``), read with the flow's
+final report on extracted wires, four threads, with the project's own timing
+queries on the same database (``laypnr``, one corner a session), and from the
+whole sign-off run on it. Release 1.0's figures, from the database of commit
+``51f460b``, stand beside them where they compare.
 
 List loop
 ---------
 
-The dropped count D enters the ring term and the S update. D comes from its
-own register, ``u_compactor.result_dropped_q``, loaded ahead of the input
-registers, so the loop reads it from a flop as it reads S and the release
-count.
+In release 1.1 the ring term and the S update read ``ring_release_q``, a
+register of the base revision, in both revisions. The ECO loads it with
+``rel + D`` instead of ``rel`` a cycle early, so the loop's logic is the
+base's, and the sum sits on the path into the register.
 
 .. list-table:: Loop slack at SS on extracted wires (ps)
    :header-rows: 1
 
    * - path group
-     - base (``11_repair``)
-     - ECO (``e7_fill``)
+     - release 1.0: base / ECO
+     - release 1.1: base (``11_repair``) / ECO (``e7_fill``)
    * - from ``ring_slots`` (S) to the advance and the visit registers
-     - +167.5
-     - +192.5
+     - +167.5 / +192.5
+     - +203.3 / +203.4
    * - into ``ring_slots`` (the S update)
-     - +168.7
-     - +91.1
+     - +168.7 / +91.1
+     - +121.9 / +122.0
    * - to the bounds read address
-     - +200.2
-     - +170.5
+     - +200.2 / +170.5
+     - +265.8 / +270.1
    * - loop, worst
-     - +167.5
-     - +91.1
+     - +167.5 / +91.1
+     - +121.9 / +122.0
 
-The base revision kept 60 ps for the ECO and had 167.5; the ECO took 76.4 ps
-of it, and its pass line is zero slack with the SDC's uncertainty. The worst
-loop path now ends in the S update. It starts at the drain's read row, which
-arrives late, and goes through the new ``rel + D`` sum and the two-way select
-of the drain that the ECO adds::
-
-    Startpoint: u_compactor.read_row[1]$_SDFF_PP0_
-    Endpoint:   u_dispatcher.ring_slots[7]$_SDFF_PP0_
-                      91.1   slack (MET)
-
-The path from S through the copied threshold gates into the visit counter,
-the worst loop path of the first database, has +192.5 ps here.
+The base revision 1.1 keeps 121.9 ps, against the 60 ps that it must keep for
+the ECO, and the ECO takes none of it: its pass line is zero slack with the
+SDC's uncertainty. The worst loop path of both databases ends in the S update
+and starts at the compactor's write pointer (the padding at the close).
 
 Worst ECO paths
 ---------------
 
-Outside the loop the worst paths start at the lane results' any-bits and end
-in the kept count's users, which the ECO added (flow report, SS, ``func``):
-
-.. list-table::
+.. list-table:: New and rewired end points, flow timing on extracted wires
    :header-rows: 1
 
    * - path
-     - slack, SS (ps)
-   * - ``res_any_q[0]`` to ring bank 2 (write address and data), four paths
-     - +49.7 to +61.0
-   * - ``res_any_q[0]`` to ``u_entries.value[17]`` (``STAT_ENTRIES``, steps by the kept count)
-     - +61.2
+     - setup, SS (ps)
+     - hold, FF (ps)
+   * - BT3 survivor count (from ``u_box_test.stage2_low``) to ``ring_release_q[2]``
+     - +6.2 (bits 3, 1, 0: +14.4, +21.5, +39.8)
+     - +92.6 or more
+   * - lane results (``u_lane_0``) through the dropped count to ``ring_release_q[1]``; ``u_lane_2``, ``u_lane_3``, ``u_lane_1``
+     - +32.1; +90.2, +245.3, +335.5
+     -
+   * - lane results to ``kept_q``
+     - +93.7 or more
+     - +67.3 or more
+   * - ``u_regs.dropped`` (``pclk``) and the ``STATUS`` decode: ``dropped``, ``write_ok``, ``prdata``, scan input of ``load_error``
+     - +521.4 or more
+     - +45.0 or more
 
-Sign-off reads +62.4 ps for the worst setup path at SS on its own
-parasitics. Before repair, on global routes, the copied logic read
-−970.1 ps: the copies keep the drive that synthesis gave them without
-wires. Sizing alone took that to −194.3 ps, buffering with no margin to
-−56.5 ps, and the full repair to +28.5 ps on global routes.
+The worst path starts at the box test's stage-2 registers, runs through the
+distance compare and the survivor popcount, both routed base logic, and ends
+in the ECO's ``4 + D - survivors`` sum::
+
+    Startpoint: u_dispatcher.u_box_test.stage2_low[18]$_DFFE_PP_
+    Endpoint:   u_dispatcher.ring_release_q[2]$_SDFF_PP0_
+                       6.2   slack (MET)
+
+The base revision read +97.5 to +104.1 ps into ``ring_release_q``, so the sum
+costs about 90 ps of it. Every new cell and the new flop meet the base's 5 ps
+hold repair margin with room: the least hold slack behind the ECO is +45.0 ps
+at FF, from the new flop into the scan input of LOAD_ERROR. Release 1.0's
+new flop ``result_dropped_q[2]`` had +2.1 ps into the scan input of the next
+flop of chain 3; release 1.1 has no such flop.
 
 .. list-table:: ECO layout, extracted wires
    :header-rows: 1
 
    * - figure
-     - base
-     - ECO, flow report
-     - ECO, sign-off
+     - base 1.1
+     - ECO 1.1, flow report
+     - ECO 1.1, sign-off
+     - ECO 1.0, sign-off
    * - setup WNS, SS, func (ps)
-     - +91.3
-     - +49.7
+     - +29.4
+     - +6.2
+     - +13.2
      - +62.4
    * - hold WNS, FF (ps)
-     - +6.7
-     - +2.1
+     - +7.4
+     - +7.4
+     - +7.3
      - +3.7
    * - shift setup SS / hold FF (ps)
-     - +541.5 / +6.7
-     - +539.9 / +2.1
+     - +305.0 / +7.4
+     - +304.3 / +7.4
+     - +321.2 / +7.3
      - +541.8 / +3.7
    * - utilization (%)
-     - 50.9
-     - 51.1
+     - 51.2
+     - 51.3
+     -
      -
    * - router violations
      - 0
      - 0
      - 0
+     - 0
 
-The worst hold path at FF, +2.1 ps in the flow report, runs from the new
-flop ``u_compactor.result_dropped_q[2]`` to the scan input of the flop behind
-it in chain 3, ``u_dispatcher.bus_kind_q[0]``. Repair read +7.2 ps there on
-global routes and added no hold cell; detailed routing took 5.1 ps of it.
+The worst setup path of the whole ECO top at SS in the flow's report is the
+ECO's own (+6.2 ps); the base's worst, from the input port ``ld_tkeep`` into
+the loader (+29.4 ps), is unchanged. The worst hold path at FF is the base's.
 
-Cell budget: three attempts
----------------------------
+Cell budget: four attempts
+--------------------------
 
-The ECO may add or move at most 250 top cells. It adds 661 and moves none,
-so the budget is missed and stands in ``signoff/pending``. On the database of
-``51f460b`` the 661 are 259 cells of the patch (of 345 placed; repair
-rebuilt the other 86), the 4 new flops, 210 repair buffers and 188 cells of
-logic that repair rebuilt. Sign-off's count and the own count
-(``make eco-changes``) agree: 661 added, 0 moved, 0 resized, 94 removed.
+The ECO may add or move at most 250 top cells. Release 1.1 adds 145 and moves
+none; sign-off's count and the own count (``make eco-changes``) agree: 145
+added, 0 moved, 0 resized, 21 removed.
 
 .. list-table::
    :header-rows: 1
@@ -132,58 +138,129 @@ logic that repair rebuilt. Sign-off's count and the own count
      - added
      - removed
      - setup SS / hold FF (ps)
-   * - 1, copied cones
+   * - 1, copied cones (release 1.0)
      - the changed registers' fan-in cones copied from the ECO netlist back to nets the base has, one net re-driven at a time
      - 1,535 (669 + 4 + about 860)
      - 845
      - +67.8 / +6.8
-   * - 2, ECO-shaped RTL patch
+   * - 2, ECO-shaped RTL patch (release 1.0)
      - ``STAT_EMPTY`` keeps its base popcount; ``kept`` and each bank's tag offset are named nets that synthesis keeps; routed cones reused where a kept net stands in for a register; copies start at their routed twin's place
      - 594 to 684
      - 83 to 189
      - +0.4 to +18.3 / +6.8 to +7.2, equivalence failed until every end point was proved
-   * - 3, repair order
+   * - 3, repair order (release 1.0)
      - every end point proved by the solver; new cells sized first, then buffered, then the full repair, hold cells only where hold misses
      - 683 on commit ``146f3cb``; 661 on commit ``51f460b`` (259 + 4 + 398)
      - 94
      - +46.8 / +3.5; +62.4 / +3.7 (sign-off)
+   * - 4, a base made ready (release 1.1)
+     - the base keeps apart the ring write (``kept_q``), each bank's tag select, the tag queue's count and the ring release (``ring_release_q``); the ECO changes the inputs of ``kept_q`` and ``ring_release_q`` and the register file; design-rule repair on the nets of new cells after timing repair; the new flop placed in its chain beside its neighbour
+     - 145 (50 + 1 + 94)
+     - 21
+     - +6.2 / +7.4 (flow); +13.2 / +7.3 (sign-off)
 
-What limits it: the base's tag select shares its second mux level between
-banks 0 and 2 and between banks 1 and 3, selected by the write pointer, while
-the ECO's tag index differs per bank, so that level is copied once per pair
-(about 176 cells). The ring-slot update is restructured arithmetic (about 64
-cells). The patch alone is 345 cells and 4 flops, over the budget before any
-repair. The copied logic is deep, buffering alone leaves it about 55 ps short
-at global route, and the full repair that closes it costs about 400 cells.
+The first three attempts worked on the ECO side and were limited by the base:
+its tag select shared its second mux level between bank pairs, selected by
+the write pointer, while the ECO's tag index differs per bank, so that level
+was copied once per pair (about 176 cells); the ring-slot update was
+restructured arithmetic (about 64 cells); and the patch alone came to 345
+cells and 4 flops before any repair. Attempt 4 changed the base at that
+cause, and the cone finder found 11 changed end points (``kept_q[3:0]``,
+``ring_release_q[3:0]``, three in the register file) and one new register.
+
+Attempt 4 tried four forms of the sum ``rel + D`` in the ECO's RTL on the same
+base database; the cell counts are those of the fill stage, the slack that of
+the flow's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - form of ``ring_release_q``'s input
+     - patch cells
+     - added
+     - setup SS (ps)
+     - worst path
+   * - ``rel`` (the base's stage-2 release count) plus D, one adder
+     - 64
+     - 108
+     - −62.8
+     - survivor count through the base's ``4 - survivors`` and the adder
+   * - a table of ``r + D`` selected by the base's release count ``r``
+     - 64
+     - 122
+     - −21.6
+     - the same, through the select
+   * - a table of ``4 - s + D`` selected by the survivor count ``s``, eight entries
+     - 93
+     - 174
+     - −75.6
+     - lane results through the dropped count and the eight sums
+   * - ``4 + D - s``, the survivor count taken last (kept)
+     - 70
+     - 126
+     - +5.9
+     - survivor count, through the base's popcount
+
+The kept form then failed sign-off's slew check on the first run (six pins,
+0.71 ns against 0.32 ns): the new flop, placed after LOAD_ERROR as in release
+1.0, drove the 200 um scan hop to the next flop of chain 8 without the
+buffers that the base has there. The flop now goes ahead of LOAD_ERROR, 18.5
+um from it, and repair gives the nets that new cells drive the base's
+design-rule repair after timing repair (19 buffers). Run before timing repair
+it cost 60 ps of setup that timing repair could not win back (−16.2 ps), and
+run on every touched net it added 121 buffers (205 added, −14.7 ps).
+
+The 145 cells are 50 cells of the patch (of 70 placed; repair rebuilt the
+other 20), the new flop, 40 timing-repair buffers, 35 cells of logic that
+repair rebuilt and 19 design-rule buffers. Repair steps on global routes:
+−884.0 ps with the synthesized drives, −334.6 ps after sizing alone, −87.4 ps
+after buffering, −31.3 ps after the full repair and the design rules; detailed
+routing then gave +6.2 ps.
 
 Not checked or not settled
 --------------------------
 
-- Hold at FF is +3.7 ps by sign-off and +2.1 ps by the flow's report, under
-  the base's 5 ps repair margin; it meets the target of no negative slack.
+- The ECO's worst setup path has +6.2 ps in the flow's report (+13.2 by
+  sign-off), the least margin of any path in either revision's top. It meets
+  the target of no negative slack; no further form of the sum was tried.
+- The claim that ``kept_q`` and ``ring_release_q`` carry the same values as
+  the registers that they stand beside (base revision) rests on the RTL and
+  on the bench, which compares every list, status and statistic with the
+  model; no formal proof of it was run.
 
 Sign-off and own checks
 -----------------------
 
 ``signoff run signoff/plb_top_eco.toml -j 6 --record`` on the ECO database of
-commit ``51f460b`` (27 min 41 s)::
+commit ``6833de3`` (28 min 23 s), with the lane's sign-off run of base
+revision 1.1 beside it::
 
-    PASS  equiv        6 of 6 items passed
-    PASS  frozen       7 of 7 items passed
-    PASS  slack        42 of 42 items passed
-    PASS  lvs          7 of 7 items passed
-    PASS  gatesim      24 of 24 items passed
-    PASS  ir           2 of 2 items passed
-    PASS  drc          3 of 3 items passed
-    OPEN  goals        2 of 3 items passed
-            fail eco_cells_added_or_moved: 661 (at most 250) [open: ...]
-    FAIL  record       0 of 1 items passed
-            fail pending/*: nothing fails under the pending row plb_top_eco:record: remove the row
-            note: 15 figures were written to runs/signoff.csv, not compared
-    SIGNOFF FAIL plb_top_eco (not signed off): 29 passed; failed: record; open: goals; not applicable: antenna, rebuilt, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 156 s
+    PASS  equiv        6 of 6 items passed, 190 s
+    PASS  electrical   13 of 13 items passed, 261 s
+    PASS  slack        42 of 42 items passed, 264 s
+    PASS  rtl          7 of 7 items passed, 546 s
+    PASS  clocks       16 of 16 items passed, 718 s
+    PASS  ir           2 of 2 items passed, 1018 s
+    PASS  gatesim      24 of 24 items passed, 1084 s
+    PASS  drc          3 of 3 items passed, 1695 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS plb_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The record failed only because the run wrote the first ECO figures while the
-pending list still held a row for them; the row was then removed and the
-figures committed. Further figures: power 135.34 mW with the lanes, static IR
-drop 1.26%, 51,880 placed cells, ``clk`` at the registers 421.1 ps (SS), port
-skew 10.5 ps, 3,084 excepted endpoints.
+Every check passed, and the run wrote the ECO revision's figures to
+``runs/signoff.csv``: setup +13.2 ps at SS (the ECO's sum into
+``ring_release_q``), hold +7.3 ps at FF (a base path, ``u_compactor.read_row``
+into a scan input), shift setup +321.2 ps at SS, 145 cells added or moved,
+135.63 mW with the lanes (typical corner, sustained workload), static IR drop
+1.25% on VDD and 1.28% on VSS, port skew 11.5 ps at the ``clk`` port
+registers, 3,094 excepted endpoints (3,086 in the base revision 1.1), 36,276
+synthesized cells. The rtl check leaves 120 of 31,075 compare points to 20,000
+random cycles, among them ``ring_release_q``.
+
+The first sign-off run of attempt 4's kept form (before the new flop moved in
+its chain and before the design-rule repair) failed only ``electrical``, on
+the slew of the new flop's scan output and of an AO32 that it drives, and was
+stopped.

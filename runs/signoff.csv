@@ -13,31 +13,31 @@ plb_lane,synth_cells,14745
 plb_lane,timed_endpoints,10822
 plb_lane,wire_length_um,93073.5
 plb_top,bench_cluster_pairs_per_kcycle,1995
-plb_top,cell_area_um2,7619.92
+plb_top,cell_area_um2,7720.49
 plb_top,core_area_um2,70770
 plb_top,die_area_um2,71380.5
-plb_top,excepted_endpoints,3072
+plb_top,excepted_endpoints,3086
 plb_top,exceptions,12
-plb_top,hold_slack_ns,0.007197
+plb_top,hold_slack_ns,0.007285
 plb_top,max_delays_ns,11
 plb_top,period_ns,1
-plb_top,power_mw,135.584
-plb_top,setup_slack_ns,0.095234
-plb_top,synth_cells,35998
-plb_top,timed_endpoints,43952
-plb_top,wire_length_um,568270
+plb_top,power_mw,136.017
+plb_top,setup_slack_ns,0.034234
+plb_top,synth_cells,36183
+plb_top,timed_endpoints,43982
+plb_top,wire_length_um,584604
 plb_top_eco,bench_cluster_pairs_per_kcycle,1995
-plb_top_eco,cell_area_um2,7680.88
+plb_top_eco,cell_area_um2,7734.24
 plb_top_eco,core_area_um2,70770
 plb_top_eco,die_area_um2,71380.5
-plb_top_eco,eco_cells_added_or_moved,661
-plb_top_eco,excepted_endpoints,3084
+plb_top_eco,eco_cells_added_or_moved,145
+plb_top_eco,excepted_endpoints,3094
 plb_top_eco,exceptions,12
-plb_top_eco,hold_slack_ns,0.00366
+plb_top_eco,hold_slack_ns,0.007285
 plb_top_eco,max_delays_ns,11
 plb_top_eco,period_ns,1
-plb_top_eco,power_mw,135.339
-plb_top_eco,setup_slack_ns,0.062358
-plb_top_eco,synth_cells,36603
-plb_top_eco,timed_endpoints,43968
-plb_top_eco,wire_length_um,575269
+plb_top_eco,power_mw,135.632
+plb_top_eco,setup_slack_ns,0.013235
+plb_top_eco,synth_cells,36276
+plb_top_eco,timed_endpoints,43988
+plb_top_eco,wire_length_um,587248
