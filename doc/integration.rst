@@ -3,27 +3,29 @@ swansea-plb integration notes
 
 The block is one pair-list builder of the chip's sixteen. It sits two blocks
 away from the integrator, which sends the atoms, and abuts the force
-pipelines, which take the list. It ships in two revisions. The base revision
-is the signed-off design. The ECO revision drops list entries whose
-interaction mask is all zero and reports the drop in ``STATUS``. It is a
-functional ECO on the routed base top, so both revisions have the same ports,
-pins, outline, lanes, macros and clock tree. It is not signed off: it adds 661
-top cells against the budget of 250, and every other check passes (section
-*ECO revision*). These notes give what the chip
-needs to place, connect, time and program the block. Everything up to the
-section *ECO revision* describes the base revision.
+pipelines, which take the list. It ships in two revisions, and both are signed
+off in release 1.1. The ECO revision drops list entries whose interaction mask
+is all zero and reports the drop in ``STATUS``. It is a functional ECO on the
+routed base top, so both revisions have the same ports, pins, outline, lanes,
+macros and clock tree. These notes give what the chip needs to place,
+connect, time and program the block. Everything up to the section *ECO
+revision* describes the base revision.
 
-Unless a table says otherwise, the figures come from the final base layouts
-(the routed top after its last repair stage and the filled lane) of commit
-``478f9fa`` and from the sign-off runs of that commit,
-``signoff run signoff/plb_lane.toml`` and ``signoff run signoff/plb_top.toml``.
-``make signoff`` on commit ``5031e72`` rebuilt both levels in a fresh clone
-and gave the same sign-off figures (run record *Base revision signed off from
-a fresh clone*), and ``make signoff`` on commit ``51f460b`` did so again (run
-record *Release 1.0*).
-Where the project's own timing scripts measured, they read the routed
-database one corner a session, and the clock arrivals take the parasitics of
-the top's sign-off run.
+Unless a table says otherwise, the figures come from the runs of release 1.1:
+
+- Base top: the routed top after its last repair stage, built from commit
+  ``5f7ce1c``, and its record run ``signoff run signoff/plb_top.toml -j 6
+  --record`` (run record *Base revision 1.1*).
+- Lane: the layout of release 1.0, which is unchanged, and its run ``signoff
+  run signoff/plb_lane.toml``, made again in release 1.1.
+- ECO top: the ECO database of commit ``6833de3`` and its record run (section
+  *ECO revision*).
+
+The base top's record run passed every check but ``levels``, which found the
+lane's report older than the changed RTL. That check passed once the lane's
+run had been made again. Where a figure comes from a timing query of these
+notes rather than from sign-off, the query read the sign-off run's netlist and
+extracted wires, one corner a session.
 
 Outline and pins
 ----------------
@@ -62,7 +64,7 @@ are on M5.
      - 293
      - west
      - M4
-     - y 94.67 to 134.89
+     - y 94.67 to 135.18
    * - ``lst_*``, ``crd_return``
      - 263
      - east
@@ -77,12 +79,12 @@ are on M5.
      - 83
      - south
      - M5
-     - x 301.74 to 323.15
+     - x 301.74 to 309.61
 
 The stream and list pins face the gaps between the memory columns of the west
 and east strips. The clock, reset and scan pins stand below the vertical
 channel between the lane columns, where the clock root climbs, and the APB
-pins below the register file in the south of the east strip.
+pins at the west end of the east strip's south edge.
 
 Every lane pin is on the lane's north edge on M5. The south row of lanes is
 placed as drawn (``u_lane_0`` at x 55.968 um, ``u_lane_1`` at x 184.848 um,
@@ -124,10 +126,11 @@ Clocks
 
 The table gives the clock insertion delay from each clock port, midway
 between the early and late arrival. The means at the registers are those of
-sign-off's clocks check. They are the reference of every port budget. The
-arrivals at the lane clock pins come from the project's timing script on the same
-parasitics, which gives the same means at the top's registers as sign-off to
-within 0.1 ps.
+sign-off's clocks check, the top's from the top's run and the lane's from the
+lane's run. They are the reference of every port budget. The arrivals at the
+lane clock pins come from a timing query on the top's netlist and extracted
+wires, which gives the same means at the top's registers as sign-off to within
+0.1 ps.
 
 .. list-table:: Clock insertion delay (ps)
    :header-rows: 1
@@ -138,32 +141,32 @@ within 0.1 ps.
      - ``clk`` inside a lane, mean at its registers
      - ``pclk``, mean at the registers
    * - SS
-     - 420.7
-     - 236.9 to 243.5
+     - 434.1
+     - 245.5 to 251.9
      - 211.0
-     - 173.9
+     - 214.7
    * - TT
-     - 309.6
-     - 170.8 to 175.8
+     - 319.0
+     - 178.0 to 183.7
      - 150.5
-     - 125.8
+     - 157.1
    * - FF
-     - 247.3
-     - 133.9 to 137.6
+     - 254.6
+     - 140.0 to 145.2
      - 117.4
-     - 98.9
+     - 124.5
 
-``u_lane_1`` and ``u_lane_3`` get the clock about 6.5 ps after ``u_lane_0``
-and ``u_lane_2`` at SS. A lane's registers therefore see ``clk`` 447.9 to
-454.5 ps after the port at SS, 27 to 34 ps after the mean of the top's own
-registers. Sign-off's clocks check reads a port skew of 10.7 ps at the top's
-``clk`` port registers and 6.5 ps at the lane's (limit 50 ps), 1.3 ps at the
+``u_lane_0`` and ``u_lane_2`` get the clock about 6.3 ps after ``u_lane_1``
+and ``u_lane_3`` at SS. A lane's registers therefore see ``clk`` 456.5 to
+462.9 ps after the port at SS, 22 to 29 ps after the mean of the top's own
+registers. Sign-off's clocks check reads a port skew of 11.4 ps at the top's
+``clk`` port registers and 6.5 ps at the lane's (limit 50 ps), 2.2 ps at the
 top's ``pclk`` port registers (limit 500 ps), and a worst clock slew of
-32.0 ps at the top and 43.4 ps in a lane (limit 60 ps).
+32.1 ps at the top and 43.4 ps in a lane (limit 60 ps).
 
-The chip should treat the ``clk`` pin as a clock sink with about 421 ps of
-insertion delay at SS (310 ps at TT, 247 ps at FF), and the ``pclk`` pin with
-174 ps at SS. The timing views give the spread (section *Timing model*).
+The chip should treat the ``clk`` pin as a clock sink with about 434 ps of
+insertion delay at SS (319 ps at TT, 255 ps at FF), and the ``pclk`` pin with
+215 ps at SS. The timing views give the spread (section *Timing model*).
 
 Port budgets
 ------------
@@ -307,22 +310,21 @@ Timing exceptions
 Sign-off reads each level's constraints in two modes, ``func`` and ``shift``
 (the shift constraints set the mode and read the same file). The top then
 holds eight path exceptions and four case analyses, which sign-off counts as
-12 exceptions with 3,072 excepted endpoints: 504 in ``func`` and 2,568 in
+12 exceptions with 3,086 excepted endpoints: 504 in ``func`` and 2,582 in
 ``shift``, summed over the path exceptions. The lane holds only its two case
 analyses and has no excepted endpoint. Two more bounds apply only when the
 layout's own runs leave the scan controls free (``scan_free``), and sign-off
 never reads them.
 
-The endpoints were counted on the final routed top and lane at the slow corner.
-For a path exception, a timing script finds every path that the exception's
-``-from`` and ``-to`` objects select and counts their distinct endpoints. The
-hold false paths between the clocks are counted in a second session that
-reads the constraints without them. For a case analysis, the script counts
-the endpoints of the paths from the port with the scan controls left free.
-Every path exception count equals that of sign-off's run on the same layout,
-in both modes. The reset ports carry no input delay and so have no hold path
-of their own, and sign-off counts their hold false paths at the endpoints of
-the matching bound.
+The top's endpoints were counted on base revision 1.1 at the slow corner. The
+lane's were counted in release 1.0 on the same lane layout. The count of
+every path exception in each mode is sign-off's. A timing query that selects
+the setup paths from each bound's ``-from`` and ``-to`` objects and counts
+their distinct endpoints gives the same counts in both modes. For a case
+analysis, the query counts the endpoints of the paths from the port with the
+scan controls left free. The reset ports carry no input delay and so have no
+hold path of their own, and sign-off counts their hold false paths at the
+endpoints of the matching bound.
 
 .. list-table:: Top (``plb_top.sdc``)
    :header-rows: 1
@@ -334,32 +336,32 @@ the matching bound.
      - reason
    * - ``set_case_analysis 0 [get_ports scan_en]``
      - func
-     - 9,740
-     - scan enables of 9,174 scan flops and 562 clock gates, ``scan_en`` of the four lanes
+     - 9,748
+     - scan enables of 9,182 scan flops and 562 clock gates, ``scan_en`` of the four lanes
      - Functional mode holds the scan enable low.
    * - ``set_case_analysis 0 [get_ports test_mode]``
      - func
-     - 1,037
-     - 1,030 register D pins and 6 clock gate enables reached through the two reset bypass cells, and ``apb_pready``
+     - 1,044
+     - 1,037 register D pins and 6 clock gate enables reached through the two reset bypass cells, and ``apb_pready``
      - Functional mode takes the resets through their synchronizers.
    * - ``set_case_analysis 1 [get_ports scan_en]``
      - shift
-     - 9,740
+     - 9,748
      - as in func
      - Every flop loads from its scan input.
    * - ``set_case_analysis 1 [get_ports test_mode]``
      - shift
-     - 1,037
+     - 1,044
      - as in func
      - The resets pass their synchronizers.
    * - ``set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]`` (1 ns in func, 10 ns in shift)
      - both
-     - 5 / 740
-     - func: the core reset synchronizer's two reset pins, ``ld_tready`` and ``lst_valid``, one input of the reset bypass cell. Shift: the two reset pins and the two ports, and through the bypass 730 register D pins (synchronous resets, the lanes' reset copies among them) and 6 clock gate enables.
+     - 5 / 747
+     - func: the core reset synchronizer's two reset pins, ``ld_tready`` and ``lst_valid``, one input of the reset bypass cell. Shift: the two reset pins and the two ports, and through the bypass 737 register D pins (synchronous resets, the lanes' reset copies among them) and 6 clock gate enables.
      - The reset asserts asynchronously and leaves through its own synchronizer, so its paths are bounded to one clock period.
    * - ``set_false_path -hold -from [get_ports rst_n]``
      - both
-     - 5 / 740
+     - 5 / 747
      - as above
      - A reset input has no edge to refer a hold check to.
    * - ``set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn]`` (10 ns)
@@ -394,7 +396,7 @@ the matching bound.
      - The two clocks have no fixed phase.
    * - ``set_max_delay -ignore_clock_latency 10000 -from [get_ports {scan_en test_mode}]``
      - layout only
-     - 10,777
+     - 10,792
      - the pins of the two case analyses above
      - The scan controls switch only with both clocks at the shift period.
 
@@ -422,15 +424,13 @@ the matching bound.
      - as in func
      - The scan enable switches only at the shift period.
 
-On the layouts of commit ``ad3ae0c`` sign-off counted 3,002 excepted
-endpoints. The 70 more of the final layouts all come from the ``presetn``
-bound and its hold false path in shift mode, 35 each. They are the APB
-response registers (``prdata``, ``pslverr``, ``response_ready`` and
-``write_ok``). Since commit ``77e2eb6`` their inputs read the register file's
-reset through the masked ``apb_pready``, and in shift ``test_mode`` takes that
-reset straight from ``presetn``. The ``test_mode`` case analysis gained the
-same 35 D pins and ``apb_pready`` (1,001 endpoints before). Every other count
-is unchanged.
+Base revision 1.1 has 14 more excepted endpoints than release 1.0 (3,072).
+They all come from the ``rst_n`` bound and its hold false path in shift mode,
+7 each: the D pins of the new registers ``u_compactor.kept_q[3:0]`` and
+``u_dispatcher.ring_release_q[2:0]``, which reset synchronously and so sit
+behind the reset bypass. The case analyses reach the same seven D pins
+(1,044 against 1,037) and the scan enables of all eight new flops (9,748
+against 9,740).
 
 The layout-only bounds are the only exceptions inside one clock: they relax
 ``clk`` paths from the scan controls to 10 ns. No proof or testbench assertion
@@ -439,10 +439,10 @@ paths in both modes, with the controls constant in ``func`` and at the 10 ns
 period in ``shift``.
 
 The reset ports carry no input delay, so the reset bounds are their only
-setup constraint. In ``func`` sign-off reads a recovery slack of 961 ps at SS
+setup constraint. In ``func`` sign-off reads a recovery slack of 796 ps at SS
 from ``rst_n`` to its synchronizer. The clock-to-clock bounds rest on the
 synchronizers of the design plan (section *Crossings*). Sign-off's crossing
-check passed in the final top's run with no crossing outside its list. It
+check passed in the base top's record run with no crossing outside its list. It
 searches functional mode only.
 
 Timing model
@@ -453,8 +453,9 @@ final database, one corner a session, with the tree propagated and the wires
 extracted. The view is written from the level's functional constraints in the
 form that the layout reads: no driving cell, the scan controls free (no case
 analysis) and the layout-only 10 ns bound on them. It therefore holds the arcs
-of both modes at once. The top's three views were written by the same script from
-the final top of commit ``478f9fa`` and read back.
+of both modes at once. The figures in this section are still those of release
+1.0, read from the top's three views of commit ``478f9fa``, because the views
+of base revision 1.1 had not been written when these notes were updated.
 
 - The clock tree paths of ``clk`` run from 365.7 to 490.5 ps at SS, 272.4 to
   364.4 ps at TT and 217.7 to 291.8 ps at FF, and those of ``pclk`` from
@@ -544,16 +545,16 @@ to the lane and 2.0% to the top.
      - 0.255% (1.78 mV on VSS)
      - 1.0%
    * - top, its own
-     - 63.76
-     - 54.59
-     - 9.17
-     - 1.277% (8.94 mV on VSS, at a ring memory)
+     - 64.19
+     - 54.61
+     - 9.59
+     - 1.293% (9.05 mV on VSS, at the clock buffer of a ring memory)
      - 2.0%
    * - top with its four lanes
-     - 135.58
+     - 136.02
      -
      -
-     - 1.53%, both levels added
+     - 1.55%, both levels added
      - 3.0%
 
 Estimates
@@ -574,12 +575,12 @@ ECO revision
 The ECO revision is the base revision's routed top with a scripted functional
 ECO (*swansea-plb design plan*, section ECO revision). Its ports, pin
 positions, outline, lanes, macros, clock tree and constraints are those of the
-base revision. It adds four flops on existing clock leaves and scan chains
-(three in ``plb_compactor`` and the DROPPED flag in ``plb_regs``). The
-requirements allow at most 250 top cells added or moved, and the plan
-estimated about 183. The ECO database adds 661 (table below). The
-lanes are the base revision's lanes, with the same GDS and views. The top's
-GDS, abstract and timing views come from the ECO's own database.
+base revision. It adds one flop, the DROPPED flag ``u_regs.dropped``, on the
+``pclk`` leaf of ``u_regs.load_error`` and in scan chain 8 ahead of it. The
+requirements allow at most 250 top cells added or moved, and the ECO adds 145,
+removes 21 and moves none. The lanes are the base revision's lanes, with the
+same GDS and views. The top's GDS, abstract and timing views come from the ECO's
+own database.
 
 The force pipelines must approve this revision, because their per-cluster
 entry counts change, and both revisions ship. What a list receiver sees:
@@ -630,85 +631,96 @@ What software sees:
 The interface notes give the full rules (*swansea-plb interface*, section ECO
 revision).
 
-The ECO revision is checked by sign-off with its own configuration, on the same
-constraints and limits, with the ECO's changes listed against the frozen base
-top. Its list loop passes with setup slack of 0 or more at SS on its own
-extracted wires, because the ECO spends the base revision's 60 ps allowance.
+The ECO revision is checked by sign-off with its own configuration, on the
+same constraints and limits, with the ECO's changes listed against the frozen
+base top. The base revision's list loop must keep 60 ps of setup slack at SS
+as the ECO's allowance, and the ECO's loop must keep 0 ps or more on its own
+extracted wires. In release 1.1 the ECO takes none of the allowance. It adds
+the dropped count on the path into a base register, ``ring_release_q``, which
+is loaded a cycle early, so the loop's own logic stays the base revision's
+(*swansea-plb design plan*, section Advance rule and S).
 
 The figures below come from the ECO database built by ``make eco-route
-eco-gds`` on commit ``51f460b``, which builds the same database each time, and
+eco-gds`` on commit ``6833de3``, on the base top of commit ``5f7ce1c``, and
 from the whole sign-off run on it, ``signoff run signoff/plb_top_eco.toml -j 6
 --record`` (run record *ECO revision: list loop closure and cell budget*).
-Every design check of that run passed: frozen, equivalence with the patched
-RTL, gate-level runs of the bench, slack in both modes at every corner,
-crossings, power, IR drop, DRC and LVS. The revision is not signed off,
-because the cell count misses the budget of 250 and stands in the pending
-list. The frozen check passed: ports, pins and their order, the outline, the
-clock tree and the placement of every base cell are unchanged, apart from the
-four new flops on the tree and the 94 removed cells that the configuration
-lists.
+That run gave ``SIGNOFF PASS plb_top_eco: 30 passed``. Every check passed,
+among them frozen, equivalence with the patched RTL, gate-level runs of the
+bench, slack in both modes at every corner, clocks, crossings, power, IR drop,
+DRC, LVS and the cell budget. The frozen check found the ports, pins and their
+order, the outline, the clock tree and the placement of every base cell
+unchanged, apart from the new flop on the tree and the 21 removed cells that
+the configuration lists.
 
 .. list-table:: ECO revision figures
    :header-rows: 1
 
    * - figure
-     - base revision
-     - ECO revision
-   * - sign-off verdict
-     - SIGNOFF PASS
-     - not signed off: every check passes but the cell budget (goals: open in the ordinary runs, failed in the ``--release`` run)
+     - base revision 1.1
+     - ECO revision 1.1
+   * - sign-off
+     - every check passed, ``levels`` after the lane's run was made again
+     - ``SIGNOFF PASS``, 30 checks passed
    * - list loop setup slack, SS (pass line)
-     - +167.5 ps (at least +60 ps), the flow's loop report on the routed top (``make top-route``)
-     - +91.1 ps (at least 0 ps), the flow's loop report on the ECO database
+     - +121.9 ps (at least +60 ps), the flow's loop report on the routed top
+     - +122.0 ps (at least 0 ps), the flow's loop report on the ECO database
    * - top cells added, moved, removed
      -
-     - 661, 0, 94 (at most 250 added or moved)
-   * - placed cells, top
-     - 51,313
-     - 51,880
+     - 145, 0, 21 (at most 250 added or moved)
+   * - synthesized cells, top (sign-off's count)
+     - 36,183
+     - 36,276
+   * - placed cells, top (taps and fill apart)
+     - 52,312
+     - 52,436
    * - worst setup slack, ``func`` at SS
-     - +95.2 ps
-     - +62.4 ps
+     - +34.2 ps
+     - +13.2 ps
    * - worst setup slack, ``shift`` at SS
-     - +546.3 ps
-     - +541.8 ps
+     - +322.0 ps
+     - +321.2 ps
    * - worst hold slack, every mode and corner
-     - +7.2 ps
-     - +3.7 ps (FF)
+     - +7.3 ps (FF)
+     - +7.3 ps (FF)
    * - ``clk``, mean at the top's registers, SS / TT / FF
-     - 420.7 / 309.6 / 247.3 ps
-     - 421.1 / 309.9 / 247.6 ps
+     - 434.1 / 319.0 / 254.6 ps
+     - 434.1 / 319.0 / 254.6 ps
+   * - ``clk`` at the lane clock pins, SS (timing query)
+     - 245.5 to 251.9 ps
+     - 245.6 to 251.9 ps
    * - ``pclk``, mean at the registers, SS / TT / FF
-     - 173.9 / 125.8 / 98.9 ps
-     - 174.5 / 126.2 / 99.3 ps
+     - 214.7 / 157.1 / 124.5 ps
+     - 214.8 / 157.2 / 124.5 ps
    * - port skew at the ``clk`` port registers, SS
-     - 10.7 ps
-     - 10.5 ps
+     - 11.4 ps
+     - 11.5 ps
    * - excepted endpoints, func / shift
-     - 504 / 2,568 (3,072)
-     - 506 / 2,578 (3,084); the split counted on the first ECO database, the total by sign-off on both
+     - 504 / 2,582 (3,086)
+     - 506 / 2,588 (3,094)
    * - power, top with its lanes (typical corner, sustained workload)
-     - 135.58 mW
-     - 135.34 mW
-   * - static IR drop, top
-     - 1.277%
-     - 1.265%
+     - 136.02 mW
+     - 135.63 mW
+   * - static IR drop, top, VDD / VSS
+     - 1.260% / 1.293%
+     - 1.248% / 1.281%
 
-The lane clock pins hang on the frozen tree; their arrivals were not measured
-again on the ECO database.
+The ECO's workload run reads the patched copy's testbench and cases and lasts
+7,282.5 ns, against 7,222.5 ns in the base revision.
 
-The ECO's new flops account for all 12 more excepted endpoints, which the
-project's timing script counted on the first ECO database as sign-off does
-(3,084 on both databases). ``u_regs.dropped`` joins the bound from ``clk`` to
-``pclk`` and its hold false path in both modes (131 and 130) and the
-``presetn`` bound and its hold false path in shift (304).
-``u_compactor.result_dropped_q[2:0]`` join the ``rst_n`` bound and its hold
-false path in shift (743). The case analyses reach the four new scan enables
-(9,744) and four more D pins through the reset bypass (1,041).
+The ECO has 8 more excepted endpoints than the base revision 1.1, as counted
+by sign-off, and the timing query of section *Timing exceptions* names them.
+``u_regs.dropped`` joins the bound from ``clk`` to ``pclk`` and
+its hold false path in both modes (131 and 130), and the ``presetn`` bound and
+its hold false path in shift (304). The D pin of
+``u_dispatcher.ring_release_q[3]`` joins the ``rst_n`` bound and its hold
+false path in shift (748), because the core reset now reaches it through the
+reset bypass and the ECO's new logic. The case analyses reach the
+new scan enable (9,749) and these two D pins (1,046).
 
-``make handoff`` wrote the ECO top's abstract, its SS, TT and FF timing views
+``make handoff`` writes the ECO top's abstract, its SS, TT and FF timing views
 (each corner in a session of its own), its netlist and SPEF by corner from the
-ECO database of commit ``51f460b``, beside the base revision's, in
-``build/handoff/eco/plb_top``. At each corner the ECO view holds the same
-1,028 timing arcs, counted by pin, related pin and arc type, as the base
-revision's, so the section *Timing model* holds for the ECO revision too.
+ECO database, beside the base revision's, in ``build/handoff/eco/plb_top``.
+In release 1.0 the ECO view held at each corner the same 1,028 timing arcs,
+counted by pin, related pin and arc type, as the base revision's. The views of
+release 1.1 had not been written when these notes were updated, so that
+comparison was not made again.

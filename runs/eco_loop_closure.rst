@@ -12,7 +12,7 @@ that the ECO changes (run record *Base revision 1.1*, design plan *RTL
 freeze*). The figures below come from the ECO database built on commit
 ``6833de3`` (the base database of commit ``5f7ce1c``), read with the flow's
 final report on extracted wires, four threads, with the project's own timing
-queries on the same database (``laypnr``, one corner a session), and from the
+queries on the same database (the layout tool, one corner a session), and from the
 whole sign-off run on it. Release 1.0's figures, from the database of commit
 ``51f460b``, stand beside them where they compare.
 
@@ -216,6 +216,16 @@ repair rebuilt and 19 design-rule buffers. Repair steps on global routes:
 −884.0 ps with the synthesized drives, −334.6 ps after sizing alone, −87.4 ps
 after buffering, −31.3 ps after the full repair and the design rules; detailed
 routing then gave +6.2 ps.
+
+Make rules
+----------
+
+The ECO's make rules are content-stamped like the base's (commit
+``f2d5d0a``, narrowed in ``384be85``). With the ECO database built, the
+copy's stamp file was removed and ``make eco-route eco-gds`` run again: it
+made the copy of the sources again and ran nothing else (no synthesis, dump,
+cone finder, layout stage or GDS), because every stamp behind it hashed the
+same content.
 
 Not checked or not settled
 --------------------------

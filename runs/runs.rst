@@ -294,3 +294,23 @@ Runs
      - 0 beyond stock
      - top 50.9%, ECO 51.1%, lane 52.0%; ECO 661 cells added
      - *Release 1.0*
+   * - base revision 1.1 (kept ring write, tag selects and ring release), commit 5f7ce1c
+     - top
+     - GDS, sign-off with --record
+     - +34.2 (flow report +29.4; loop +121.9)
+     - 0
+     - +7.3 (FF; flow report +7.4)
+     - 0 router violations
+     - 0 beyond stock
+     - top 51.2%, 52,312 placed cells
+     - *Base revision 1.1*
+   * - functional ECO on base revision 1.1 (attempt 4), commit 6833de3
+     - top (ECO revision)
+     - GDS, sign-off with --record
+     - +13.2 (flow report +6.2; loop +122.0)
+     - 0
+     - +7.3 (FF; flow report +7.4)
+     - 0 router violations
+     - 0 beyond stock
+     - top 51.3%, 145 cells added
+     - *ECO revision: list loop closure and cell budget*
