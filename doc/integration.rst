@@ -453,17 +453,17 @@ final database, one corner a session, with the tree propagated and the wires
 extracted. The view is written from the level's functional constraints in the
 form that the layout reads: no driving cell, the scan controls free (no case
 analysis) and the layout-only 10 ns bound on them. It therefore holds the arcs
-of both modes at once. The figures in this section are still those of release
-1.0, read from the top's three views of commit ``478f9fa``, because the views
-of base revision 1.1 had not been written when these notes were updated.
+of both modes at once. The figures in this section are read from the top's
+three views of base revision 1.1, which ``make handoff`` wrote from the
+database of commit ``5f7ce1c``, one corner a session.
 
-- The clock tree paths of ``clk`` run from 365.7 to 490.5 ps at SS, 272.4 to
-  364.4 ps at TT and 217.7 to 291.8 ps at FF, and those of ``pclk`` from
-  176.3 to 184.2, 131.0 to 136.8 and 103.3 to 108.1 ps.
+- The clock tree paths of ``clk`` run from 366.8 to 503.9 ps at SS, 274.4 to
+  372.9 ps at TT and 219.9 to 296.5 ps at FF, and those of ``pclk`` from
+  214.5 to 222.6, 160.1 to 166.7 and 126.9 to 132.5 ps.
 - ``rst_n`` and ``presetn`` have setup arcs to both clocks and no hold arc.
 - ``ld_tready`` and ``lst_valid`` have a combinational arc from ``rst_n``, and
   ``apb_pready`` from ``presetn`` and from ``test_mode``.
-- ``scan_en`` has a setup of 1,915.7 ps to ``clk`` at SS, which only the
+- ``scan_en`` has a setup of 2,264.3 ps to ``clk`` at SS, which only the
   shift period meets.
 
 The model leaves out every path exception with ``-through`` or ``-to``. Here
@@ -489,16 +489,16 @@ In both cases the model is tighter than the block's own constraints.
      - setup
      - hold
    * - ``scan_en`` to ``pclk``
-     - 1,351.5
-     - −307.3
+     - 1,641.3
+     - −451.3
    * - ``test_mode`` to ``pclk``
-     - 812.3
-     - 89.1
+     - 1,125.7
+     - 55.0
    * - ``rst_n`` to ``pclk``
-     - 54.3
+     - 88.5
      -
    * - ``presetn`` to ``clk``
-     - 433.5
+     - 406.8
      -
 
 A user of the views should therefore do as follows.
@@ -513,9 +513,9 @@ A user of the views should therefore do as follows.
 
 The first point was checked on a chip netlist that holds only the top's SS
 view, with ``clk`` at 1 GHz and ``pclk`` at 100 MHz. With the scan controls
-free and timed on ``clk``, ``scan_en`` misses setup by 1,171.4 ps to ``clk``
-and by 417.5 ps to ``pclk``. With both held by case analysis, no path from
-them is timed.
+free and timed on ``clk``, ``scan_en`` misses setup by 1,521.2 ps to ``clk``
+and by 745.3 ps to ``pclk``, and ``test_mode`` by 230.3 ps to ``pclk``. With
+both held by case analysis, no path from them is timed.
 
 Power and IR drop
 -----------------
@@ -720,7 +720,6 @@ new scan enable (9,749) and these two D pins (1,046).
 ``make handoff`` writes the ECO top's abstract, its SS, TT and FF timing views
 (each corner in a session of its own), its netlist and SPEF by corner from the
 ECO database, beside the base revision's, in ``build/handoff/eco/plb_top``.
-In release 1.0 the ECO view held at each corner the same 1,028 timing arcs,
-counted by pin, related pin and arc type, as the base revision's. The views of
-release 1.1 had not been written when these notes were updated, so that
-comparison was not made again.
+The views written from the ECO database of commit ``6833de3`` hold at each
+corner the same 1,028 timing arcs, counted by pin, related pin and arc type, as
+the base revision's views of commit ``5f7ce1c``.
