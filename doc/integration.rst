@@ -21,9 +21,10 @@ Unless a table says otherwise, the figures come from the runs of release 1.1:
 - ECO top: the ECO database of commit ``6833de3`` and its record run (section
   *ECO revision*).
 
-The base top's record run passed every check but ``levels``, which found the
-lane's report older than the changed RTL. That check passed once the lane's
-run had been made again. Where a figure comes from a timing query of these
+``make signoff`` from a fresh clone of the release commit, and ``signoff run
+--release`` on each configuration in a second one, rebuilt the same layouts
+and ended SIGNOFF PASS at every level of both revisions, with the same
+figures (run record *Release 1.1*). Where a figure comes from a timing query of these
 notes rather than from sign-off, the query read the sign-off run's netlist and
 extracted wires, one corner a session.
 
@@ -659,8 +660,8 @@ the configuration lists.
      - base revision 1.1
      - ECO revision 1.1
    * - sign-off
-     - every check passed, ``levels`` after the lane's run was made again
-     - ``SIGNOFF PASS``, 30 checks passed
+     - ``SIGNOFF PASS``, 30 checks passed (release runs)
+     - ``SIGNOFF PASS``, 30 checks passed (record run), 31 with the record compared (release runs)
    * - list loop setup slack, SS (pass line)
      - +121.9 ps (at least +60 ps), the flow's loop report on the routed top
      - +122.0 ps (at least 0 ps), the flow's loop report on the ECO database

@@ -1377,7 +1377,8 @@ The ECO revision drops every lane result whose merged mask is all zero
 instead of writing it to the ring, and a sticky status flag (DROPPED) records
 that a build dropped at least one since software last cleared the flag. The
 force pipelines must approve the change, because their per-cluster entry
-counts change, so both revisions ship. The base revision's RTL, scripts and tests stay as they are, and the ECO
+counts change, so both revisions ship. The base revision's scripts and tests stay as they are, its
+RTL changes only to keep apart what the ECO changes (release 1.1, *RTL freeze*), and the ECO
 is applied as a functional ECO to the routed top. The lanes, the macros and
 the clock tree are frozen, at most 250 top cells are added or moved, and new
 flops join existing clock leaves and scan chains. Everything that this

@@ -314,3 +314,13 @@ Runs
      - 0 beyond stock
      - top 51.3%, 145 cells added
      - *ECO revision: list loop closure and cell budget*
+   * - release 1.1: make signoff in a fresh clone, --release and make handoff in a second, commit 46fc511
+     - lane, top, ECO top, own checks, flat timing
+     - GDS, sign-off, hand-off views
+     - lane +30.6, top +34.2, ECO +13.2, flat +30.3 (ECO flat +12.4)
+     - 0
+     - lane +6.8, top +7.3, ECO +7.3 (FF), flat +6.9
+     - 0 router violations
+     - 0 beyond stock
+     - top 51.2%, ECO 51.3%, lane 52.0%; ECO 145 cells added
+     - *Release 1.1*

@@ -14,75 +14,78 @@ placed four times.
 
 ![Top level after routing](runs/plb_top_routed.png)
 
-Release 1.0 holds two revisions; its layouts and `make signoff` come from
-commit `51f460b`, and its `--release` runs and hand-off views were made in the
-same clone at the release commit `38ea8ad`, which changes no layout (run
-record *Release 1.0*). The base revision
-is signed off at both levels: `signoff run` ends SIGNOFF PASS for the lane
-partition and for the top with its four lanes, in both modes, on the fixed
-outlines and the locked limits, in `make signoff` from a fresh clone and again
-with `--release`. The ECO revision (results with an all-zero mask dropped, and
-the sticky DROPPED flag) is built by a scripted functional ECO on the routed
-base top, repeatably, and passes every sign-off check and own check but one,
-so it is **not signed off**: it adds 661 top cells against the budget of 250
-(see *Open*). Its hand-off views come from that best routed database. The RTL
-is frozen (design plan, section *RTL freeze*), with one later change for a
-review finding; the ECO's changes stand as patches in `eco/`.
+Release 1.1 holds two revisions, and both are signed off at every level. The
+base revision (1.1) keeps apart, in the RTL, the logic that the ECO changes
+from the logic that it keeps: a ring-write register, a tag select for each
+ring bank and a ring-release register of their own (design plan, section *RTL
+freeze*), for 185 more synthesized cells than release 1.0. The ECO revision
+(results with an all-zero mask dropped, and the sticky DROPPED flag) is built
+by a scripted functional ECO on the routed base top, which now changes only
+the inputs of those registers and the register file: 145 cells added and 0
+moved, against the budget of 250 (release 1.0's ECO added 661 and was not
+signed off). The lane partition is the same in both releases.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `38ea8ad`; the commits after it change only documents
+Release 1.1 is commit `46fc511`; the commits after it change only documents
 and run records. `make signoff` ran from a fresh clone with an empty build
-folder on commit `51f460b` (98 min 48 s), and `signoff run --release` on each
-configuration in that clone at `38ea8ad`, with the same layouts. Their last
-lines:
+folder, the locked limits in reach (112 min 33 s, exit 0), and a second fresh
+clone of the same commit built the same layouts and ran `signoff run
+--release` on each configuration and `make handoff` (run record *Release
+1.1*). Both clones' routed DEFs equal those of the record runs. The last lines
+of `make signoff`, then of the `--release` runs:
 
     SIGNOFF PASS plb_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS plb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    SIGNOFF FAIL plb_top_eco (not signed off): 30 passed; failed: goals; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS plb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-The ECO configuration fails only on its cell budget (661 added against 250),
-which `signoff/pending` holds with its cause. `make handoff` in the same clone
-built both revisions' views in `build/handoff/<revision>/<level>`.
+    SIGNOFF PASS plb_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS plb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS plb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-![ECO revision after routing, its 661 added cells highlighted beside the ring banks](runs/plb_top_eco_routed.png)
+Every own check of `make signoff` passed for both revisions. `make handoff`
+built each revision's views in `build/handoff/<revision>/<level>`.
+
+Release 1.0 stays at commit `38ea8ad` (run record *Release 1.0*): its base
+revision was signed off at both levels, and its ECO revision was not.
+
+![ECO revision after routing, its 145 added cells highlighted beside the ring banks](runs/plb_top_eco_routed.png)
 
 ## Targets and results
 
-Base-revision sign-off figures come from whole `signoff run`s of each level
-with `--record` on commit `478f9fa`, repeated by `make signoff` in fresh
-clones on commits `5031e72` and `51f460b` (*Base revision signed off from a
-fresh clone*, *Release 1.0*), at the slow (SS 0.63 V 100 C), typical and fast
-corners with 5% OCV and extracted parasitics. ECO-revision figures come from
-the ECO database built by `make eco-route` at commit `51f460b`, its sign-off
-run with `--record` and the fresh clone's own checks, which built the same
-database (*ECO revision: list loop closure and cell budget*, *Release 1.0*).
+Figures come from the whole `signoff run` of each configuration with
+`--record` on the release 1.1 layouts (lane: the unchanged layout of release
+1.0, its run again; base top: commit `5f7ce1c`, run record *Base revision
+1.1*; ECO top: database of commit `6833de3`, run record *ECO revision: list
+loop closure and cell budget*), repeated by the release runs (run record
+*Release 1.1*), at the slow (SS 0.63 V 100 C), typical and fast corners with
+5% OCV and extracted parasitics, and from the own checks of `make signoff`.
 The lane is the same in both revisions. SRAM paths and power rest on
 typical-only views and are estimates.
 
-| target | limit | base revision | ECO revision | run |
+| target | limit | base revision 1.1 | ECO revision 1.1 | run |
 |---|---|---|---|---|
-| core clock, setup, SS | 1.0 GHz, no negative slack | lane +30.6 ps, top +95.2 ps, flat +30.3 ps | top +62.4 ps, flat +30.3 ps | sign-off `slack`; flat timing |
-| hold, SS and FF | no negative slack | lane +6.8 ps, top +7.2 ps, flat +6.9 ps (FF) | top +3.7 ps, flat +3.7 ps (FF) | same |
-| shift mode (scan at 100 MHz) | no negative slack | top setup +546.3 ps, hold +7.2 ps | top setup +541.8 ps, hold +3.7 ps | same |
-| list loop slack, SS | base at least 60 ps; ECO at least 0 | +167.5 ps | +91.1 ps | flow loop report on extracted wires |
-| ECO cells added or moved | at most 250 | | 661 added, 0 moved, 0 resized, 94 removed, by sign-off and by the own count (missed) | sign-off `goals`, `make eco-changes` |
+| core clock, setup, SS | 1.0 GHz, no negative slack | lane +30.6 ps, top +34.2 ps, flat +30.3 ps | top +13.2 ps, flat +12.4 ps | sign-off `slack`; flat timing |
+| hold, SS and FF | no negative slack | lane +6.8 ps, top +7.3 ps, flat +6.9 ps (FF) | top +7.3 ps, flat +6.9 ps (FF) | same |
+| shift mode (scan at 100 MHz) | no negative slack | top setup +322.0 ps, hold +7.3 ps | top setup +321.2 ps, hold +7.3 ps | same |
+| list loop slack, SS | base at least 60 ps; ECO at least 0 | +121.9 ps | +122.0 ps | flow loop report on extracted wires |
+| ECO cells added or moved | at most 250 | | 145 added, 0 moved, 0 resized, 21 removed, by sign-off and by the own count | sign-off `goals`, `make eco-changes` |
 | throughput, sustained workload | 90% of peak: 1,800 cluster pairs per 1000 cycles at TESTERS 8 | 1,995 | 1,995 | sign-off bench, run `test=workload` |
 | candidate issue to ring write, no contention | at most 20 cycles | 14 at TESTERS 8 | 14 at TESTERS 8 | reference model, every case |
 | outline (locked) | lane die at most 9,155 um2, top at most 71,381 um2 | lane 9,154.1 um2, top 71,380.5 um2 | same outline (frozen) | sign-off `goals`, `frozen` |
-| placed cells, all levels | about 94,000 | 116,873 placed (taps and fill apart); 94,978 synthesized | 117,440 placed (top 51,880) | `make cells`; the ECO sign-off run's figures |
-| top own cells | about 18,000 | 51,313 placed, 35,998 synthesized | 51,880 placed, 36,603 synthesized | same |
+| placed cells, all levels | about 94,000 | 117,872 placed (taps and fill apart); 95,163 synthesized | 117,996 placed (top 52,436) | `make cells`; the ECO's SLVT check |
+| top own cells | about 18,000 | 52,312 placed, 36,183 synthesized | 52,436 placed, 36,276 synthesized | same; sign-off's synthesized count |
 | lane cells | about 19,000 | 16,390 placed, 14,745 synthesized | same lane | same |
-| hold buffers | as few as closure needs | top 5,473, lane 724 each (were 9,452 and 1,538) | | *Hold buffers at both levels* |
-| utilization | lanes 54%, top 52% | lane 52.0%, top 50.9% of the core less the lanes | top 51.1% | final report, floorplan check |
+| hold buffers | as few as closure needs | top 5,626, lane 724 each | | `make cells` |
+| utilization | lanes 54%, top 52% | lane 52.0%, top 51.2% of the core less the lanes | top 51.3% | final report, floorplan check |
 | channels between lanes | at most 12 um | 12.0 and 11.97 um | frozen | floorplan check |
-| SLVT share | at most 32% | lane 14.1%, top 9.8% | top 10.4% | own checks |
-| static IR drop | 3% (lane 1.0%, top 2.0%) | lane 0.25%, top 1.28% | top 1.26% | sign-off `ir` |
-| idle standard-cell power | at most 15% of full load | 3.33% (1.338 mW against 40.127 mW) | 3.34% (1.346 mW against 40.286 mW) | idle-power check, typical corner |
-| scan shift | every chain | lane 1,270 x 2; top 2,377 to 2,378 and 311 | top 2,378 to 2,379 and 312 | own scan checks |
+| SLVT share | at most 32% | lane 14.1%, top 14.0% | top 14.1% | own checks |
+| static IR drop | 3% (lane 1.0%, top 2.0%) | lane 0.25%, top 1.29% | top 1.28% | sign-off `ir` |
+| idle standard-cell power | at most 15% of full load | 3.36% (1.363 mW against 40.520 mW) | 3.37% (1.365 mW against 40.491 mW) | idle-power check, typical corner |
+| scan shift | every chain | lane 1,270 x 2; top 2,378 to 2,379 and 311 | top 2,378 to 2,379 and 312 | own scan checks |
 | coverage | 90% of lines and branches | top 100% lines, 98.9% branches; lane 100% and 100% | 100% lines, 98.9% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | sign-off `mutants` |
-| sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS in `make signoff` from a fresh clone (28 and 29 passed, lock not compared) and with `--release` (29 and 30 passed) | not signed off: `make signoff` SIGNOFF OPEN, 29 passed, open: goals and record (no recorded ECO figures at `51f460b`); `--release` SIGNOFF FAIL, 30 passed, failed: goals (the cell budget); record passed | whole runs, *Release 1.0* |
+| sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS (29 and 30 passed) in `make signoff` from a fresh clone and with `--release`, lock compared | SIGNOFF PASS (31 passed) in `make signoff` and with `--release` | whole runs, *Release 1.1* |
 
 ## Layout
 
@@ -116,6 +119,7 @@ and the sign-off command `signoff`, which is the project's sign-off.
     make eco-route      # the functional ECO on the routed base top, in build/plb_top_eco
     make eco-picture    # runs/plb_top_eco_routed.png: the routed ECO top with its added cells highlighted
     make cells          # placed cells by kind and hold buffers by endpoint, each level
+    make unit-cells     # the top's synthesized cells by unit, against release 1.0's RTL
     make handoff        # GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode in build/handoff/<revision>/<level>
     python3 model/gen_cases.py   # regenerate the testbench cases
 
@@ -124,25 +128,22 @@ function checks (design, bench, coverage, mutants), the lane through global
 placement with its netlist proved equal to the RTL, the floorplan check and
 the early sign-off of both levels, the four-state run and the lane's scan
 shift. It ends with a line `N passed, N failed`. `make signoff` runs outside
-CI and takes about 100 minutes, most of it in the three sign-off runs.
+CI and takes about 115 minutes, most of it in the three sign-off runs.
 
 ## Open
 
-- The ECO revision misses its cell budget: 661 cells added against at most
-  250, after three attempts (copied cones 1,535; an ECO-shaped RTL patch with
-  reused routed cones 594 to 684; sizing before buffering, 661). The patch
-  alone is 345 cells and 4 flops: the ring's tag select shares its second
-  level between bank pairs, so about 176 cells are copied per pair, and repair
-  of the copied logic adds 398 more. It stands in `signoff/pending`, so the
-  ECO's sign-off ends SIGNOFF OPEN, and `signoff run --release` on its
-  configuration fails on it (*Release 1.0*).
-- ECO hold at FF is +3.7 ps by sign-off and flat timing, under the base
-  revision's 5 ps repair margin; the target (no negative slack) is met.
-- The ECO stages' make rules are date-based where the base's are
-  content-stamped, so a renewed copy of the ECO sources rebuilds the ECO from
-  its synthesis.
-- In `make signoff` of release 1.0 the lane and top runs did not compare the
-  locked limits (not reachable from the clone then); the `--release` runs did.
+- The ECO revision's worst setup path, from the box test's survivor count
+  into the new `4 + D - survivors` sum at `ring_release_q`, has +13.2 ps
+  at SS by sign-off (+6.2 ps in the flow's report). It meets the target; it
+  is the least margin in either revision's top.
+- That `kept_q` and `ring_release_q` of the base revision carry the same
+  values as the registers that they stand beside rests on the RTL and on the
+  bench, which compares every list, status and statistic with the model. No
+  formal proof of it was run, and the netlist check leaves
+  `ring_release_q` among the compare points that rest on random cycles.
+- The placed netlist names few cells by unit, so the cost of base revision
+  1.1 is given by unit only for synthesis (`make unit-cells`); placed cells
+  are given by kind.
 - Every SRAM path and the SRAMs' power rest on typical-only views, so those
   figures are estimates.
 - The clock-path slew at every clock pin has no check of its own, because the
