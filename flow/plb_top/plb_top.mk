@@ -115,3 +115,37 @@ $(BUILD)/plb_top/reports/%.loop_summary.txt: $(BUILD)/plb_top/%.odb flow/plb_top
 	LEVEL=plb_top BUILD_DIR=$(BUILD)/plb_top PLATFORM_DIR=$(PLATFORM_DIR) REPORT_STAGE=$* \
 	$(RUN_LAYOUT) flow/plb_top/loop_report.tcl > $(BUILD)/plb_top/logs/report_loop_$*.log 2>&1 || (tail -20 $(BUILD)/plb_top/logs/report_loop_$*.log; exit 1)
 	@cat $@
+
+# CENSUS OF ADDED CELLS
+# Timing-repair, design-rule and port buffers at SS, hold buffers at FF, each
+# with its net, span, units, worst path and, for hold, the clock-gate branches
+# and skew of its registers (run record *Top area recovery*). One corner a
+# session, on the extracted wires of the last repair stage.
+CENSUS_STAGE ?= 11_repair
+CENSUS := $(BUILD)/plb_top/reports/census
+
+.PHONY: top-census
+top-census: $(CENSUS)/summary.txt $(foreach class,repair design_rule hold,runs/plb_top_census_$(class).png)
+
+$(CENSUS)/buffers_SS.tsv $(CENSUS)/hold_FF.tsv: $(CENSUS)/%.tsv: $(BUILD)/plb_top/$(CENSUS_STAGE).odb flow/plb_top/census.tcl
+	@mkdir -p $(@D) $(BUILD)/plb_top/logs
+	LEVEL=plb_top BUILD_DIR=$(BUILD)/plb_top PLATFORM_DIR=$(PLATFORM_DIR) REPORT_STAGE=$(CENSUS_STAGE) \
+	  CENSUS_KIND=$(word 1,$(subst _, ,$*)) CENSUS_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(RUN_LAYOUT) flow/plb_top/census.tcl > $(BUILD)/plb_top/logs/census_$*.log 2>&1 \
+	  || (tail -20 $(BUILD)/plb_top/logs/census_$*.log; exit 1)
+	@grep -h "^census:" $(BUILD)/plb_top/logs/census_$*.log
+
+$(CENSUS)/summary.txt: $(CENSUS)/buffers_SS.tsv $(CENSUS)/hold_FF.tsv scripts/census.py
+	$(PYTHON) scripts/census.py $(CENSUS) > $@.new && mv $@.new $@
+
+census_file = $(if $(filter hold,$(1)),$(CENSUS)/hold_FF.tsv,$(CENSUS)/buffers_SS.tsv)
+
+$(CENSUS)/plb_top_census_%.png: $(BUILD)/plb_top/$(CENSUS_STAGE).def flow/plb_top/census_picture.tcl $(CENSUS)/buffers_SS.tsv $(CENSUS)/hold_FF.tsv
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(plb_top_MACROS)" BLOCK_LEFS="$(plb_top_BLOCK_LEFS)" \
+	  DEF=$< CENSUS=$(call census_file,$*) CLASSES=$* IMAGE=$@ IMAGE_WIDTH=$(TOP_IMAGE_WIDTH) \
+	  openroad -no_splash -gui -exit flow/plb_top/census_picture.tcl > $(BUILD)/plb_top/logs/census_picture_$*.log 2>&1 \
+	  || (tail -5 $(BUILD)/plb_top/logs/census_picture_$*.log; exit 1)
+	@grep -h "^census_picture:" $(BUILD)/plb_top/logs/census_picture_$*.log
+
+runs/plb_top_census_%.png: $(CENSUS)/plb_top_census_%.png
+	magick $< -resize 1000x -colors 64 $@
