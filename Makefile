@@ -127,7 +127,8 @@ top-floorplan: $(BUILD)/plb_top/3_pdn.def
 
 top-place: $(BUILD)/plb_top/reports/6_detail_place.summary.txt top-check
 
-top-check: $(BUILD)/plb_top/6_detail_place.def
+# The top's chains take their last order once the tree stands.
+top-check: $(BUILD)/plb_top/7_cts.def
 	$(PYTHON) scripts/check_floorplan.py --level plb_top --def $< --chains $(BUILD)/plb_top/scan_chains.txt
 
 clean-lane:

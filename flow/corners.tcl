@@ -25,6 +25,9 @@ proc repair_hold {} {
   global hold_margin hold_cells
   set cells [get_lib_cells $hold_cells]
   unset_dont_use $cells
-  repair_timing -hold -hold_margin $hold_margin
+  # A level may narrow what hold repair pads (hold_repair_options).
+  set options {}
+  if {[info exists ::hold_repair_options]} { set options $::hold_repair_options }
+  repair_timing -hold -hold_margin $hold_margin {*}$options
   set_dont_use $cells
 }

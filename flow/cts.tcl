@@ -107,6 +107,17 @@ foreach entry $sram_pins {
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# SCAN ORDER
+# A level may order its chains by clock leaf now that the tree stands, from the
+# clock arrivals on the placement (flow/<level>/scan_order.tcl).
+if {[info exists scan_order_script]} {
+  source flow/scan.tcl
+  source $scan_order_script
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  scan_order $scan_chains $scan_avoid_tail $build/scan_chains.txt FF $scan_order_skew_price $scan_order_skew_free
+}
+
 # PORT BUDGETS
 # Port delays count from the mean clock arrival, so the SDC is read again now that the tree stands.
 set ::clock_tree_built 1

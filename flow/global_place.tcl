@@ -10,7 +10,9 @@ global_placement -density $place_density
 scan_stitch $scan_chains $scan_band $scan_avoid_tail $build/scan_chains.txt
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -incremental -density $place_density
+# A level may pass the placer options of its own (place_timing_options).
+if {![info exists place_timing_options]} { set place_timing_options {} }
+global_placement -timing_driven -incremental -density $place_density {*}$place_timing_options
 
 save_stage 4_global_place
 write_verilog $build/4_global_place.v

@@ -75,9 +75,23 @@ set scan_chains {
 set scan_enable scan_en
 set scan_band 5.4                 ;# height of a band of the snake that orders the flops
 set scan_avoid_tail *.meta*       ;# first stages of synchronizers
+# Once the tree stands, the chains are ordered again leaf by leaf (the first
+# order, by location alone, put 1,634 hold buffers on scan inputs between
+# clock-gate branches; run record *Top area recovery*). A hop to a leaf clocked
+# later than the last one costs this many microns of scan wire per picosecond,
+# beyond a few picoseconds that the flop's own clock-to-output covers.
+set scan_order_script flow/plb_top/scan_order.tcl
+set scan_order_skew_price 10.0    ;# um per ps
+set scan_order_skew_free 5.0      ;# ps
 
 # PLACEMENT
 set place_density 0.60
+# The timing-driven placement buffers and sizes while its cells are still
+# spread (overflow 0.3 and 0.18), and the buffers of those passes stayed: 11,981
+# at the end of placement, 7,504 at sign-off, most on paths with over 200 ps of
+# slack. The placer leaves the netlist alone, and repair buffers the legal
+# placement.
+set place_timing_options {-keep_resize_below_overflow 0}
 set min_layer M2
 set max_layer M7
 set clock_min_layer M4
@@ -111,6 +125,9 @@ set sram_clock_buffer BUFx4_ASAP7_75t_L  ;# each SRAM clock pin takes 25 fF
 # bounds read paths 37 ps. The ring and the column table stay on the leaves.
 set sram_clock_early {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
 set hold_margin 5                 ;# the routed layout lost under 3 ps of hold against the tree stage's repair
+# Hold repair pads only the ends that miss the margin: padding the ends that
+# met it took 2,385 buffers for 161 ends short by 0.1 ps after global routing.
+set hold_repair_options {-hold_missed_only}
 set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 # Repair hung registers on ports past their buffers (ld_tvalid after the tree,
 # ld_tdata[133] and [134] in setup repair, both short of hold), so repair is

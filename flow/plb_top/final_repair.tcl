@@ -29,36 +29,36 @@ set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "repair: extracted wires, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-if {$setup_before >= 0 && $hold_before >= 0} {
+# Setup is repaired where it is under the flow's margin, hold where it misses.
+if {$setup_before >= $setup_margin && $hold_before >= 0} {
   puts "repair: no violation, no cell changed"
 } else {
   # REPAIR
-  # The cells of the routed top stay where they are; only new and resized
-  # cells are legalized, and only their nets are routed again.
+  # Hold repair needs room beside the ends that miss, so the placed cells are
+  # not locked: legalization may shift a few neighbours. Every cell that is new,
+  # resized or moved has its nets routed again; the rest keep their wires.
   set masters [dict create]
-  set locked {}
+  set places [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+    dict set places [$inst getName] [$inst getLocation]
   }
   remove_fillers
   global_route -start_incremental
-  if {$setup_before < 0} {
+  if {$setup_before < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
   }
   repair_hold
   detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
   set touched {}
   set changed_cells 0
+  set moved_cells 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[dict get $places $name] eq [$inst getLocation]} continue
+      incr moved_cells
+    }
     incr changed_cells
     foreach pin [$inst getITerms] {
       set net [$pin getNet]
@@ -74,7 +74,7 @@ if {$setup_before >= 0 && $hold_before >= 0} {
     }
   }
   global_route -end_incremental
-  puts "repair: $changed_cells cells new or resized, [llength $touched] nets routed again"
+  puts "repair: $changed_cells cells new, resized or moved ($moved_cells moved), [llength $touched] nets routed again"
   detailed_route \
     -bottom_routing_layer $min_layer \
     -top_routing_layer $max_layer \
