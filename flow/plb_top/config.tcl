@@ -128,6 +128,10 @@ set hold_margin 5                 ;# the routed layout lost under 3 ps of hold a
 # Hold repair pads only the ends that miss the margin: padding the ends that
 # met it took 2,385 buffers for 161 ends short by 0.1 ps after global routing.
 set hold_repair_options {-hold_missed_only}
+# The last repair stage removes the hold buffers that the extracted wires show
+# to be in excess, where every repair corner keeps the margin and this guard
+# without them (flow/plb_top/final_repair.tcl, section HOLD RECOVERY).
+set hold_recovery_guard 5         ;# ps
 set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 # Repair hung registers on ports past their buffers (ld_tvalid after the tree,
 # ld_tdata[133] and [134] in setup repair, both short of hold), so repair is
