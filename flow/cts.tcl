@@ -21,6 +21,13 @@ foreach macro $macros {
   }
 }
 
+# CLOCK GATES
+# A level may place its clock gates by their sinks ahead of the tree.
+if {[info exists clock_gate_script]} {
+  source $clock_gate_script
+  place_clock_gates
+}
+
 # Nets of the tree below a net, through the tree's buffers
 proc tree_nets {root} {
   set nets [list $root]
@@ -48,7 +55,8 @@ clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew \
+  {*}[expr {[info exists clock_tree_options] ? $clock_tree_options : {}}]
 
 # Each SRAM clock pin joins the leaf net of its own clock whose nearest register lies closest to it.
 foreach entry $sram_pins {

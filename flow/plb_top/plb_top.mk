@@ -45,7 +45,7 @@ runs/plb_top_placed.png: $(BUILD)/plb_top/plb_top_placed.png
 # The register file's LEF with its M4 obstruction widened to the whole cell.
 # The rule fails unless exactly that one line changed.
 TOP_LEF_COPIES := $(BUILD)/plb_top/macros/fakeregfile_128x64.lef
-plb_top_FLOW += $(TOP_LEF_COPIES) flow/plb_top/scan_order.tcl
+plb_top_FLOW += $(TOP_LEF_COPIES) flow/plb_top/scan_order.tcl flow/plb_top/clock_gates.tcl
 
 $(BUILD)/plb_top/1_floorplan.sha: $(TOP_LEF_COPIES)
 
