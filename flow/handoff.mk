@@ -70,3 +70,15 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call HANDOFF_RULES,base,$(level),$(BUILD)/$(level),$($(level)_ABSTRACT_STAGE))))
 $(eval $(call HANDOFF_RULES,eco,plb_lane,$(BUILD)/plb_lane,$(plb_lane_ABSTRACT_STAGE)))
 $(eval $(call HANDOFF_RULES,eco,plb_top,$(ECO_DB),$(ECO_FINAL_STAGE)))
+
+# TIMING-MODEL ARCS
+# Every arc of the top's timing view at each corner, with the worse of its
+# rising and falling tables (integration notes, section *Timing model*).
+.PHONY: timing-model
+timing-model: $(foreach revision,base eco,$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(revision)/plb_top/arcs_$(corner).tsv))
+
+$(HANDOFF)/%/plb_top/arcs_SS.tsv $(HANDOFF)/%/plb_top/arcs_TT.tsv $(HANDOFF)/%/plb_top/arcs_FF.tsv: \
+  $(HANDOFF)/%/plb_top/plb_top_SS.lib $(HANDOFF)/%/plb_top/plb_top_TT.lib $(HANDOFF)/%/plb_top/plb_top_FF.lib scripts/liberty_arcs.py
+	for corner in $(VIEW_CORNERS); do \
+	  $(PYTHON) scripts/liberty_arcs.py $(HANDOFF)/$*/plb_top/plb_top_$$corner.lib > $(HANDOFF)/$*/plb_top/arcs_$$corner.tsv || exit 1; \
+	done
