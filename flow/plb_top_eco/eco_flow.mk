@@ -213,7 +213,7 @@ $(ECO_DB)/plb_top.gds: $(ECO_DB)/e7_fill.def $(ECO_BLOCK_GDS) $(ECO_BLOCK_VIEWS)
 # The routed ECO top with every added cell highlighted, from a cell-change
 # list of its own (the budget is judged by the own checks, not here).
 .PHONY: eco-picture
-eco-picture: runs/plb_top_eco_routed.png
+eco-picture: runs/plb_top_eco_routed.png runs/plb_top_eco_east.png
 
 $(ECO_DB)/picture/cells.txt: $(ECO_BASE)/$(ECO_BASE_STAGE).def $(ECO_DB)/e7_fill.def scripts/eco_changes.py
 	@mkdir -p $(@D)
@@ -229,5 +229,19 @@ $(ECO_DB)/plb_top_eco_routed.png: $(ECO_DB)/e7_fill.def $(ECO_DB)/picture/cells.
 	@grep -h "^picture:" $(ECO_DB)/logs/picture_routed.log
 	@test -s $@
 
+# A close view of the east strip, where the ring banks and the changed logic lie
+$(ECO_DB)/plb_top_eco_east.png: $(ECO_DB)/e7_fill.def $(ECO_DB)/picture/cells.txt flow/plb_top_eco/picture.tcl
+	@mkdir -p $(ECO_DB)/logs
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(plb_top_MACROS)" BLOCK_LEFS="$(plb_top_BLOCK_LEFS)" \
+	  DEF=$< CELLS=$(ECO_DB)/picture/cells.txt IMAGE=$@ IMAGE_WIDTH=800 VIEW=east \
+	  openroad -no_splash -gui -exit flow/plb_top_eco/picture.tcl > $(ECO_DB)/logs/picture_east.log 2>&1 \
+	  || (tail -5 $(ECO_DB)/logs/picture_east.log; exit 1)
+	@grep -h "^picture:" $(ECO_DB)/logs/picture_east.log
+	@test -s $@
+
+# The whole die at 1,500 pixels, where each highlighted cell is a few pixels wide
 runs/plb_top_eco_routed.png: $(ECO_DB)/plb_top_eco_routed.png
-	magick $< -resize 640x -colors 32 $@
+	magick $< -colors 64 $@
+
+runs/plb_top_eco_east.png: $(ECO_DB)/plb_top_eco_east.png
+	magick $< -colors 64 $@

@@ -36,9 +36,21 @@ puts "picture: $count added cells highlighted"
 
 # Supply straps and wires hide the cells, so the picture shows cells, macros
 # and pins over the die.
+# VIEW=east gives a close view of the east strip, from the lanes' east edge to
+# the die's; else the whole die.
 set die [$block getDieArea]
 set unit [$block getDbUnitsPerMicron]
-set area [list [expr {[$die xMin] / double($unit)}] [expr {[$die yMin] / double($unit)}] \
+set x_min [$die xMin]
+if {[info exists env(VIEW)] && $env(VIEW) eq "east"} {
+  set x_min ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match u_lane_* [$inst getName]]} continue
+    set edge [[$inst getBBox] xMax]
+    if {$x_min eq "" || $edge > $x_min} { set x_min $edge }
+  }
+  if {$x_min eq ""} { error "picture: no lane instance found for the east view" }
+}
+set area [list [expr {$x_min / double($unit)}] [expr {[$die yMin] / double($unit)}] \
   [expr {[$die xMax] / double($unit)}] [expr {[$die yMax] / double($unit)}]]
 save_image -area $area -width $env(IMAGE_WIDTH) \
   -display_option {Nets/Power false} \
