@@ -65,4 +65,74 @@ if {[catch route_detail message]} {
   route_detail
 }
 
+# HOLD ON EXTRACTED WIRES
+# The router moves routed wires of the frozen design to make way, clock trunks
+# among them: on base 1.2 a trunk into the dispatcher's and compactor's gates
+# was rerouted, its leaf buffer's input slew rose from 57 to 79 ps, and base
+# paths lost up to 6 ps of hold at FF. On the extracted wires, each end that
+# misses hold takes hold cells of its own. The cells of the routed design keep
+# their places and masters; only the new cells' nets are routed again.
+proc hold_fix {round} {
+  global platform build hold_margin hold_cells
+  set block [ord::get_db_block]
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set hold [worst_slack -min]
+  puts [format "route: extracted wires, setup %.1f ps, hold %.1f ps" [worst_slack -max] $hold]
+  if {$hold >= 0} { return 0 }
+  set names [dict create]
+  set held {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] [[$inst getMaster] getName]
+    lappend held [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_dont_touch [get_cells $held]
+  global_route -start_incremental
+  set hold_lib_cells [get_lib_cells $hold_cells]
+  unset_dont_use $hold_lib_cells
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  set_dont_use $hold_lib_cells
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $names [$inst getName]]} {
+      mark_new $inst
+      lappend added $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  unset_dont_touch [get_cells $held]
+  set nets {}
+  foreach inst $added {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+    }
+  }
+  set nets [lsort -unique $nets]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set term [lindex [$net getITerms] 0]
+    if {$term ne ""} {
+      $term disconnect
+      $term connect $net
+    }
+  }
+  global_route -end_incremental
+  puts "route: hold round $round, [llength $added] hold cells added, [llength $nets] nets routed again"
+  route_detail
+  return [llength $added]
+}
+for {set round 1} {$round <= 2} {incr round} {
+  if {[hold_fix $round] == 0} break
+}
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+puts [format "route: after routing, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
 save_stage e6_route
