@@ -147,5 +147,11 @@ $(CENSUS)/plb_top_census_%.png: $(BUILD)/plb_top/$(CENSUS_STAGE).def flow/plb_to
 	  || (tail -5 $(BUILD)/plb_top/logs/census_picture_$*.log; exit 1)
 	@grep -h "^census_picture:" $(BUILD)/plb_top/logs/census_picture_$*.log
 
-runs/plb_top_census_%.png: $(CENSUS)/plb_top_census_%.png
-	magick $< -resize 1000x -colors 64 $@
+# The layout viewer's highlight is faint at this size, so each cell of the class
+# is also drawn as a dot over the scaled picture.
+runs/plb_top_census_%.png: $(CENSUS)/plb_top_census_%.png $(BUILD)/plb_top/$(CENSUS_STAGE).def scripts/census_dots.py
+	magick $< -resize 1000x $(CENSUS)/$*_scaled.png
+	$(PYTHON) scripts/census_dots.py --census $(call census_file,$*) --classes $* --def $(BUILD)/plb_top/$(CENSUS_STAGE).def \
+	  --picture $(CENSUS)/$*_scaled.png --out $@
+
+.PRECIOUS: $(CENSUS)/plb_top_census_%.png

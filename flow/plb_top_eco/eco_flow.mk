@@ -239,9 +239,8 @@ $(ECO_DB)/plb_top_eco_east.png: $(ECO_DB)/e7_fill.def $(ECO_DB)/picture/cells.tx
 	@grep -h "^picture:" $(ECO_DB)/logs/picture_east.log
 	@test -s $@
 
-# The whole die at 1,500 pixels, where each highlighted cell is a few pixels wide
-runs/plb_top_eco_routed.png: $(ECO_DB)/plb_top_eco_routed.png
-	magick $< -colors 64 $@
-
-runs/plb_top_eco_east.png: $(ECO_DB)/plb_top_eco_east.png
-	magick $< -colors 64 $@
+# The whole die at 1,500 pixels and the east strip at 800, each added cell
+# drawn as a dot over the viewer's faint highlight.
+runs/plb_top_eco_routed.png runs/plb_top_eco_east.png: runs/%.png: $(ECO_DB)/%.png scripts/census_dots.py
+	$(PYTHON) scripts/census_dots.py --census $<.cells.tsv --classes added --def $(ECO_DB)/e7_fill.def \
+	  --area $<.area --picture $< --radius 3 --out $@

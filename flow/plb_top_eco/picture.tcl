@@ -52,6 +52,22 @@ if {[info exists env(VIEW)] && $env(VIEW) eq "east"} {
 }
 set area [list [expr {$x_min / double($unit)}] [expr {[$die yMin] / double($unit)}] \
   [expr {[$die xMax] / double($unit)}] [expr {[$die yMax] / double($unit)}]]
+# The layout viewer's highlight is faint, so each added cell's middle and the
+# picture's area go to files beside the picture, from which dots are drawn.
+set handle [open $env(IMAGE).cells.tsv w]
+puts $handle "name\tclass\tx_um\ty_um"
+foreach name $names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+  set box [$inst getBBox]
+  puts $handle [format "%s\tadded\t%.3f\t%.3f" $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
+}
+close $handle
+set handle [open $env(IMAGE).area w]
+puts $handle [join $area ,]
+close $handle
+
 save_image -area $area -width $env(IMAGE_WIDTH) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
