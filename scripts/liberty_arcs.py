@@ -5,8 +5,9 @@ For every timing group of every pin, prints the pin, the related pin, the
 timing type, and the largest value of its rising and of its falling table
 (rise_constraint and fall_constraint for checks, cell_rise and cell_fall for
 delays), with the worse of the two and the table that gives it. A check's
-larger value is the worse one, and so is a delay's larger value. The integration
-notes quote the column "worst".
+larger value is the worse one, and so is a delay's larger value. The last
+column is the least value of both tables, which bounds a clock tree path from
+below. The integration notes quote the columns "worst" and "least".
 
 A view that names no pin, a timing group without a table, or a table value
 that is not a number stops the script with an error: no arc is skipped.
@@ -102,15 +103,18 @@ def arcs(text):
             kind = attribute(text, timing_start, timing_end, "timing_type") or "combinational"
             where = f"{pin} from {related} ({kind})"
             worst = {}
+            least = None
             for table, _, table_start, table_end in groups(text, timing_start, timing_end):
                 if table in TABLES:
-                    value = max(table_values(text, table_start, table_end, f"{where}, {table}"))
+                    values = table_values(text, table_start, table_end, f"{where}, {table}")
+                    value = max(values)
                     edge = TABLES[table]
                     worst[edge] = max(worst.get(edge, value), value)
+                    least = min(values) if least is None else min(least, min(values))
             if not worst:
                 raise LibertyError(f"{where}: timing group without a delay or constraint table")
             edge = max(worst, key=worst.get)
-            found.append((pin, related, kind, worst.get("rise"), worst.get("fall"), worst[edge], edge))
+            found.append((pin, related, kind, worst.get("rise"), worst.get("fall"), worst[edge], edge, least))
     if pins == 0:
         raise LibertyError("no pin found")
     return found
@@ -134,11 +138,11 @@ def main():
         if missing:
             print(f"liberty_arcs: {args.liberty}: no arc at {', '.join(sorted(missing))}", file=sys.stderr)
             return 1
-    print("pin\trelated\ttype\trise\tfall\tworst\tfrom")
-    for pin, related, kind, rise, fall, worst, edge in rows:
+    print("pin\trelated\ttype\trise\tfall\tworst\tfrom\tleast")
+    for pin, related, kind, rise, fall, worst, edge, least in rows:
         text_rise = "-" if rise is None else f"{rise:.1f}"
         text_fall = "-" if fall is None else f"{fall:.1f}"
-        print(f"{pin}\t{related}\t{kind}\t{text_rise}\t{text_fall}\t{worst:.1f}\t{edge}")
+        print(f"{pin}\t{related}\t{kind}\t{text_rise}\t{text_fall}\t{worst:.1f}\t{edge}\t{least:.1f}")
     return 0
 
 
