@@ -597,8 +597,10 @@ Scan
 Full scan with nine chains at the top. Chains 0 to 7 run on ``clk``. Chain
 2l+c enters lane l's chain c and continues through a share of the top's ``clk``
 registers. Chain 8 runs on ``pclk``. Scan flops are swapped in and stitched by
-location after placement. The RTL holds the scan ports with their outputs
-tied low.
+location after the first placement. At the top the chains are ordered again
+once the clock tree stands, leaf by leaf, so that neighbours in a chain share
+a clock leaf wherever they can (run record *Top area recovery*). The RTL holds
+the scan ports with their outputs tied low.
 
 Sizes and margins
 -----------------
@@ -969,6 +971,14 @@ SRAM inputs take 711 of the top's hold buffers and 299 of the lane's, against
 write data alone took 3,093. The largest group at the top is now the scan
 inputs. The chains are stitched by location before the clock tree exists, so
 neighbours in a chain can sit on different clock-gate branches.
+
+Base revision 1.2 removes most of the top's growth at its causes (run record
+*Top area recovery*): the timing-driven placement no longer buffers while its
+cells are spread, hold repair pads only the ends that miss its margin, the
+chains are ordered by clock leaf once the tree stands, and the last repair
+stage takes out the hold buffers that the extracted wires show to be in
+excess. The top then places 45,097 cells, 1,653 of them hold buffers (88 on
+scan inputs), against 52,312 and 5,626 in release 1.1.
 
 RTL freeze
 ----------

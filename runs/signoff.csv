@@ -13,19 +13,19 @@ plb_lane,synth_cells,14745
 plb_lane,timed_endpoints,10822
 plb_lane,wire_length_um,93073.5
 plb_top,bench_cluster_pairs_per_kcycle,1995
-plb_top,cell_area_um2,7720.49
+plb_top,cell_area_um2,7293.78
 plb_top,core_area_um2,70770
 plb_top,die_area_um2,71380.5
 plb_top,excepted_endpoints,3086
 plb_top,exceptions,12
-plb_top,hold_slack_ns,0.007285
+plb_top,hold_slack_ns,0.002721
 plb_top,max_delays_ns,11
 plb_top,period_ns,1
-plb_top,power_mw,136.017
-plb_top,setup_slack_ns,0.034234
+plb_top,power_mw,135.598
+plb_top,setup_slack_ns,0.083184
 plb_top,synth_cells,36183
 plb_top,timed_endpoints,43982
-plb_top,wire_length_um,584604
+plb_top,wire_length_um,548226
 plb_top_eco,bench_cluster_pairs_per_kcycle,1995
 plb_top_eco,cell_area_um2,7734.24
 plb_top_eco,core_area_um2,70770
