@@ -324,3 +324,53 @@ Runs
      - 0 beyond stock
      - top 51.2%, ECO 51.3%, lane 52.0%; ECO 145 cells added
      - *Release 1.1*
+   * - census of release 1.1's base top (make top-census), database of the clone of 46fc511
+     - top
+     - analysis of the routed layout
+     - +34.2 (sign-off)
+     - 0
+     - +7.3 (FF)
+     - n/a
+     - n/a
+     - 7,504 timing-repair, 5,626 hold, 1,127 design-rule buffers
+     - *Top area recovery*
+   * - area recovery, fixes 1 to 4 (placement, hold padding, scan order, last repair), commit 0851d4f
+     - top
+     - GDS, sign-off
+     - +27.0 (flow report +10.0; loop +155.2)
+     - 0
+     - +3.2 (FF; flow report +5.2)
+     - 0 router violations
+     - 0 beyond stock
+     - top 50.1%, 45,794 placed cells, 2,350 hold buffers
+     - *Top area recovery*
+   * - attempts not taken: long nets on M4 to M7; clock gates by their sinks; clock gate copies; the lane with the same stages
+     - top, lane
+     - repair stage; routed; routed; routed
+     - gates by sinks +51.7 before the last repair; copies −30.5 before it
+     - 0
+     - 
+     - gates by sinks 8 M6 shorts
+     - not run
+     - design-rule buffers 5,205 against 5,249; hold 1,643 and 2,095 against 2,350; lane 16,330 against 16,390
+     - *Top area recovery*
+   * - base revision 1.2 (fixes 1 to 5, hold recovery), commit 2b5b9dd
+     - top
+     - GDS, sign-off with --record
+     - +83.2 (flow report +78.7; loop +155.4)
+     - 0
+     - +2.7 (FF; flow report +5.0)
+     - 0 router violations
+     - 0 beyond stock
+     - top 50.1%, 45,097 placed cells, 1,653 hold buffers
+     - *Top area recovery*
+   * - functional ECO on base revision 1.2, with hold mended after routing, commit b05fe2c
+     - top (ECO revision)
+     - GDS, sign-off with --record
+     - +35.5 (flow report +27.3; loop +154.2)
+     - 0
+     - +2.7 (FF; flow report +5.2)
+     - 0 router violations
+     - 0 beyond stock
+     - top 50.0%, 156 cells added, 0 moved
+     - *ECO revision: list loop closure and cell budget*

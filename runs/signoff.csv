@@ -27,17 +27,17 @@ plb_top,synth_cells,36183
 plb_top,timed_endpoints,43982
 plb_top,wire_length_um,548226
 plb_top_eco,bench_cluster_pairs_per_kcycle,1995
-plb_top_eco,cell_area_um2,7734.24
+plb_top_eco,cell_area_um2,7308.55
 plb_top_eco,core_area_um2,70770
 plb_top_eco,die_area_um2,71380.5
-plb_top_eco,eco_cells_added_or_moved,145
+plb_top_eco,eco_cells_added_or_moved,156
 plb_top_eco,excepted_endpoints,3094
 plb_top_eco,exceptions,12
-plb_top_eco,hold_slack_ns,0.007285
+plb_top_eco,hold_slack_ns,0.002698
 plb_top_eco,max_delays_ns,11
 plb_top_eco,period_ns,1
-plb_top_eco,power_mw,135.632
-plb_top_eco,setup_slack_ns,0.013235
+plb_top_eco,power_mw,135.224
+plb_top_eco,setup_slack_ns,0.035478
 plb_top_eco,synth_cells,36276
 plb_top_eco,timed_endpoints,43988
-plb_top_eco,wire_length_um,587248
+plb_top_eco,wire_length_um,550985
