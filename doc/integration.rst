@@ -4,27 +4,28 @@ swansea-plb integration notes
 The block is one pair-list builder of the chip's sixteen. It sits two blocks
 away from the integrator, which sends the atoms, and abuts the force
 pipelines, which take the list. It ships in two revisions, and both are signed
-off in release 1.1. The ECO revision drops list entries whose interaction mask
+off in release 1.2. The ECO revision drops list entries whose interaction mask
 is all zero and reports the drop in ``STATUS``. It is a functional ECO on the
 routed base top, so both revisions have the same ports, pins, outline, lanes,
 macros and clock tree. These notes give what the chip needs to place,
 connect, time and program the block. Everything up to the section *ECO
 revision* describes the base revision.
 
-Unless a table says otherwise, the figures come from the runs of release 1.1:
+Unless a table says otherwise, the figures come from the runs of release 1.2,
+whose layouts the files of release commit ``f5f94d2`` build:
 
-- Base top: the routed top after its last repair stage, built from commit
-  ``5f7ce1c``, and its record run ``signoff run signoff/plb_top.toml -j 6
-  --record`` (run record *Base revision 1.1*).
+- Base top: the routed top after its last repair stage and its record run
+  ``signoff run signoff/plb_top.toml -j 6 --record`` (run record *Top area
+  recovery*).
 - Lane: the layout of release 1.0, which is unchanged, and its run ``signoff
   run signoff/plb_lane.toml``, made again in release 1.1.
-- ECO top: the ECO database of commit ``6833de3`` and its record run (section
-  *ECO revision*).
+- ECO top: the ECO database on that base and its record run (section *ECO
+  revision*).
 
 ``make signoff`` from a fresh clone of the release commit, and ``signoff run
---release`` on each configuration in a second one, rebuilt the same layouts
-and ended SIGNOFF PASS at every level of both revisions, with the same
-figures (run record *Release 1.1*). Where a figure comes from a timing query of these
+--release`` on each configuration in a second one, rebuilt the layouts and
+ended SIGNOFF PASS at every level of both revisions (run record *Release
+1.2*). Where a figure comes from a timing query of these
 notes rather than from sign-off, the query read the sign-off run's netlist and
 extracted wires, one corner a session.
 
@@ -142,32 +143,32 @@ wires, which gives the same means at the top's registers as sign-off to within
      - ``clk`` inside a lane, mean at its registers
      - ``pclk``, mean at the registers
    * - SS
-     - 434.1
-     - 245.5 to 251.9
+     - 416.6
+     - 244.4 to 252.0
      - 211.0
-     - 214.7
+     - 181.1
    * - TT
-     - 319.0
-     - 178.0 to 183.7
+     - 310.5
+     - 178.8 to 186.5
      - 150.5
-     - 157.1
+     - 133.5
    * - FF
-     - 254.6
-     - 140.0 to 145.2
+     - 251.2
+     - 142.4 to 149.9
      - 117.4
-     - 124.5
+     - 106.3
 
-``u_lane_0`` and ``u_lane_2`` get the clock about 6.3 ps after ``u_lane_1``
-and ``u_lane_3`` at SS. A lane's registers therefore see ``clk`` 456.5 to
-462.9 ps after the port at SS, 22 to 29 ps after the mean of the top's own
-registers. Sign-off's clocks check reads a port skew of 11.4 ps at the top's
-``clk`` port registers and 6.5 ps at the lane's (limit 50 ps), 2.2 ps at the
+``u_lane_1`` and ``u_lane_3`` get the clock about 7.6 ps after ``u_lane_0``
+and ``u_lane_2`` at SS. A lane's registers therefore see ``clk`` 455.4 to
+463.0 ps after the port at SS, 39 to 46 ps after the mean of the top's own
+registers. Sign-off's clocks check reads a port skew of 27.0 ps at the top's
+``clk`` port registers and 6.5 ps at the lane's (limit 50 ps), 3.4 ps at the
 top's ``pclk`` port registers (limit 500 ps), and a worst clock slew of
-32.1 ps at the top and 43.4 ps in a lane (limit 60 ps).
+37.6 ps at the top and 43.4 ps in a lane (limit 60 ps).
 
-The chip should treat the ``clk`` pin as a clock sink with about 434 ps of
-insertion delay at SS (319 ps at TT, 255 ps at FF), and the ``pclk`` pin with
-215 ps at SS. The timing views give the spread (section *Timing model*).
+The chip should treat the ``clk`` pin as a clock sink with about 417 ps of
+insertion delay at SS (311 ps at TT, 251 ps at FF), and the ``pclk`` pin with
+181 ps at SS. The timing views give the spread (section *Timing model*).
 
 Port budgets
 ------------
@@ -317,7 +318,9 @@ analyses and has no excepted endpoint. Two more bounds apply only when the
 layout's own runs leave the scan controls free (``scan_free``), and sign-off
 never reads them.
 
-The top's endpoints were counted on base revision 1.1 at the slow corner. The
+The top's endpoints were counted on base revision 1.1 at the slow corner. Base
+revision 1.2 has the same RTL and constraints, and sign-off counts the same
+3,086 excepted endpoints in it. The
 lane's were counted in release 1.0 on the same lane layout. The count of
 every path exception in each mode is sign-off's. A timing query that selects
 the setup paths from each bound's ``-from`` and ``-to`` objects and counts
@@ -455,16 +458,22 @@ extracted. The view is written from the level's functional constraints in the
 form that the layout reads: no driving cell, the scan controls free (no case
 analysis) and the layout-only 10 ns bound on them. It therefore holds the arcs
 of both modes at once. The figures in this section are read from the top's
-three views of base revision 1.1, which ``make handoff`` wrote from the
-database of commit ``5f7ce1c``, one corner a session.
+three views of base revision 1.2, which ``make handoff`` wrote one corner a
+session, by ``make timing-model`` (``scripts/liberty_arcs.py``). Each arc's
+figure is the worse of its rising and its falling table, the largest entry of
+either; release 1.1 read the rising tables alone, and some falling tables are
+worse (``rst_n`` to ``pclk`` setup: 120.8 ps falling against 88.5 ps rising in
+release 1.1's SS view). ``build/handoff/<revision>/plb_top/arcs_<corner>.tsv``
+lists every arc so.
 
-- The clock tree paths of ``clk`` run from 366.8 to 503.9 ps at SS, 274.4 to
-  372.9 ps at TT and 219.9 to 296.5 ps at FF, and those of ``pclk`` from
-  214.5 to 222.6, 160.1 to 166.7 and 126.9 to 132.5 ps.
+- The clock tree paths of ``clk`` run from 338.9 ps (the least entry of the
+  minimum path's tables) to 556.4 ps (the largest of the maximum path's) at
+  SS, 258.4 to 417.3 ps at TT and 210.8 to 339.0 ps at FF, and those of
+  ``pclk`` from 129.4 to 214.2, 98.6 to 167.5 and 81.0 to 138.1 ps.
 - ``rst_n`` and ``presetn`` have setup arcs to both clocks and no hold arc.
 - ``ld_tready`` and ``lst_valid`` have a combinational arc from ``rst_n``, and
   ``apb_pready`` from ``presetn`` and from ``test_mode``.
-- ``scan_en`` has a setup of 2,264.3 ps to ``clk`` at SS, which only the
+- ``scan_en`` has a setup of 2,402.8 ps to ``clk`` at SS, which only the
   shift period meets.
 
 The model leaves out every path exception with ``-through`` or ``-to``. Here
@@ -490,16 +499,16 @@ In both cases the model is tighter than the block's own constraints.
      - setup
      - hold
    * - ``scan_en`` to ``pclk``
-     - 1,641.3
-     - −451.3
+     - 1,643.7
+     - −168.7
    * - ``test_mode`` to ``pclk``
-     - 1,125.7
-     - 55.0
+     - 974.6
+     - 60.1
    * - ``rst_n`` to ``pclk``
-     - 88.5
+     - 145.3
      -
    * - ``presetn`` to ``clk``
-     - 406.8
+     - 330.0
      -
 
 A user of the views should therefore do as follows.
@@ -512,8 +521,9 @@ A user of the views should therefore do as follows.
 - Take the crossings between ``clk`` and ``pclk`` inside the block as signed
   off, since the views cannot show them.
 
-The first point was checked on a chip netlist that holds only the top's SS
-view, with ``clk`` at 1 GHz and ``pclk`` at 100 MHz. With the scan controls
+The first point was checked in release 1.1, not again on the views of 1.2, on a
+chip netlist that holds only the top's SS view, with ``clk`` at 1 GHz and
+``pclk`` at 100 MHz. With the scan controls
 free and timed on ``clk``, ``scan_en`` misses setup by 1,521.2 ps to ``clk``
 and by 745.3 ps to ``pclk``, and ``test_mode`` by 230.3 ps to ``pclk``. With
 both held by case analysis, no path from them is timed.
@@ -546,16 +556,16 @@ to the lane and 2.0% to the top.
      - 0.255% (1.78 mV on VSS)
      - 1.0%
    * - top, its own
-     - 64.19
-     - 54.61
-     - 9.59
-     - 1.293% (9.05 mV on VSS, at the clock buffer of a ring memory)
+     - 63.76
+     - 54.59
+     - 9.17
+     - 1.277% (8.94 mV on VSS, at the ring memory ``u_compactor.g_bank[0]``)
      - 2.0%
    * - top with its four lanes
-     - 136.02
+     - 135.60
      -
      -
-     - 1.55%, both levels added
+     - 1.53%, both levels added
      - 3.0%
 
 Estimates
@@ -578,8 +588,8 @@ ECO (*swansea-plb design plan*, section ECO revision). Its ports, pin
 positions, outline, lanes, macros, clock tree and constraints are those of the
 base revision. It adds one flop, the DROPPED flag ``u_regs.dropped``, on the
 ``pclk`` leaf of ``u_regs.load_error`` and in scan chain 8 ahead of it. The
-requirements allow at most 250 top cells added or moved, and the ECO adds 145,
-removes 21 and moves none. The lanes are the base revision's lanes, with the
+requirements allow at most 250 top cells added or moved, and the ECO adds 156,
+removes 18 and moves none. The lanes are the base revision's lanes, with the
 same GDS and views. The top's GDS, abstract and timing views come from the ECO's
 own database.
 
@@ -636,79 +646,85 @@ The ECO revision is checked by sign-off with its own configuration, on the
 same constraints and limits, with the ECO's changes listed against the frozen
 base top. The base revision's list loop must keep 60 ps of setup slack at SS
 as the ECO's allowance, and the ECO's loop must keep 0 ps or more on its own
-extracted wires. In release 1.1 the ECO takes none of the allowance. It adds
+extracted wires. In release 1.2 the ECO's loop keeps 154.2 ps, 1.2 ps less
+than the base's, and so takes almost none of the allowance. It adds
 the dropped count on the path into a base register, ``ring_release_q``, which
 is loaded a cycle early, so the loop's own logic stays the base revision's
 (*swansea-plb design plan*, section Advance rule and S).
 
 The figures below come from the ECO database built by ``make eco-route
-eco-gds`` on commit ``6833de3``, on the base top of commit ``5f7ce1c``, and
-from the whole sign-off run on it, ``signoff run signoff/plb_top_eco.toml -j 6
---record`` (run record *ECO revision: list loop closure and cell budget*).
-That run gave ``SIGNOFF PASS plb_top_eco: 30 passed``. Every check passed,
+eco-gds`` on base revision 1.2, from the files of release commit ``f5f94d2``,
+and from the whole sign-off run on it, ``signoff run signoff/plb_top_eco.toml
+-j 6 --record`` (run record *ECO revision: list loop closure and cell budget*,
+section *Base revision 1.2*). That run gave ``SIGNOFF PASS plb_top_eco: 30
+passed``. Every check passed,
 among them frozen, equivalence with the patched RTL, gate-level runs of the
 bench, slack in both modes at every corner, clocks, crossings, power, IR drop,
 DRC, LVS and the cell budget. The frozen check found the ports, pins and their
 order, the outline, the clock tree and the placement of every base cell
-unchanged, apart from the new flop on the tree and the 21 removed cells that
+unchanged, apart from the new flop on the tree and the 18 removed cells that
 the configuration lists.
 
 .. list-table:: ECO revision figures
    :header-rows: 1
 
    * - figure
-     - base revision 1.1
-     - ECO revision 1.1
+     - base revision 1.2
+     - ECO revision 1.2
    * - sign-off
-     - ``SIGNOFF PASS``, 30 checks passed (release runs)
-     - ``SIGNOFF PASS``, 30 checks passed (record run), 31 with the record compared (release runs)
+     - ``SIGNOFF PASS``, 29 checks passed (record run)
+     - ``SIGNOFF PASS``, 30 checks passed (record run)
    * - list loop setup slack, SS (pass line)
-     - +121.9 ps (at least +60 ps), the flow's loop report on the routed top
-     - +122.0 ps (at least 0 ps), the flow's loop report on the ECO database
+     - +155.4 ps (at least +60 ps), the flow's loop report on the routed top
+     - +154.2 ps (at least 0 ps), the flow's loop report on the ECO database
    * - top cells added, moved, removed
      -
-     - 145, 0, 21 (at most 250 added or moved)
+     - 156, 0, 18 (at most 250 added or moved)
    * - synthesized cells, top (sign-off's count)
      - 36,183
      - 36,276
    * - placed cells, top (taps and fill apart)
-     - 52,312
-     - 52,436
+     - 45,097
+     - 45,235
    * - worst setup slack, ``func`` at SS
-     - +34.2 ps
-     - +13.2 ps
+     - +83.2 ps
+     - +35.5 ps
    * - worst setup slack, ``shift`` at SS
-     - +322.0 ps
-     - +321.2 ps
+     - +296.7 ps
+     - +295.8 ps
    * - worst hold slack, every mode and corner
-     - +7.3 ps (FF)
-     - +7.3 ps (FF)
+     - +2.7 ps (FF)
+     - +2.7 ps (FF)
    * - ``clk``, mean at the top's registers, SS / TT / FF
-     - 434.1 / 319.0 / 254.6 ps
-     - 434.1 / 319.0 / 254.6 ps
+     - 416.6 / 310.5 / 251.2 ps
+     - 418.8 / 312.4 / 252.8 ps
    * - ``clk`` at the lane clock pins, SS (timing query)
-     - 245.5 to 251.9 ps
-     - 245.6 to 251.9 ps
+     - 244.4 to 252.0 ps
+     - 244.7 to 252.3 ps
    * - ``pclk``, mean at the registers, SS / TT / FF
-     - 214.7 / 157.1 / 124.5 ps
-     - 214.8 / 157.2 / 124.5 ps
+     - 181.1 / 133.5 / 106.3 ps
+     - 181.8 / 134.0 / 106.6 ps
    * - port skew at the ``clk`` port registers, SS
-     - 11.4 ps
-     - 11.5 ps
-   * - excepted endpoints, func / shift
-     - 504 / 2,582 (3,086)
-     - 506 / 2,588 (3,094)
+     - 27.0 ps
+     - 25.4 ps
+   * - excepted endpoints (sign-off's count)
+     - 3,086
+     - 3,094
    * - power, top with its lanes (typical corner, sustained workload)
-     - 136.02 mW
-     - 135.63 mW
+     - 135.60 mW
+     - 135.22 mW
    * - static IR drop, top, VDD / VSS
-     - 1.260% / 1.293%
-     - 1.248% / 1.281%
+     - 1.261% / 1.277%
+     - 1.249% / 1.265%
+
+The ECO's ``clk`` tree is the base's, but its rerouting moved some of the
+tree's wires (run record *ECO revision: list loop closure and cell budget*,
+section *Base revision 1.2*), so its arrivals differ by up to 2.2 ps.
 
 The ECO's workload run reads the patched copy's testbench and cases and lasts
 7,282.5 ns, against 7,222.5 ns in the base revision.
 
-The ECO has 8 more excepted endpoints than the base revision 1.1, as counted
+The ECO has 8 more excepted endpoints than the base revision (1.1 and 1.2), as counted
 by sign-off, and the timing query of section *Timing exceptions* names them.
 ``u_regs.dropped`` joins the bound from ``clk`` to ``pclk`` and
 its hold false path in both modes (131 and 130), and the ``presetn`` bound and
@@ -721,6 +737,6 @@ new scan enable (9,749) and these two D pins (1,046).
 ``make handoff`` writes the ECO top's abstract, its SS, TT and FF timing views
 (each corner in a session of its own), its netlist and SPEF by corner from the
 ECO database, beside the base revision's, in ``build/handoff/eco/plb_top``.
-The views written from the ECO database of commit ``6833de3`` hold at each
-corner the same 1,028 timing arcs, counted by pin, related pin and arc type, as
-the base revision's views of commit ``5f7ce1c``.
+The views of release 1.2 hold at each corner the same 1,028 timing arcs in
+both revisions, counted by pin, related pin and arc type (1,340 timing groups,
+``make timing-model``), as release 1.1's did.

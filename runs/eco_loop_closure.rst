@@ -158,6 +158,11 @@ added, 0 moved, 0 resized, 21 removed.
      - 145 (50 + 1 + 94)
      - 21
      - +6.2 / +7.4 (flow); +13.2 / +7.3 (sign-off)
+   * - 5, the same ECO on base revision 1.2 (release 1.2)
+     - the scripted stages unchanged but for two points: the new flop follows ERROR_CAUSE bit 0, which the base's clock-aware scan order puts ahead of LOAD_ERROR, and the route stage mends hold on the extracted wires (section *Base revision 1.2*)
+     - 156 (45 + 1 + 110)
+     - 18
+     - +27.3 / +5.2 (flow); +35.5 / +2.7 (sign-off)
 
 The first three attempts worked on the ECO side and were limited by the base:
 its tag select shared its second mux level between bank pairs, selected by
@@ -217,6 +222,90 @@ repair rebuilt and 19 design-rule buffers. Repair steps on global routes:
 after buffering, −31.3 ps after the full repair and the design rules; detailed
 routing then gave +6.2 ps.
 
+Base revision 1.2
+-----------------
+
+Release 1.2 applies the ECO to base revision 1.2 (run record *Top area
+recovery*), whose RTL is that of base revision 1.1 and whose layout differs
+in placement, scan order, clock tree and repair. The figures come from the
+ECO database of commit ``b05fe2c`` (``make eco-route eco-gds``, four threads),
+the flow's final report and the project's own timing queries on its extracted
+wires (one corner a session), and its record run ``signoff run
+signoff/plb_top_eco.toml -j 6 --record``, which ended ``SIGNOFF PASS
+plb_top_eco: 30 passed``.
+
+.. list-table:: ECO revision on base 1.2
+   :header-rows: 1
+
+   * - figure
+     - base 1.2
+     - ECO 1.2, flow report
+     - ECO 1.2, sign-off
+   * - cells added / moved / removed (own count and sign-off's)
+     -
+     - 156 / 0 / 18
+     - 156 added or moved
+   * - setup WNS, SS, func (ps)
+     - +78.7
+     - +27.3
+     - +35.5
+   * - hold WNS, FF (ps)
+     - +5.0
+     - +5.2
+     - +2.7
+   * - list loop, SS: from S / into S / bounds read (ps)
+     - +180.1 / +155.4 / +174.6
+     - +180.2 / +154.2 / +174.7
+     -
+   * - list loop, worst, against the 60 ps allowance (ps)
+     - +155.4
+     - +154.2
+     -
+   * - power with the lanes (mW)
+     -
+     -
+     - 135.22
+   * - flat timing, SS setup / FF hold (ps)
+     - +30.3 / +2.7
+     -
+     - +30.3 / +2.6
+
+The 156 added cells are 45 cells of the patch, the new flop, 47 timing
+buffers, 43 cells that timing repair rebuilt, 17 design-rule buffers and 3
+hold cells from the route stage. The patch was the same as on base 1.1 (70
+cells and 1 flop, 11 changed end points and 1 new register), and its cones
+were again proved at every end point after routing.
+
+.. list-table:: New and rewired end points on base 1.2, own timing queries on extracted wires
+   :header-rows: 1
+
+   * - path
+     - setup, SS (ps)
+     - hold, FF (ps)
+   * - BT3 survivor count (from ``u_box_test.stage2_low[107]``) to ``ring_release_q[2]``; bits 1, 0, 3
+     - +27.3; +40.8, +40.9, +42.8
+     - +54.2 or more
+   * - lane results to ``kept_q``
+     - +154.5 or more
+     - +71.8 or more
+   * - ``u_regs.dropped``
+     - +512.3
+     - +89.6
+
+The base 1.2 read +123.5 to +135.3 ps into ``ring_release_q``, so the ECO's
+sum costs about 108 ps of it, and the ECO's worst path is again its own. On
+this base, the ECO's rerouting moved 17 clock nets of the frozen tree, among
+them the trunk into the dispatcher's and compactor's clock gates: the input
+slew of its leaf buffer rose from 57 to 79 ps, and their registers were
+clocked about 9 ps later at FF. Base paths there lost up to 6 ps of hold (to
+−2.3 ps). Routing the clock nets first (``detailed_route -first_nets``)
+changed nothing: the same 588 nets moved. The route stage now times the
+routed ECO on its extracted wires and gives each end that misses hold cells
+of its own, with the routed cells held in place and only the new cells' nets
+routed again; on base 1.2 that took 3 cells (on the first layout of base 1.2,
+14 cells, −0.7 to +5.2 ps). Sign-off read +2.7 ps of hold at FF, on a base
+path.
+
 Make rules
 ----------
 
@@ -230,9 +319,11 @@ same content.
 Not checked or not settled
 --------------------------
 
-- The ECO's worst setup path has +6.2 ps in the flow's report (+13.2 by
-  sign-off), the least margin of any path in either revision's top. It meets
-  the target of no negative slack; no further form of the sum was tried.
+- On base 1.1 the ECO's worst setup path had +6.2 ps in the flow's report
+  (+13.2 by sign-off). On base 1.2 it has +27.3 ps (+35.5 by sign-off); no
+  further form of the sum was tried.
+- Both revisions of release 1.2 sign off with under 3 ps of hold at FF (base
+  +2.7, ECO +2.7 ps), where the flow kept its 5 ps margin.
 - The claim that ``kept_q`` and ``ring_release_q`` carry the same values as
   the registers that they stand beside (base revision) rests on the RTL and
   on the bench, which compares every list, status and statistic with the
