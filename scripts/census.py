@@ -165,6 +165,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("folder", help="the census folder, reports/census of a top build")
     args = parser.parse_args()
+    print(f"# Written by scripts/census.py from the census files in {args.folder}.")
     try:
         buffers(os.path.join(args.folder, "buffers_SS.tsv"))
         hold(os.path.join(args.folder, "hold_FF.tsv"))
