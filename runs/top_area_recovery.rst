@@ -28,6 +28,9 @@ extracted wires, one corner a session (``flow/plb_top/census.tcl``), and
 - A picture of each class marks every cell of the class with a dot
   (``scripts/census_dots.py``).
 
+The whole summaries are kept as ``runs/census_release_1_1.txt`` and
+``runs/census_base_1_2.txt``.
+
 The release 1.1 figures come from the database of the fresh clone of release
 commit ``46fc511`` (run record *Release 1.1*), read with the same two scripts
 of this commit, called directly, since ``make`` would have rebuilt that clone.
