@@ -374,3 +374,13 @@ Runs
      - 0 beyond stock
      - top 50.0%, 156 cells added, 0 moved
      - *ECO revision: list loop closure and cell budget*
+   * - release 1.2: make signoff in a fresh clone, --release and make handoff in a second, commit f5f94d2
+     - lane, top, ECO top, own checks, flat timing
+     - GDS, sign-off, hand-off views
+     - lane +30.6, top +83.2, ECO +35.5, flat +30.3
+     - 0
+     - lane +6.8, top +2.7, ECO +2.7 (FF), flat +2.7 (ECO +2.6)
+     - 0 router violations
+     - 0 beyond stock
+     - top 50.1%, ECO 50.0%, lane 52.0%; top 45,097 placed cells; ECO 156 cells added
+     - *Release 1.2*

@@ -31,13 +31,27 @@ moved, against the budget of 250.
 
 ## Release 1.2
 
-Release 1.2 is commit `f5f94d2`; the commits after it change only documents
-and run records. On the layouts that its files build, the record runs of the
-base top and the ECO top ended `SIGNOFF PASS plb_top: 29 passed` and
-`SIGNOFF PASS plb_top_eco: 30 passed`, the lane's run of release 1.1 stands
-for the unchanged lane, and every own check of `make signoff` passed. The
-release runs from fresh clones (`make signoff`, then `signoff run --release`
-on each configuration and `make handoff`) are not recorded here yet.
+Release 1.2 is commit `f5f94d2`; the commits after it change only documents,
+run records and the first output line of `scripts/census.py`. `make signoff`
+ran from a fresh clone with an empty build folder and the locked limits in
+reach (90 min 27 s, exit 0), and a second fresh clone of the same commit built
+the same layouts and ran `signoff run --release` on each configuration and
+`make handoff` (run record *Release 1.2*). Both clones' routed DEFs equal
+those of the record runs, and the second clone's 44 hand-off files equal
+theirs. The last lines of `make signoff`, then of the `--release` runs:
+
+    SIGNOFF PASS plb_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS plb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS plb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+    SIGNOFF PASS plb_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS plb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS plb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every own check of `make signoff` passed for both revisions. `make handoff`
+built each revision's views in `build/handoff/<revision>/<level>`, and `make
+timing-model` lists the top views' arcs with the worse of each arc's rising
+and falling tables.
 
 Release 1.1 stays at commit `46fc511` (run record *Release 1.1*) and release
 1.0 at commit `38ea8ad` (run record *Release 1.0*): release 1.1 signed off
@@ -86,7 +100,7 @@ rest on typical-only views and are estimates.
 | scan shift | every chain | lane 1,270 x 2; top 2,378 to 2,379 and 311 | top 2,378 to 2,379 and 312 | own scan checks |
 | coverage | 90% of lines and branches | top 100% lines, 98.9% branches; lane 100% and 100% | 100% lines, 98.9% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | sign-off `mutants` |
-| sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS (29 and 29 passed, record runs) | SIGNOFF PASS (30 passed, record run) | whole runs |
+| sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS (29 and 30 passed) in `make signoff` from a fresh clone and with `--release`, lock compared | SIGNOFF PASS (31 passed) in `make signoff` and with `--release` | whole runs, *Release 1.2* |
 
 ## Layout
 
@@ -131,7 +145,7 @@ function checks (design, bench, coverage, mutants), the lane through global
 placement with its netlist proved equal to the RTL, the floorplan check and
 the early sign-off of both levels, the four-state run and the lane's scan
 shift. It ends with a line `N passed, N failed`. `make signoff` runs outside
-CI and takes about 115 minutes, most of it in the three sign-off runs.
+CI and takes about 90 minutes, most of it in the three sign-off runs.
 
 ## Open
 
