@@ -106,4 +106,6 @@ CI
 --
 
 ``.ci/run`` in a third fresh clone of the release commit, with an empty
-``HOME``: ``8 passed, 0 failed`` in 11 min 11 s.
+``HOME``: ``8 passed, 0 failed`` in 11 min 11 s; in a fourth, of commit
+``655d739`` (documents and run records after the release): ``8 passed, 0
+failed`` in 9 min 47 s.
