@@ -115,6 +115,54 @@ foreach entry $sram_pins {
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# SRAM CLOCKS BY THEIR WRITERS
+# A level may clock each SRAM no later than the registers that feed its
+# inputs. The SRAM's own buffer then moves up the tree, one buffer level at a
+# time and never across a clock gate, until the SRAM's clock arrives no later
+# than the mean arrival at those registers' clock pins on the placement.
+proc writer_arrival {inst} {
+  set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"]
+  set sum 0.0
+  set count 0
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $start is_port]} continue
+    set arrival [get_property $start arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e6} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {!$count} {
+    error "cts: no register feeds [$inst getName]"
+  }
+  return [expr {$sum / $count}]
+}
+
+if {[info exists sram_clock_by_writers] && $sram_clock_by_writers && [info exists sram_clock_buffer]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach entry $sram_pins {
+    set sram [lindex $entry 0]
+    set inst [$sram getInst]
+    set pin [get_pins "[$inst getName]/[[$sram getMTerm] getName]"]
+    set target [writer_arrival $inst]
+    set buffer [[[$sram getNet] getFirstOutput] getInst]
+    set moves 0
+    while {[get_property $pin arrival_max_rise] > $target} {
+      set feed [[$buffer findITerm A] getNet]
+      set driver [$feed getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set parent [[[$driver getInst] findITerm A] getNet]
+      if {$parent eq "NULL"} break
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $parent
+      incr moves
+      estimate_parasitics -placement
+    }
+    puts [format "cts: %s/%s %.1f ps against its writers' %.1f ps, %d levels up" [$inst getName] [[$sram getMTerm] getName] \
+      [get_property $pin arrival_max_rise] $target $moves]
+  }
+}
+
 # SCAN ORDER
 # A level may order its chains by clock leaf now that the tree stands, from the
 # clock arrivals on the placement (flow/<level>/scan_order.tcl).

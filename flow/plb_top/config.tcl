@@ -120,10 +120,10 @@ set clock_cluster_diameter 40
 set clock_max_skew 30
 set macro_clock_pin {clk rclk wclk}
 set sram_clock_buffer BUFx4_ASAP7_75t_L  ;# each SRAM clock pin takes 25 fF
-# The cluster, exclusion and bounds memories are clocked a level early: their
-# input paths had 158 ps of setup slack or more at the slow corner, and the
-# bounds read paths 37 ps. The ring and the column table stay on the leaves.
-set sram_clock_early {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
+# Every SRAM is clocked no later than the registers that write it (cts.tcl).
+# On a leaf behind its own buffer the ring was clocked 28 to 74 ps after its
+# writers, and the exclusion memory and the column table about 20 ps after.
+set sram_clock_by_writers 1
 set hold_margin 5                 ;# the routed layout lost under 3 ps of hold against the tree stage's repair
 # Hold repair pads only the ends that miss the margin: padding the ends that
 # met it took 2,385 buffers for 161 ends short by 0.1 ps after global routing.
@@ -144,6 +144,12 @@ set fixed_port_nets 1
 # uses under a fifth of its tracks.
 set route_adjustment 0.10         ;# share of each layer's tracks kept back from the global route
 set route_layer_adjustments {}    ;# {layer share} pairs that differ from it
+
+# EXTRACTION
+# Repair and reports on routed wires take OpenROAD's extraction, as sign-off
+# does (common.tcl, extract_wires). With the layout tool's own, the flow read
+# the worst hold path at FF 7 ps better than sign-off.
+set rcx_extraction 1
 
 # FILL
 set fill_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
