@@ -126,3 +126,25 @@ proc core_utilization {} {
   }
   return [expr {100.0 * $used / $core_area}]
 }
+
+# Parasitics of the routed wires. A level may take them from OpenROAD's own
+# extraction, which sign-off runs: the layout tool's extraction read the
+# capacitance of some clock nets up to a tenth lower, which put the top's worst
+# hold path 7 ps better at FF than sign-off saw it.
+proc extract_wires {} {
+  global build platform tech_lef cell_lefs macro_lefs block_lefs
+  if {![info exists ::rcx_extraction] || !$::rcx_extraction} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    return
+  }
+  set def $build/extract.def
+  set spef $build/extract.spef
+  write_def $def
+  set ::env(EXTRACT_LEFS) [concat $tech_lef $cell_lefs $macro_lefs $block_lefs]
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(PLATFORM_DIR) $platform
+  exec openroad -no_splash -exit flow/extract_rcx.tcl > $build/logs/extract.log 2>@1
+  read_spef $spef
+  file delete $def $spef
+}

@@ -18,7 +18,7 @@ set ::clock_tree_built 1
 read_sdc [dict get $mode_sdcs $mode]
 set_propagated_clock [all_clocks]
 set_wire_values
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires
 
 # TIMING
 set summary [open $reports/$stage.$mode.txt w]

@@ -19,7 +19,7 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_wire_values
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires
 
 set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]

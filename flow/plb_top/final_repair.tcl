@@ -185,7 +185,7 @@ proc hold_recovery {corners margin guard} {
 # The routed top is timed on its extracted wires at the repair corners, and
 # repaired in rounds until the extracted wires show no violation: setup under
 # the flow's margin, hold under zero. The first round recovers hold buffers.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires
 puts [format "repair: extracted wires, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 set round 0
@@ -261,7 +261,7 @@ while {1} {
     -verbose 1
   filler_placement $fill_cells
   check_placement -verbose
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_wires
   puts [format "repair: after round %d, setup %.1f ps, hold %.1f ps" $round [worst_slack -max] [worst_slack -min]]
 }
 

@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 read_sdc [dict get $mode_sdcs func]
 set_propagated_clock [all_clocks]
 set_wire_values
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires
 
 # LIST LOOP
 set loop [list_loop_slacks $reports/$stage.loop.txt]

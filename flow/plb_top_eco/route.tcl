@@ -75,7 +75,7 @@ if {[catch route_detail message]} {
 proc hold_fix {round} {
   global platform build hold_margin hold_cells
   set block [ord::get_db_block]
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_wires
   set hold [worst_slack -min]
   puts [format "route: extracted wires, setup %.1f ps, hold %.1f ps" [worst_slack -max] $hold]
   if {$hold >= 0} { return 0 }
@@ -132,7 +132,7 @@ proc hold_fix {round} {
 for {set round 1} {$round <= 2} {incr round} {
   if {[hold_fix $round] == 0} break
 }
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires
 puts [format "route: after routing, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 
 save_stage e6_route
