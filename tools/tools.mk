@@ -19,7 +19,7 @@ EQ_CELL_LIBS := $(foreach vt,$(SYNTH_VT),\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
 TOOL_FILES := tools/tools.mk
-FLOW_COMMON := flow/common.tcl flow/scan.tcl
+FLOW_COMMON := flow/common.tcl flow/scan.tcl flow/extract_rcx.tcl
 
 .PHONY: FORCE
 FORCE:
