@@ -56,6 +56,7 @@ ROUTED_IMAGE_WIDTH := 480
 
 include tools/tools.mk
 include eco/eco.mk
+include eco/metal.mk
 
 .PHONY: all lane-synth lane-floorplan lane-place lane-abstract lane-picture lane-check lane-ci \
   lane-early lane-route lane-gds lane-signoff lane-route-picture top-synth top-floorplan top-place top-check clean-lane
