@@ -199,7 +199,7 @@ addresses of 32-bit registers. An unmapped address reads 0 with
      - ``ID``
      - RO
      - 0x504C4201
-     - block identifier
+     - block identifier (per revision in section Metal revision)
    * - 0x004
      - ``CTRL``
      - WO
@@ -303,7 +303,7 @@ Requests that meet
    * - the same writes while CORE_RESET is set
      - refused with ``apb_pslverr``
    * - START with ``RLIST*NX > BOX_X``, ``RLIST*NY > BOX_Y`` or ``RLIST > BOX_Z``
-     - refused with ``apb_pslverr``; BUSY stays clear
+     - refused with ``apb_pslverr``; BUSY stays clear (the metal revision's rule is in section Metal revision)
    * - a write to ``CREDITS`` after the first START since the last core reset
      - refused with ``apb_pslverr`` until the next core reset
    * - a write of 0 to ``CREDITS``
@@ -479,3 +479,104 @@ dropped result leave DROPPED as it was.
      - DROPPED reads 0 from the reset on; a build whose DONE is set at edge 2 after ``presetn`` rises or later sets it as usual
    * - a write to ``STATUS`` with bit 5 clear
      - completes without ``apb_pslverr`` and changes nothing (the base revision answers it with ``apb_pslverr``)
+
+Metal revision
+--------------
+
+The metal revision (design plan, section Metal revision) is the ECO revision
+with three changes in the register file. Its ports, its list and its cycle
+timing are those of the ECO revision, and every register and response that
+this section does not name behaves as in the ECO revision.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields in the metal revision
+   * - 0x008
+     - ``STATUS``
+     - RO, ``[5]`` W1C
+     - 0
+     - ``[0]`` BUSY, ``[1]`` DONE, ``[2]`` LOAD_ERROR, ``[3]`` ABORTED, ``[4]`` CORE_RESET, ``[5]`` DROPPED, ``[6]`` CONFIG_REFUSED, ``[31:7]`` read 0
+
+.. list-table:: ``ID`` by revision
+   :header-rows: 1
+
+   * - revision
+     - ``ID``
+   * - base
+     - 0x504C4201
+   * - ECO
+     - 0x504C4201
+   * - metal
+     - 0x504C4203
+
+START range check
+~~~~~~~~~~~~~~~~~
+
+With ``NX = GRID[3:0] + 1`` and ``NY = GRID[7:4] + 1``, and the products
+taken in full, the range check refuses a START when
+
+- ``RLIST*NX > BOX_X``, or
+- ``RLIST*NY > BOX_Y``, or
+- ``GRID[10]`` is 1 (z periodic) and ``RLIST > BOX_Z``.
+
+On an open z axis (``GRID[10]`` = 0) ``RLIST`` may exceed ``BOX_Z``, and
+such a START is accepted when the x and y terms hold and nothing else refuses
+it. The x and y terms apply whether those axes are periodic or open. A START
+that the range check refuses gets ``apb_pslverr``, and BUSY stays clear.
+
+CONFIG_REFUSED
+~~~~~~~~~~~~~~
+
+CONFIG_REFUSED (``STATUS[6]``) is sticky and read-only. It is set by a START
+(a write to ``CTRL`` with bit 0 set) that the range check refuses while BUSY
+and CORE_RESET are both clear in the cycle that decides its ``apb_pslverr``
+(the setup cycle, or the last wait state of an access that waited). It reads
+1 from the cycle in which that access completes, so the next read of
+``STATUS`` returns it.
+
+It is cleared by an accepted START, at the end of its access cycle together
+with DONE, LOAD_ERROR and ABORTED, and by ``presetn``, during the reset and
+after it. A set and a clear never meet, because they come from different
+accesses.
+
+When several refusals apply to one START, only a refusal by the range check
+alone counts. A START refused while BUSY or CORE_RESET is set leaves
+CONFIG_REFUSED unchanged, also when its range check fails. Every other
+refusal leaves it unchanged too: a write to a read-only or unmapped address,
+a refused ``CREDITS`` write, and a configuration write while BUSY or
+CORE_RESET is set. Reads of ``STATUS`` do not clear it, and a write to
+``STATUS`` leaves it as it is whatever its data (bit 5 still clears DROPPED).
+
+.. list-table:: Requests that meet, metal revision
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - START with a failing range check while BUSY
+     - refused with ``apb_pslverr``, the running build is untouched, and CONFIG_REFUSED is unchanged
+   * - START with a failing range check while CORE_RESET is set
+     - refused with ``apb_pslverr``, and CONFIG_REFUSED is unchanged
+   * - START with a failing range check while idle, within two ``pclk`` cycles of ``rst_n`` asserting and before CORE_RESET is set
+     - refused by the range check alone, so CONFIG_REFUSED is set
+   * - START with a failing range check whose setup cycle is the first with BUSY low after a build
+     - refused by the range check alone, so CONFIG_REFUSED is set
+   * - START on an open z axis with ``RLIST > BOX_Z``, the x and y terms holding, while idle
+     - accepted, and CONFIG_REFUSED is cleared
+   * - an accepted START while CONFIG_REFUSED is set
+     - CONFIG_REFUSED reads 0 from the next access on
+   * - a write to ``CTRL`` with bit 0 clear
+     - completes without ``apb_pslverr``, starts nothing, and CONFIG_REFUSED is unchanged
+   * - a write to ``STATUS`` with bit 6 set
+     - completes without ``apb_pslverr`` and leaves CONFIG_REFUSED as it is
+   * - ``rst_n`` alone
+     - CONFIG_REFUSED keeps its value, and STATUS shows it with CORE_RESET while the reset lasts
+   * - ``presetn``
+     - CONFIG_REFUSED reads 0 from the reset on

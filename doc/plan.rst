@@ -192,7 +192,9 @@ The domain is cut into a grid of ``NX`` by ``NY`` columns (1 to 16 each,
 ``floor(x*NX/BOX_X) = cx`` and ``floor(y*NY/BOX_Y) = cy``, and columns arrive in
 order of c. This grouping is the integrator's duty and is not checked. The
 reach of the half shell is one column, so a START is refused unless
-``RLIST*NX <= BOX_X``, ``RLIST*NY <= BOX_Y`` and ``RLIST <= BOX_Z``.
+``RLIST*NX <= BOX_X``, ``RLIST*NY <= BOX_Y`` and ``RLIST <= BOX_Z``. The metal
+revision keeps the last term only on a periodic z axis (section Metal
+revision).
 
 Clusters are numbered in stream order. A column of n atoms gives
 ``ceil(n/4)`` clusters, numbered on from the previous column. Inside a column the
@@ -1783,3 +1785,110 @@ the routed top it adds 145 cells and removes 21: 50 cells of the patch (of 70
 placed; repair rebuilt the others), the DROPPED flop, and 94 from repair (40
 timing buffers, 35 rebuilt cells and 19 design-rule buffers), within the
 budget of 250 (run record, attempt 4).
+
+Metal revision
+--------------
+
+The metal revision is the ECO revision with three changes in the register file
+(``plb_regs``, on ``pclk``). It is made on the routed ECO top from spare cells
+that the base revision places, so only metal and vias change, and no cell is
+added, moved, resized or removed. Ports, cycle timing, the list and every
+register that this section does not name behave as in the ECO revision. The
+register and response rules are given in the interface notes (*swansea-plb
+interface*, section Metal revision).
+
+.. list-table:: Changes of the metal revision
+   :header-rows: 1
+
+   * - change
+     - base and ECO revision
+     - metal revision
+   * - START range check
+     - refused unless ``RLIST*NX <= BOX_X``, ``RLIST*NY <= BOX_Y`` and ``RLIST <= BOX_Z``
+     - the ``BOX_Z`` term applies only when z is periodic (``GRID[10]`` set)
+   * - ``STATUS[6]``
+     - reads 0
+     - CONFIG_REFUSED, sticky, set by a START that the range check alone refuses
+   * - ``ID``
+     - 0x504C4201
+     - 0x504C4203
+
+The RTL of the metal revision is the ECO revision's with one more patch, which
+``make metal-source`` applies after the ECO's patches to a copy of the ECO's
+patched sources. The copy's own model writes its expected cases. The sources
+and patches of the base and ECO revisions stay as they are.
+
+Open z axis
+~~~~~~~~~~~
+
+The z term of the range check bounds the z images of a cluster's visits. Those
+images are visited only when z is periodic (section Grid, clusters and the half
+shell). On an open z axis every visit is at z shift 0, so the half shell lists
+every pair within rlist exactly once for any ``RLIST``, and a domain that the
+base revision refuses for ``RLIST > BOX_Z`` can be listed. The x and y
+terms bound the reach of one column rather than an image, so they stay on
+either kind of axis. In the register file the check becomes
+``range_ok = (reach_x <= box_x) && (reach_y <= box_y) && (!grid[10] || rlist <= box_z)``.
+
+CONFIG_REFUSED
+~~~~~~~~~~~~~~
+
+In the base and ECO revisions a START that the range check refuses shows only
+as its ``apb_pslverr``. The metal revision also records it in a sticky status
+bit, CONFIG_REFUSED (``STATUS[6]``), which software can read at any later
+time. The flag is one flop, ``u_regs.config_refused``.
+
+- It is set at the edge at which the register file registers ``apb_pslverr``
+  for a START that it answers while idle and out of core reset and whose range
+  check fails, that is when
+  ``respond && pwrite && start_request && !running && !core_reset && !range_ok``.
+- An accepted START clears it at the edge at which DONE, LOAD_ERROR and
+  ABORTED clear (``start_accept``), and ``presetn`` clears it synchronously,
+  like every other ``pclk`` register. The clear has priority in the register,
+  although a set and a clear never meet, because they come from different
+  accesses.
+- A START refused for BUSY or CORE_RESET leaves the flag as it is, even when
+  its range check also fails. Those two causes show in ``STATUS`` already, and
+  the same configuration is judged again once the block is idle.
+- Every other access leaves the flag as it is, reads of ``STATUS`` included.
+  A write to ``STATUS`` still clears only DROPPED.
+
+``STATUS`` reads
+``{25'd0, config_refused, dropped, core_reset, aborted, load_error, done, busy}``.
+The flag is a ``pclk`` register fed by ``pclk`` registers and the APB inputs,
+so it adds no crossing. It keeps its value through ``rst_n`` alone.
+
+Spare cells and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The base revision places groups of spare cells over the top's standard-cell
+area, one of them at the register file. A group holds two-input NAND and NOR
+gates, inverters, buffers, an AO21, an OA21, an XOR2, an AO22, a scan flop
+(SDFHx1) and tie cells. The kit has no mux cell, so a 2:1 mux is built from
+the AO22 and an inverter. Every spare input is tied and every spare output is
+left open until a fix uses the cell. Spare flops have their clock tied low and
+their instance names begin with ``spare_``, so that the scan steps and the
+timing checks can tell them from the design's own flops.
+
+The new range check and ID value are made by wiring spare gates into existing
+cones (the write check and the read data), and CONFIG_REFUSED takes a spare
+flop with spare gates for its set, clear and read-back logic. All of them come
+from the register file's group and, where that group runs short, from its
+neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - count
+     - clock
+     - scan chain
+   * - ``u_regs.config_refused``
+     - 1
+     - ``pclk``, from the leaf net nearest to the spare flop
+     - chain 8, which grows from 312 to 313 flops
+
+The spare flop used for CONFIG_REFUSED has its clock pin moved from the tie
+net to the nearest ``pclk`` leaf net, which gains one sink, and it is stitched
+into chain 8. The other chains keep their lengths. The metal revision's run
+record gives the cells used, the rewired nets and their timing.
