@@ -141,3 +141,4 @@ include flow/cells.mk
 include tools/units.mk
 include checks.mk
 include eco/checks.mk
+include eco/metal_checks.mk

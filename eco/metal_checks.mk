@@ -1,0 +1,49 @@
+# METAL REVISION BENCH
+# The metal revision's copy holds the ECO revision's sources with the patches
+# in eco/metal/ applied, and the cases that its model writes there in its
+# metal mode.
+METAL ?= $(BUILD)/metal
+METAL_SOURCE ?= $(METAL)/src
+METAL_CASES_ARGS := --metal
+METAL_BENCH := $(BUILD)/metal_bench
+
+# Every run of the ECO revision, as the design file lists them, then the
+# metal revision's own. The copy's design file, which sign-off reads, must
+# list the same runs.
+bench_runs = $(shell $(PYTHON) -c 'import json, sys; \
+  print(" ".join(arguments.split()[0].removeprefix("+test=") for arguments in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1))
+METAL_ECO_RUNS := $(call bench_runs,$(plb_top_DESIGN))
+METAL_NEW_RUNS := open_z config_refused
+METAL_RUNS := $(METAL_ECO_RUNS) $(METAL_NEW_RUNS)
+
+# The copy's sources by the project's own list, so that no run can read the
+# ECO revision's copy.
+METAL_BENCH_FILES = +incdir+$(METAL_SOURCE)/tb \
+  $(addprefix $(METAL_SOURCE)/,$(plb_top_FILES) $(MACRO_MODELS) $(wildcard tests/cells/*.v) tb/plb_tb.sv)
+
+# A case that only the metal mode writes
+METAL_CASE_MARK := $(METAL_SOURCE)/tests/cases/periodic_z_refused.cfg.hex
+
+.PHONY: metal-bench $(addprefix metal-bench-,$(METAL_RUNS))
+
+# Each run goes on after a failed one, so that every run prints its line.
+metal-bench: metal-source
+	@test "$(call bench_runs,$(METAL_SOURCE)/design.json)" = "$(METAL_RUNS)" \
+	  || { echo "metal-bench: FAIL, the copy's design file lists other runs than $(METAL_RUNS)"; exit 1; }
+	@failed=""; \
+	for run in $(METAL_RUNS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory metal-bench-$$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "metal-bench: FAIL,$$failed"; exit 1; fi; \
+	echo "metal-bench: PASS, $(words $(METAL_RUNS)) runs"
+
+$(addprefix metal-bench-,$(METAL_RUNS)): metal-bench-%: metal-source
+	@test -s $(METAL_CASE_MARK) || { echo "$@: FAIL, no metal cases in $(METAL_SOURCE)/tests/cases"; exit 1; }
+	@mkdir -p $(METAL_BENCH)/$*
+	@printf '%s\n' $(METAL_BENCH_FILES) > $(METAL_BENCH)/$*/files.f
+	@printf '%s\n' +test=$* +cases=$(METAL_SOURCE)/tests/cases > $(METAL_BENCH)/$*/plusargs.f
+	@$(call SIMULATE,$(METAL_BENCH)/$*/files.f,plb_tb,$(METAL_BENCH)/$*/log.txt,$(METAL_BENCH)/$*/plusargs.f) \
+	  || { tail -20 $(METAL_BENCH)/$*/log.txt; echo "$@: FAIL"; exit 1; }
+	@grep -h " ERROR \| MISMATCH\|^BENCH FAIL" $(METAL_BENCH)/$*/log.txt | head -40
+	@grep -q "^BENCH PASS" $(METAL_BENCH)/$*/log.txt || { echo "$@: FAIL, no 'BENCH PASS' line"; exit 1; }
+	@echo "$@: PASS, $$(grep -c ': as specified$$' $(METAL_BENCH)/$*/log.txt) findings as specified"
