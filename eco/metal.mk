@@ -5,7 +5,7 @@
 METAL := $(BUILD)/metal
 METAL_SOURCE := $(METAL)/src
 METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
-METAL_CASES_ARGS := --eco
+METAL_CASES_ARGS := --metal
 
 .PHONY: metal-source metal-cases
 metal-source: $(METAL)/source.done
@@ -14,7 +14,7 @@ metal-cases: $(METAL)/cases.log
 
 # The ECO's stamp stands for the content of the ECO copy, so the metal copy is
 # made again only when that, its own patches or its rules change. Every metal
-# make include is hashed, since one of them may set METAL_CASES_ARGS.
+# make include is hashed.
 $(METAL)/source.sha: FORCE $(ECO)/source.done
 	$(call stamp,$(ECO)/source.sha $(METAL_PATCHES) $(wildcard eco/metal*.mk) eco/design_paths.py)
 

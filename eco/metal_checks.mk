@@ -4,7 +4,6 @@
 # metal mode.
 METAL ?= $(BUILD)/metal
 METAL_SOURCE ?= $(METAL)/src
-METAL_CASES_ARGS := --metal
 METAL_BENCH := $(BUILD)/metal_bench
 
 # Every run of the ECO revision, as the design file lists them, then the
