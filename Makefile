@@ -138,6 +138,7 @@ clean-lane:
 include flow/handoff.mk
 include flow/plb_top/plb_top.mk
 include flow/plb_top_eco/eco_flow.mk
+include flow/plb_top_metal/metal_flow.mk
 include flow/cells.mk
 include tools/units.mk
 include checks.mk

@@ -1,0 +1,96 @@
+# METAL STAGES
+# The metal revision on the routed ECO top: spare cells that the base placed
+# are rewired by a patch of pins and nets, and the changed nets are routed
+# again. No cell is added, moved, resized or removed.
+METAL_DB ?= $(BUILD)/plb_top_metal
+METAL_START ?= $(ECO_DB)/e7_fill
+METAL_PATCH_SOURCE := flow/plb_top_metal/patch.txt
+METAL_PATCH := $(METAL_DB)/patch/resolved.txt
+METAL_LAYOUT = LEVEL=plb_top BUILD_DIR=$(METAL_DB) PLATFORM_DIR=$(PLATFORM_DIR)
+METAL_FLOW := flow/common.tcl flow/corners.tcl flow/extract_rcx.tcl flow/plb_top/config.tcl $(TOOL_FILES)
+
+.PHONY: metal-synth metal-route metal-gds metal-signoff
+metal-synth: $(METAL_DB)/synth/plb_top.v
+
+metal-route: $(foreach mode,$(REPORT_MODES),$(METAL_DB)/reports/m2_route.$(mode).txt) \
+  $(METAL_DB)/reports/m2_route.loop_summary.txt $(METAL_DB)/reports/m2_route.changes.txt \
+  $(METAL_DB)/reports/m2_route.moved_summary.txt
+
+metal-gds: $(METAL_DB)/plb_top.gds
+
+metal-signoff: metal-gds metal-route metal-synth lane-gds lane-abstract
+	signoff run signoff/plb_top_metal.toml -j 6
+
+# M1 SYNTHESIS
+include tools/metal.mk
+
+# M1 REWIRE
+# The patch names its nets by what they carry; they are found by function in
+# the routed ECO's netlist, and the patch with those names is what the layout
+# applies.
+$(METAL_DB)/patch.sha: FORCE | $(METAL_START).v
+	$(call stamp,$(METAL_START).v $(METAL_PATCH_SOURCE) flow/plb_top_metal/find_nets.py)
+
+$(METAL_PATCH): $(METAL_DB)/patch.sha
+	@mkdir -p $(@D) $(METAL_DB)/logs
+	$(PYTHON) flow/plb_top_metal/find_nets.py --netlist $(METAL_START).v --patch $(METAL_PATCH_SOURCE) --resolve $@ \
+	  > $(METAL_DB)/logs/find_nets.log 2>&1 || (tail -20 $(METAL_DB)/logs/find_nets.log; rm -f $@; exit 1)
+
+$(METAL_DB)/m1_rewire.sha: $(METAL_DB)/patch.sha FORCE | $(METAL_PATCH)
+	$(call stamp,$(METAL_PATCH) $(METAL_START).odb $(ECO_DB)/scan_chains.txt flow/plb_top_metal/rewire.tcl $(METAL_FLOW))
+
+$(METAL_DB)/m1_rewire.odb: $(METAL_DB)/m1_rewire.sha
+	$(METAL_LAYOUT) METAL_START=$(METAL_START).odb METAL_PATCH=$(METAL_PATCH) METAL_CHAINS_IN=$(ECO_DB)/scan_chains.txt \
+	  $(RUN_LAYOUT) flow/plb_top_metal/rewire.tcl > $(METAL_DB)/logs/m1_rewire.log 2>&1 \
+	  || (tail -20 $(METAL_DB)/logs/m1_rewire.log; exit 1)
+	@grep -h "^rewire:" $(METAL_DB)/logs/m1_rewire.log
+
+# M2 ROUTE
+$(METAL_DB)/m2_route.sha: $(METAL_DB)/m1_rewire.sha FORCE
+	$(call stamp,$(METAL_DB)/m1_rewire.sha flow/plb_top_metal/route.tcl $(METAL_FLOW))
+
+$(METAL_DB)/m2_route.odb: $(METAL_DB)/m2_route.sha | $(METAL_DB)/m1_rewire.odb
+	$(METAL_LAYOUT) $(RUN_LAYOUT) flow/plb_top_metal/route.tcl > $(METAL_DB)/logs/m2_route.log 2>&1 \
+	  || (tail -20 $(METAL_DB)/logs/m2_route.log; exit 1)
+	@grep -h "^route:" $(METAL_DB)/logs/m2_route.log
+
+$(METAL_DB)/m2_route.def $(METAL_DB)/m2_route.v: $(METAL_DB)/m2_route.odb
+	@test -s $@ && touch $@
+
+# REPORTS
+# Timing of both modes at every corner and the list loop on extracted wires;
+# the cells against the routed ECO, which must all stand as they were, the
+# spares used and the nets with new wires; and every path through those nets.
+$(METAL_DB)/reports/m2_route.%.txt: $(METAL_DB)/m2_route.odb flow/final_report.tcl
+	@mkdir -p $(@D)
+	$(METAL_LAYOUT) REPORT_STAGE=m2_route REPORT_MODE=$* $(RUN_LAYOUT) flow/final_report.tcl \
+	  > $(METAL_DB)/logs/report_m2_route_$*.log 2>&1 || (tail -20 $(METAL_DB)/logs/report_m2_route_$*.log; exit 1)
+	@cat $@
+
+$(METAL_DB)/reports/m2_route.loop_summary.txt: $(METAL_DB)/m2_route.odb flow/plb_top/loop_report.tcl flow/plb_top/loop.tcl
+	@mkdir -p $(@D)
+	$(METAL_LAYOUT) REPORT_STAGE=m2_route $(RUN_LAYOUT) flow/plb_top/loop_report.tcl \
+	  > $(METAL_DB)/logs/report_loop_m2_route.log 2>&1 || (tail -20 $(METAL_DB)/logs/report_loop_m2_route.log; exit 1)
+	@cat $@
+
+$(METAL_DB)/reports/m2_route.changes.txt: $(METAL_START).def $(METAL_DB)/m2_route.def scripts/metal_changes.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/metal_changes.py --eco $(METAL_START).def --metal $(METAL_DB)/m2_route.def \
+	  --moved $(METAL_DB)/reports/m2_route.moved_nets.txt --spares $(METAL_DB)/reports/m2_route.spares.txt > $@.new; \
+	status=$$?; cat $@.new; mv $@.new $@; exit $$status
+
+$(METAL_DB)/reports/m2_route.moved_summary.txt: $(METAL_DB)/reports/m2_route.changes.txt flow/plb_top_metal/moved_report.tcl
+	$(METAL_LAYOUT) MOVED_NETS=$(METAL_DB)/reports/m2_route.moved_nets.txt $(RUN_LAYOUT) flow/plb_top_metal/moved_report.tcl \
+	  > $(METAL_DB)/logs/moved_report.log 2>&1 || (tail -20 $(METAL_DB)/logs/moved_report.log; exit 1)
+	@grep -h "^moved:" $(METAL_DB)/logs/moved_report.log | tee $@
+
+# GDS
+# The metal revision's DEF with the kit's cell layouts and the lanes' GDS.
+$(METAL_DB)/plb_top.gds: $(METAL_DB)/m2_route.def $(ECO_BLOCK_GDS) $(ECO_BLOCK_VIEWS) flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(abspath $(TOP_MACRO_LEFS) $(plb_top_BLOCK_LEFS)) \
+	  --gds $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --blocks $(ECO_BLOCK_GDS) \
+	  --allow-empty '$(subst $(space),|,$(TOP_EMPTY_CELLS))' --out $@ > $(METAL_DB)/logs/gds.log 2>&1 \
+	  || (tail -5 $(METAL_DB)/logs/gds.log; exit 1)
