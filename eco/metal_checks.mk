@@ -46,3 +46,19 @@ $(addprefix metal-bench-,$(METAL_RUNS)): metal-bench-%: metal-source
 	@grep -h " ERROR \| MISMATCH\|^BENCH FAIL" $(METAL_BENCH)/$*/log.txt | head -40
 	@grep -q "^BENCH PASS" $(METAL_BENCH)/$*/log.txt || { echo "$@: FAIL, no 'BENCH PASS' line"; exit 1; }
 	@echo "$@: PASS, $$(grep -c ': as specified$$' $(METAL_BENCH)/$*/log.txt) findings as specified"
+
+# OWN CHECKS
+# The ECO revision's own checks on the metal revision's layout, netlist and
+# sign-off run, each into a folder of its own, and the metal revision's cell
+# count against the routed ECO top. The lanes are the base's.
+METAL_CHECK_VARS = ECO_DB=$(METAL_DB) ECO_FINAL_STAGE=m2_route ECO_SOURCE=$(METAL_SOURCE) \
+  ECO_SOURCE_STAMP=$(METAL)/source.done ECO_CHECKS=$(BUILD)/own_checks_metal \
+  ECO_SIGNOFF_OUT=$(BUILD)/signoff/plb_top_metal ECO_FLAT=$(BUILD)/flat_timing_metal
+
+.PHONY: metal-own-checks metal-changes
+metal-own-checks: metal-changes
+	$(MAKE) --no-print-directory -k eco-four-state eco-four-state-top eco-scan eco-slvt eco-floorplan \
+	  eco-flat-timing eco-idle-power $(METAL_CHECK_VARS)
+
+metal-changes: $(METAL_DB)/reports/m2_route.changes.txt
+	@echo "$@: PASS"
