@@ -172,7 +172,7 @@ $(IDLE)/verdict.txt: $(IDLE)/idle.txt $(IDLE)/workload.txt scripts/idle_power_ra
 # SIGN-OFF
 # Every level to GDS and its whole sign-off run, lane first, then the
 # project's own checks on the routed layouts and flat timing across the levels,
-# then the same for the ECO revision's top.
+# then the same for the ECO revision's top and for the metal revision's.
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-signoff
@@ -181,3 +181,5 @@ signoff:
 	$(MAKE) flat-timing
 	$(MAKE) eco-signoff
 	$(MAKE) -k eco-own-checks
+	$(MAKE) metal-signoff
+	$(MAKE) -k metal-own-checks
