@@ -5,8 +5,11 @@ set block [ord::get_db_block]
 # The resolved patch names every pin by instance and pin, and every net by its
 # name in the routed ECO database. A spare's output takes a new net named
 # after the spare and its pin.
-proc metal_net {name} {
+proc metal_net {name {inst ""}} {
   set block [ord::get_db_block]
+  if {[regexp {^@leaf:(\S+)$} $name -> clock]} {
+    return [nearest_leaf $clock $inst]
+  }
   if {[regexp {^(spare_\S+)\.(\S+)$} $name -> inst pin]} {
     set net [$block findNet ${inst}_$pin]
     if {$net eq "NULL"} {
@@ -19,6 +22,55 @@ proc metal_net {name} {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "rewire: no net $name" }
   return $net
+}
+
+# The clock port behind a net, through the tree's buffers alone. A net behind
+# a clock gate has none, since the new register's clock must not be gated.
+proc clock_port {net} {
+  while {1} {
+    foreach term [$net getBTerms] { return [$term getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} { return "" }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+}
+
+# A new register takes its clock from the leaf net of its clock whose nearest
+# register lies closest to it. A leaf net drives register clock pins.
+proc nearest_leaf {clock inst_name} {
+  set block [ord::get_db_block]
+  set x [[[$block findInst $inst_name] getBBox] xMin]
+  set y [[[$block findInst $inst_name] getBBox] yMin]
+  set best "NULL"
+  set best_distance 1e30
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    foreach term [$net getITerms] {
+      set sink [$term getInst]
+      if {[$term isInputSignal] && [[$sink getMaster] isSequential] && [[$term getMTerm] getName] eq "CLK"
+          && ![string match ICG* [[$sink getMaster] getName]] && ![string match spare_* [$sink getName]]} {
+        lappend sinks $sink
+      }
+    }
+    if {![llength $sinks] || [clock_port $net] ne $clock} continue
+    foreach sink $sinks {
+      set box [$sink getBBox]
+      set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
+    }
+  }
+  if {$best eq "NULL"} { error "rewire: no leaf net of $clock" }
+  puts [format "rewire: %s takes its clock from %s, whose nearest register is %.1f um away" $inst_name [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  return $best
 }
 
 proc metal_pin {inst_name pin_name} {
@@ -55,7 +107,7 @@ foreach line [split [read $handle] \n] {
         error "rewire: $inst/$pin is not on its tie net"
       }
       $term disconnect
-      set net [metal_net $net_name]
+      set net [metal_net $net_name $inst]
       $term connect $net
       mark_touched $old
       mark_touched $net
