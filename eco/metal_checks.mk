@@ -6,14 +6,14 @@ METAL ?= $(BUILD)/metal
 METAL_SOURCE ?= $(METAL)/src
 METAL_BENCH := $(BUILD)/metal_bench
 
-# Every run of the ECO revision, as the design file lists them, then the
-# metal revision's own. The copy's design file, which sign-off reads, must
-# list the same runs.
+# The runs of the ECO revision, as its design file lists them. Sign-off takes
+# at most 12 runs a design, so the metal revision adds none: its open-z checks
+# run in periodic and its CONFIG_REFUSED checks in apb. The copy's design
+# file, which sign-off reads, must list the same runs.
 bench_runs = $(shell $(PYTHON) -c 'import json, sys; \
   print(" ".join(arguments.split()[0].removeprefix("+test=") for arguments in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1))
-METAL_ECO_RUNS := $(call bench_runs,$(plb_top_DESIGN))
-METAL_NEW_RUNS := open_z config_refused
-METAL_RUNS := $(METAL_ECO_RUNS) $(METAL_NEW_RUNS)
+METAL_RUNS := $(call bench_runs,$(plb_top_DESIGN))
+METAL_RUN_COUNT := 12
 
 # The copy's sources by the project's own list, so that no run can read the
 # ECO revision's copy.
@@ -27,6 +27,8 @@ METAL_CASE_MARK := $(METAL_SOURCE)/tests/cases/periodic_z_refused.cfg.hex
 
 # Each run goes on after a failed one, so that every run prints its line.
 metal-bench: metal-source
+	@test "$(words $(METAL_RUNS))" = "$(METAL_RUN_COUNT)" \
+	  || { echo "metal-bench: FAIL, $(words $(METAL_RUNS)) runs in $(plb_top_DESIGN), expected $(METAL_RUN_COUNT)"; exit 1; }
 	@test "$(call bench_runs,$(METAL_SOURCE)/design.json)" = "$(METAL_RUNS)" \
 	  || { echo "metal-bench: FAIL, the copy's design file lists other runs than $(METAL_RUNS)"; exit 1; }
 	@failed=""; \

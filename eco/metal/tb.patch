@@ -105,7 +105,7 @@
  
      rst_n = 1'b0;
      presetn = 1'b0;
-@@ -1149,7 +1164,8 @@
+@@ -1149,14 +1164,15 @@
      wait_idle(data, 10);
      if (data !== 32'h0)
        fail($sformatf("STATUS %h after power-up", data));
@@ -115,15 +115,14 @@
  
      case (test_name)
        "workload":    test_workload();
-@@ -1165,6 +1181,8 @@
-       "reset_apb":   test_reset_apb();
-       "reset_both":  test_reset_both();
-       "idle":        test_idle();
-+      "open_z":      test_open_z();
-+      "config_refused": test_config_refused();
-       default:       fail($sformatf("unknown test %s", test_name));
-     endcase
- 
+       "review":      test_list_cases(review_cases, "review");
+       "random":      test_list_cases(random_cases, "random");
+       "exclusions":  test_list_cases(exclusion_cases, "exclusions");
+-      "periodic":    test_list_cases(periodic_cases, "periodic");
++      "periodic":    test_periodic();
+       "starve":      test_starve();
+       "long":        test_list_cases(long_cases, "long");
+       "errors":      test_errors();
 --- a/tb/plb_tb_tests.svh
 +++ b/tb/plb_tb_tests.svh
 @@ -237,19 +237,25 @@
@@ -181,7 +180,20 @@
    check_writes_refused("writes during a core reset");
    reg_write(STATUS, 32'hFFFF_FFFF, 1'b0);
    reg_check(STATUS, (1 << DONE) | (1 << CORE_RESET), "DROPPED cleared during a core reset");
-@@ -474,9 +480,9 @@
+@@ -383,6 +389,12 @@
+ 
+   dropped_at_done();
+   run_case(small_case);
++
++  // CONFIG_REFUSED from presetn, which clears DONE and DROPPED
++  #0.5;
++  apb_reset(reset_ns);
++  pclk_edge();
++  check_config_refused();
+ endtask
+ 
+ // DROPPED AGAINST THE DONE EVENT
+@@ -474,9 +486,9 @@
      if (status[CORE_RESET] && status[ABORTED])
        break;
    end
@@ -193,7 +205,7 @@
  
    // access in the first cycle of each clock after release
    #3.0;
-@@ -488,8 +494,8 @@
+@@ -488,8 +500,8 @@
    clk_edge(150);
    pclk_edge();
    wait_idle(status);
@@ -204,7 +216,7 @@
    check_held_stats(what);
    checked($sformatf("%s: ld_tready and lst_valid fell with rst_n, CORE_RESET and ABORTED shown, no START after release",
                   what));
-@@ -563,9 +569,9 @@
+@@ -563,9 +575,9 @@
      if (also_apb) begin
        if (status !== 32'h0)
          fail($sformatf("both resets at %0d ns from the START write: STATUS %h, expected 0", delta, status));
@@ -216,7 +228,7 @@
      end else if (error && status !== status_before) begin
        fail($sformatf("rst_n at %0d ns from a refused START: STATUS %h, was %h", delta, status, status_before));
      end
-@@ -600,8 +606,8 @@
+@@ -600,8 +612,8 @@
        fail("START refused");
      while (!stream_started)
        @(posedge clk);
@@ -227,7 +239,7 @@
      wait_cycle(last_cycle_absolute() + delta);
      release_pulse_cycle = 1;
      fork
-@@ -1046,3 +1052,230 @@
+@@ -1046,3 +1058,235 @@
      fail($sformatf("STATUS %h after %0d idle cycles", status, length));
    checked($sformatf("idle: sustained case configured, no START, %0d cycles with no transfer and STATUS 0", length));
  endtask
@@ -256,7 +268,7 @@
 +  end
 +endtask
 +
-+task automatic test_open_z();
++task automatic check_open_z();
 +  logic [31:0] status;
 +  logic        error;
 +  foreach (open_z_cases[i]) begin
@@ -288,6 +300,11 @@
 +  wait_case(status, 5000);
 +  check_stats(status);
 +  checked("x and y reach checked with z open and RLIST above BOX_Z: refused one past it with CONFIG_REFUSED, accepted at it");
++endtask
++
++task automatic test_periodic();
++  test_list_cases(periodic_cases, "periodic");
++  check_open_z();
 +endtask
 +
 +// METAL REVISION: CONFIG_REFUSED
@@ -352,12 +369,12 @@
 +// refused then and a START with a bad range is never accepted. The START
 +// refused for BUSY therefore meets a good range, and the bad range is tried
 +// with the refusal for CORE_RESET instead.
-+task automatic test_config_refused();
++task automatic check_config_refused();
 +  logic [31:0] status;
 +  logic        error;
 +
 +  // set by the range check alone
-+  expect_status(32'h0, "after power-up");
++  expect_status(32'h0, "after presetn");
 +  other_refusals(32'h0, "idle, CONFIG_REFUSED clear");
 +  configure(32'h400, 32'hFFFF_FFFF, 32'd99, 32'd100);
 +  expect_status(32'h0, "bad range written");
@@ -469,16 +486,3 @@
  
    // PORTS
    logic         clk;
---- a/design.json
-+++ b/design.json
-@@ -77,7 +77,9 @@
-       "+test=apb",
-       "+test=reset_core",
-       "+test=reset_apb",
--      "+test=reset_both"
-+      "+test=reset_both",
-+      "+test=open_z",
-+      "+test=config_refused"
-     ]
-   },
-   "spec": "doc/plan.rst",
