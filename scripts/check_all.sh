@@ -26,6 +26,10 @@ step function signoff run signoff/plb_top.toml --only ${FUNCTION_CHECKS:-lock,de
 # bench runs read the expected lists of the model's ECO mode.
 step eco-source make eco-source eco-cases
 step eco-function signoff run signoff/plb_top_eco.toml --only ${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 8 --out build/ci/eco_function
+# The metal revision's sources are the ECO's with eco/metal/*.patch applied
+# after, and its bench runs read the expected lists of the model's metal mode.
+step metal-source make metal-source
+step metal-function signoff run signoff/plb_top_metal.toml --only ${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 8 --out build/ci/metal_function
 step lane make lane-ci
 step top make top-ci
 step four-state make four-state
