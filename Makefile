@@ -45,6 +45,7 @@ LAYOUT_CHAIN := synth:1_floorplan 1_floorplan:2_scan 2_scan:3_pdn 3_pdn:4_global
 8_global_route_SCRIPT := flow/global_route.tcl
 9_detail_route_SCRIPT := flow/detail_route.tcl
 10_fill_SCRIPT := flow/fill.tcl
+4_global_place_SOURCES := flow/spares.tcl
 7_cts_SOURCES := flow/corners.tcl
 8_global_route_SOURCES := flow/corners.tcl
 9_detail_route_SOURCES := flow/corners.tcl

@@ -43,6 +43,7 @@ set classes {
   sram_clock       {SRAM clock buffers (sram_clock)}
   clock_gate       {clock gates added}
   tie              {tie cells}
+  spare            {spare cells (spare_ groups)}
 }
 set counted {taps fill macros}
 foreach key [concat [dict keys $classes] $counted] {
@@ -66,6 +67,7 @@ proc is_register {name} {
 
 # Order matters: a synthesized name wins over the prefixes, and ties are known
 # by their master, since the router names them after the instance they feed.
+# Spares go by their prefix ahead of that, because each group has its own ties.
 proc classify {inst} {
   global synth_master
   set master [$inst getMaster]
@@ -74,6 +76,7 @@ proc classify {inst} {
   if {[$master isBlock]} { return macros }
   if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* $master_name]} { return taps }
   if {[string match FILLER* $master_name]} { return fill }
+  if {[string match spare_* $name]} { return spare }
   if {[dict exists $synth_master $name]} {
     set original [dict get $synth_master $name]
     if {$original eq $master_name} { return synthesized }

@@ -7,12 +7,36 @@ file mkdir $reports
 
 # TIMING
 # Slow corner, with the SDC's derates and uncertainty, and the scan enable free.
+# A spare flop's clock is tied low, so check_setup lists it as an unclocked
+# register. Pins of spare cells (spare_*) are exempt by name, because no spare
+# drives anything until a fix wires it in. Every other finding stops the report.
 check_setup -verbose > $reports/$stage.check_setup.txt
 set check [open $reports/$stage.check_setup.txt]
-set findings [string trim [read $check]]
+set lines [split [string trim [read $check]] \n]
 close $check
-if {$findings ne ""} {
-  error "check_setup: $findings"
+set findings {}
+set exempt 0
+set heading ""
+set items {}
+foreach line [concat $lines [list ""]] {
+  if {$heading ne "" && [regexp {^\s+(\S+)$} $line -> item]} {
+    lappend items $item
+    continue
+  }
+  if {$heading ne ""} {
+    set others [lsearch -all -inline -not -glob $items spare_*]
+    if {[llength $items] && ![llength $others]} {
+      incr exempt [llength $items]
+    } else {
+      lappend findings $heading {*}$others
+    }
+  }
+  set heading $line
+  set items {}
+}
+puts "report: $exempt check_setup findings on spare pins exempt"
+if {[llength $findings]} {
+  error "check_setup: [join $findings \n]"
 }
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/$stage.setup.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/$stage.hold.txt
@@ -28,6 +52,7 @@ set scan_flops 0
 set gates 0
 set slvt 0
 set taps 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -37,6 +62,11 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
+  # Spares count among the cells, not among the flops.
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    continue
+  }
   if {[string match *_SL $name]} { incr slvt }
   if {[string match SDF* $name]} { incr scan_flops }
   if {[string match ICG* $name]} { incr gates }
@@ -54,6 +84,7 @@ puts $summary [format "setup_tns_ps %.1f" $setup_tns]
 puts $summary [format "hold_wns_ps %.1f" $hold_wns]
 puts $summary [format "utilization_pct %.1f" [core_utilization]]
 puts $summary [format "cells %d" $cells]
+puts $summary [format "spare_cells %d" $spares]
 puts $summary [format "flops %d" $flops]
 puts $summary [format "scan_flops %d" $scan_flops]
 puts $summary [format "clock_gates %d" $gates]

@@ -55,7 +55,7 @@ proc scan_swap {enable_port} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock]} continue
-    if {[string match ICG* [$master getName]]} continue
+    if {[string match ICG* [$master getName]] || [string match spare_* [$inst getName]]} continue
     set twin [scan_twin [$master getName]]
     if {$twin eq ""} {
       incr plain
@@ -130,9 +130,10 @@ proc scan_stitch {chains band avoid_tail report} {
   set band [expr {round($band * $scale)}]
 
   # FLOPS BY CLOCK
+  # Spare flops have their clock tied low and join no chain.
   set by_clock {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set clock [clock_root [$inst findITerm CLK]]
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]

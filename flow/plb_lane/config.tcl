@@ -54,6 +54,12 @@ set min_layer M2
 set max_layer M6
 set clock_min_layer M4
 
+# SPARE CELLS
+# Groups of spare cells for fixes in metal alone (design plan, section Spare cells)
+set spare_groups 11               ;# at least, about 1% of the placed cells
+set spare_radius 40.0             ;# um from every register to a group centre, Manhattan
+set spare_anchors {}              ;# instance patterns whose registers get a group at their centroid
+
 # REPAIR
 set setup_margin 10
 set slvt_share_max 32.0           ;# percent of the cells

@@ -96,6 +96,14 @@ set min_layer M2
 set max_layer M7
 set clock_min_layer M4
 
+# SPARE CELLS
+# Groups of spare cells for fixes in metal alone (design plan, section Spare
+# cells). The register file takes a group of its own, because a fix of its
+# status bits needs a spare flop on pclk there.
+set spare_groups 30               ;# at least, about 1% of the placed cells
+set spare_radius 40.0             ;# um from every register to a group centre, Manhattan
+set spare_anchors {u_regs.*}      ;# instance patterns whose registers get a group at their centroid
+
 # REPAIR
 set setup_margin 10
 # The list loop keeps the ECO's 60 ps on top of the SDC's 30 ps of setup

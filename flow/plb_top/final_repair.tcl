@@ -1,9 +1,11 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/spares.tcl
 set ::clock_tree_built 1
 load_corners $build/10_fill.odb $repair_corners
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set spares_before [spare_places]
 
 # RESET BYPASSES
 # Each reset synchronizer's test bypass is an AND-OR cell that the RTL
@@ -264,6 +266,7 @@ while {1} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   puts [format "repair: after round %d, setup %.1f ps, hold %.1f ps" $round [worst_slack -max] [worst_slack -min]]
 }
+check_spares_kept $spares_before repair
 
 save_stage 11_repair
 write_verilog $build/11_repair.v

@@ -95,7 +95,7 @@ runs/plb_top_routed.png: $(BUILD)/plb_top/plb_top_routed.png
 # The filled top timed on its extracted wires, with its reset bypasses checked;
 # a violation is repaired there, and only the nets of new and resized cells are
 # routed again.
-$(BUILD)/plb_top/11_repair.odb: $(BUILD)/plb_top/10_fill.odb flow/plb_top/final_repair.tcl
+$(BUILD)/plb_top/11_repair.odb: $(BUILD)/plb_top/10_fill.odb flow/plb_top/final_repair.tcl flow/spares.tcl
 	LEVEL=plb_top BUILD_DIR=$(BUILD)/plb_top PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(RUN_LAYOUT) flow/plb_top/final_repair.tcl > $(BUILD)/plb_top/logs/11_repair.log 2>&1 || (tail -20 $(BUILD)/plb_top/logs/11_repair.log; exit 1)
 	@grep -h "^repair:" $(BUILD)/plb_top/logs/11_repair.log

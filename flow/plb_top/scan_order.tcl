@@ -149,9 +149,10 @@ proc scan_order {chains avoid_tail report corner price free} {
   set block [ord::get_db_block]
 
   # FLOPS BY CLOCK, and the chains of each clock
+  # Spare flops have their clock tied low and join no chain.
   set by_clock [dict create]
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     dict lappend by_clock [clock_root [$inst findITerm CLK]] $inst
   }
   set chains_of [dict create]

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/spares.tcl
 
 # DESIGN
 # Either a saved database or a netlist of library cells, macros and hardened blocks.
@@ -16,6 +17,8 @@ set block [ord::get_db_block]
 
 # CONNECTIONS
 # One line a port (B), an instance (I) and a signal pin (P), tab separated.
+# Spare cells are no part of the function. They are left out, so that the
+# cone finder neither compares them nor takes their nets for a patch.
 proc net_name {net} {
   expr {$net eq "NULL" ? "-" : [$net getName]}
 }
@@ -27,7 +30,7 @@ foreach port [$block getBTerms] {
 set count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [is_spare $inst]} continue
   lassign [$inst getLocation] x y
   puts $out [join [list I [$inst getName] [$master getName] [$master getType] $x $y [$inst getPlacementStatus]] \t]
   foreach pin [$inst getITerms] {

@@ -1,3 +1,5 @@
+source flow/spares.tcl
+
 # Nets whose pins changed, and cells that the ECO added, carry a property in
 # the database, so that later stages find them whatever their names.
 proc mark_touched {net} {

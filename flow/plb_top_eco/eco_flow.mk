@@ -19,11 +19,11 @@ ECO_BLOCK_GDS ?= $(BUILD)/plb_lane/plb_lane.gds
 ECO_SCAN_PINS := scan_in*
 ECO_SCAN_PORTS := scan_out*
 
-ECO_FLOW := flow/common.tcl flow/corners.tcl flow/scan.tcl flow/plb_top/config.tcl \
+ECO_FLOW := flow/common.tcl flow/corners.tcl flow/scan.tcl flow/spares.tcl flow/plb_top/config.tcl \
   flow/plb_top_eco/eco.tcl flow/plb_top_eco/config.tcl
 # The scripts that the dumps and the patch stage source, which the ECO's own
 # settings (flow/plb_top_eco/config.tcl) do not reach.
-ECO_DUMP_FLOW := flow/common.tcl flow/plb_top/config.tcl
+ECO_DUMP_FLOW := flow/common.tcl flow/spares.tcl flow/plb_top/config.tcl
 ECO_PATCH_FLOW := $(ECO_DUMP_FLOW) flow/scan.tcl flow/plb_top_eco/eco.tcl
 ECO_LAYOUT = LEVEL=plb_top BUILD_DIR=$(ECO_DB) PLATFORM_DIR=$(PLATFORM_DIR)
 ECO_CELL_LIBS = $(foreach vt,$(SYNTH_VT),\

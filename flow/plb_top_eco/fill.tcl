@@ -3,6 +3,7 @@ source flow/plb_top_eco/eco.tcl
 load_stage $build/e6_route.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
+set spares_before [spare_places]
 
 # FILLERS
 # Each filler of the routed design comes back in its own place unless a new
@@ -44,6 +45,7 @@ filler_placement -prefix eco_fill_ $fill_cells
 set added [expr {[llength [$block getInsts]] - $before}]
 check_placement -verbose
 puts "fill: $restored fillers put back, $dropped under new cells, $added new fillers"
+check_spares_kept $spares_before fill
 
 # CHANGES AGAINST THE ROUTED DESIGN
 set new_cells 0

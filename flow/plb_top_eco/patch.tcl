@@ -4,6 +4,7 @@ source flow/plb_top_eco/eco.tcl
 read_db $env(ECO_BASE_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
+set spares_before [spare_places]
 
 proc patch_net {kind name} {
   global block
@@ -136,6 +137,7 @@ while {[llength $dead]} {
   }
   set master [$driver getMaster]
   if {[$master isSequential] || [$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+  if {[is_spare $driver]} continue
   set live 0
   set inputs {}
   foreach term [$driver getITerms] {
@@ -175,5 +177,6 @@ set handle [open $build/removed_cells.txt w]
 puts $handle [join $removed \n]
 close $handle
 puts "patch: $added cells and $flops registers added, $moved nets given new drivers, $rewired end points rewired, [llength $removed] dead cells removed"
+check_spares_kept $spares_before patch
 
 save_stage e2_patch

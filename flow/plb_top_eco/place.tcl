@@ -107,7 +107,9 @@ foreach inst $new_insts {
 }
 
 # LEGALIZE
-# Every cell of the routed design is locked, so only new cells move.
+# Every cell of the routed design is locked, so only new cells move. Spares
+# stay FIRM, which legalization treats as fixed too.
+set spares_before [spare_places]
 set locked {}
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -143,5 +145,6 @@ puts [format "place: %d new cells placed, at most %.2f um from their start, %d c
 if {$moved} {
   error "place: $moved cells of the routed design moved"
 }
+check_spares_kept $spares_before place
 
 save_stage e3_place

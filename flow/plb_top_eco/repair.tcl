@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 load_corners $build/e4_scan_clock.odb $repair_corners
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set spares_before [spare_places]
 
 # TIMING ON GLOBAL ROUTES
 # The new and rewired nets get global routes of their own, and the design is
@@ -150,6 +151,9 @@ if {$changed} {
 global_route -end_incremental
 unset_dont_touch [get_cells $held_insts]
 unset_dont_touch [get_nets $held_nets]
+# The spares were among the held cells and nets, and stay dont_touch.
+keep_spares
+check_spares_kept $spares_before repair
 estimate_parasitics -global_routing
 puts [format "repair: %d cells added, setup %.1f ps, hold %.1f ps" [llength $added] [worst_slack -max] [worst_slack -min]]
 

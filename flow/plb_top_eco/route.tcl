@@ -6,6 +6,7 @@ load_corners $build/e5_repair.odb $repair_corners
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 file mkdir $build/reports
+set spares_before [spare_places]
 
 # GLOBAL ROUTE
 # Only the nets whose pins changed are routed again. Their old wires go, and
@@ -108,6 +109,7 @@ proc hold_fix {round} {
     $inst setPlacementStatus PLACED
   }
   unset_dont_touch [get_cells $held]
+  keep_spares
   set nets {}
   foreach inst $added {
     foreach term [$inst getITerms] {
@@ -134,5 +136,6 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 puts [format "route: after routing, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+check_spares_kept $spares_before route
 
 save_stage e6_route
