@@ -76,8 +76,10 @@ lane-gds: $(BUILD)/plb_lane/plb_lane.gds
 lane-abstract: $(BUILD)/plb_lane/views/plb_lane.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/plb_lane/views/plb_lane_$(corner).lib)
 
 # CI: the lane through global placement, its netlist proved equal to the RTL,
-# the floorplan and scan targets, and the early sign-off of its constraints and taps.
-lane-ci: $(BUILD)/plb_lane/reports/4_global_place.summary.txt $(BUILD)/plb_lane/eq/verdict.txt lane-check-global lane-early
+# the floorplan and scan targets, the spare groups, and the early sign-off of
+# its constraints and taps.
+lane-ci: $(BUILD)/plb_lane/reports/4_global_place.summary.txt $(BUILD)/plb_lane/eq/verdict.txt lane-check-global \
+  lane-spare-check-global lane-early
 
 lane-check: $(BUILD)/plb_lane/6_detail_place.def
 	$(PYTHON) scripts/check_floorplan.py --level plb_lane --def $< --chains $(BUILD)/plb_lane/scan_chains.txt
@@ -85,6 +87,10 @@ lane-check: $(BUILD)/plb_lane/6_detail_place.def
 .PHONY: lane-check-global
 lane-check-global: $(BUILD)/plb_lane/4_global_place.def
 	$(PYTHON) scripts/check_floorplan.py --level plb_lane --def $< --chains $(BUILD)/plb_lane/scan_chains.txt --unlegalized
+
+.PHONY: lane-spare-check-global
+lane-spare-check-global: $(BUILD)/plb_lane/4_global_place.def
+	$(PYTHON) scripts/check_spares.py --level plb_lane --def $<
 
 lane-early: $(BUILD)/plb_lane/4_global_place.def
 	signoff run signoff/plb_lane.toml --early $<
@@ -134,6 +140,16 @@ top-check: $(BUILD)/plb_top/7_cts.def
 
 clean-lane:
 	rm -rf $(BUILD)/plb_lane
+
+# SPARE CELLS
+# The committed list of each level's spare groups, from its final layout.
+SPARE_LANE_DEF ?= $(BUILD)/plb_lane/10_fill.def
+SPARE_TOP_DEF ?= $(BUILD)/plb_top/11_repair.def
+
+.PHONY: spare-list
+spare-list: $(SPARE_LANE_DEF) $(SPARE_TOP_DEF)
+	$(PYTHON) scripts/spare_groups.py --level plb_lane --def $(SPARE_LANE_DEF) --out runs/spare_groups_plb_lane.txt
+	$(PYTHON) scripts/spare_groups.py --level plb_top --def $(SPARE_TOP_DEF) --out runs/spare_groups_plb_top.txt
 
 include flow/handoff.mk
 include flow/plb_top/plb_top.mk

@@ -1,8 +1,8 @@
 include tools/sim.mk
 
-.PHONY: own-checks four-state four-state-lane four-state-top scan-lane scan-top slvt-lane slvt-top
+.PHONY: own-checks four-state four-state-lane four-state-top scan-lane scan-top slvt-lane slvt-top spare-check
 
-own-checks: four-state four-state-lane four-state-top scan-lane scan-top slvt-lane slvt-top idle-power
+own-checks: four-state four-state-lane four-state-top scan-lane scan-top slvt-lane slvt-top spare-check idle-power
 
 CHECKS := $(BUILD)/own_checks
 
@@ -82,6 +82,13 @@ slvt-lane: $(LANE_FINAL_DEF)
 
 slvt-top: $(TOP_FINAL_DEF)
 	$(PYTHON) scripts/check_slvt.py --level plb_top --def $<
+
+# SPARE CELLS
+# Both levels' spare groups on their final layouts, every spare where global
+# placement left it.
+spare-check: $(SPARE_LANE_DEF) $(SPARE_TOP_DEF)
+	$(PYTHON) scripts/check_spares.py --level plb_lane --def $(SPARE_LANE_DEF) --placed $(BUILD)/plb_lane/4_global_place.def
+	$(PYTHON) scripts/check_spares.py --level plb_top --def $(SPARE_TOP_DEF) --placed $(BUILD)/plb_top/4_global_place.def
 
 # LANDING CHECKS
 .PHONY: check

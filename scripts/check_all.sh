@@ -31,6 +31,16 @@ step top make top-ci
 step four-state make four-state
 step scan-lane make scan-lane
 
+# The spare check must fail on a register 60 um from every spare group.
+spare_case() {
+    local output status
+    output=$(python3 scripts/check_spares.py --level case --groups 2 --def tests/cases/spares/far_register.def)
+    status=$?
+    echo "$output"
+    [ "$status" -eq 1 ] && grep -q "^miss: register far " <<< "$output"
+}
+step spare-case spare_case
+
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
 fi

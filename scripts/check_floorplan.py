@@ -421,7 +421,10 @@ def main():
     for line in open(args.chains):
         index, name = line.split(None, 1)
         listed.setdefault(int(index), []).append(unescape(name.strip()))
-    flops = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")}
+    scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")}
+    # Spare flops (spare_*) have their clock tied low and join no chain.
+    flops = {name for name in scan_flops if not name.startswith("spare_")}
+    print(f"note  {len(scan_flops) - len(flops)} spare flops left out of the chains")
     failures.check(len(chains) == CHAINS.get(args.level), f"{len(chains)} chains set, {CHAINS.get(args.level)} in the targets")
     failures.check(len(listed) == len(chains), f"{len(listed)} chains stitched, {len(chains)} set")
     covered = set()

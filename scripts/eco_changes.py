@@ -15,6 +15,12 @@ def cells(path):
             if not component["master"].startswith(PHYSICAL)}
 
 
+def split_spares(design):
+    """The spare cells (spare_*) apart from the rest."""
+    spares = {name: component for name, component in design.items() if name.startswith("spare_")}
+    return {name: component for name, component in design.items() if name not in spares}, spares
+
+
 def place(component):
     return component["status"], component["x"], component["y"], component["orient"]
 
@@ -33,6 +39,16 @@ def main():
         print(f"eco changes: no cell in {args.base if not base else args.eco}")
         print("ECO CHANGES FAIL")
         return 1
+
+    # SPARES
+    # The ECO neither uses nor moves a spare cell, so the spares stay out of
+    # the counts, and every one must stand as in the base.
+    base, base_spares = split_spares(base)
+    eco, eco_spares = split_spares(eco)
+    disturbed = sorted(name for name in set(base_spares) | set(eco_spares)
+                       if name not in base_spares or name not in eco_spares
+                       or (base_spares[name]["master"], *place(base_spares[name]))
+                       != (eco_spares[name]["master"], *place(eco_spares[name])))
 
     # CHANGES
     # A cell is matched by its name. One that is both resized and moved counts once.
@@ -61,12 +77,14 @@ def main():
     # Removed cells leave a gap that fillers close, and no other cell moves for
     # them, so they are counted but not held to the limit.
     held = len(added) + len(moved) + len(resized)
-    print(f"eco changes: {len(base)} cells in the base layout, {len(eco)} in the ECO layout, fillers, decaps and taps left out")
+    print(f"eco changes: {len(base)} cells in the base layout, {len(eco)} in the ECO layout, fillers, decaps, taps and spares left out")
     print(f"eco changes: {len(added)} added, {len(moved)} moved, {len(resized)} resized, {len(removed)} removed")
     print(f"eco changes: added, moved and resized {held}, at most {args.limit}")
     if unplaced:
         print(f"eco changes: {len(unplaced)} added cells are not placed: {' '.join(unplaced[:8])}")
-    good = held <= args.limit and not unplaced
+    print(f"eco changes: {len(base_spares)} spare cells in the base, {len(disturbed)} of them changed"
+          + (": " + " ".join(disturbed[:8]) if disturbed else ""))
+    good = held <= args.limit and not unplaced and not disturbed
     print("ECO CHANGES PASS" if good else "ECO CHANGES FAIL")
     return 0 if good else 1
 

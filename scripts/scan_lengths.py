@@ -36,7 +36,7 @@ def chain_settings(level):
 
 
 def stitched(build, level, path=None):
-    """Flops of each chain, as stitching listed them."""
+    """Flops of each chain, as stitching listed them. Spare flops (spare_*) are in no chain and no list."""
     counts = {}
     path = path or os.path.join(build, level, "scan_chains.txt")
     for line in open(path):

@@ -117,6 +117,8 @@ module four_state_tb;
       $display("%0.3f ns: ERROR %s", $realtime, message);
   endfunction
 
+  // A spare flop in a netlist never leaves X, since its clock is tied low, but
+  // its output is open and reaches none of these outputs.
   always @(posedge clk) begin
     #(CLK_NS - SAMPLE_NS);
     if (checking) begin

@@ -14,7 +14,8 @@ module scan_lane_tb;
   );
 
   // Functional inputs stay idle and the reset inactive. scan_en selects SI
-  // in every flop and opens every clock gate.
+  // in every flop and opens every clock gate. Spare flops (spare_*) have
+  // their clock tied low, join no chain and are not in the lengths.
   plb_lane dut (
     .clk        (clk),
     .rst_n      (1'b1),

@@ -14,7 +14,8 @@ module scan_top_tb;
   );
 
   // Both clocks shift at the same edges. test_mode takes the resets past
-  // their synchronizers, and both are held inactive.
+  // their synchronizers, and both are held inactive. Spare flops (spare_*),
+  // at both levels, have their clock tied low and are in no chain.
   plb_top dut (
     .clk         (shift_clock),
     .pclk        (shift_clock),
