@@ -3,67 +3,16 @@ import argparse
 import os
 import re
 
-from netlist import Instance, NetlistError, read_liberty, read_verilog, write_verilog
+from metal_patch import FLAVOUR, GROUP, read_resolved, spare_group, tie_net
+from netlist import Instance, NetlistError, netlist_name, read_liberty, read_verilog, write_verilog
 import simulation
-
-# SPARE GROUP
-GROUP = [("nand2", "NAND2x1", 2), ("nor2", "NOR2x1", 2), ("inv", "INVx1", 2), ("buf", "BUFx2", 2),
-         ("ao21", "AO21x1", 1), ("oa21", "OA21x2", 1), ("xor2", "XOR2x1", 1), ("ao22", "AO22x1", 1),
-         ("sdfh", "SDFHx1", 1), ("tielo", "TIELOx1", 1), ("tiehi", "TIEHIx1", 1)]
-FLAVOUR = "_ASAP7_75t_L"
-KINDS = {kind: master + FLAVOUR for kind, master, _ in GROUP}
-
-
-class Patch:
-    def __init__(self, path):
-        self.groups = []
-        self.cells = {}
-        self.moves = []
-        for number, line in enumerate(open(path), 1):
-            words = line.split("#", 1)[0].split()
-            if not words:
-                continue
-            where = f"{path}:{number}"
-            if words[0] == "group" and len(words) == 2:
-                self.groups.append(words[1])
-            elif words[0] == "cell" and len(words) >= 3:
-                spare = words[1]
-                if spare in self.cells:
-                    raise NetlistError(f"{where}: {spare} given twice")
-                pins = {}
-                for word in words[2:]:
-                    pin, equals, net = word.partition("=")
-                    if not equals or not net or pin in pins:
-                        raise NetlistError(f"{where}: unparsed connection {word!r}")
-                    pins[pin] = net
-                self.cells[spare] = (pins, where)
-            elif words[0] == "move" and len(words) == 4:
-                self.moves.append((words[1], words[2], words[3], where))
-            else:
-                raise NetlistError(f"{where}: unparsed line: {line.strip()}")
-        for spare in self.cells:
-            group, kind = self.split(spare)
-            if group not in self.groups:
-                raise NetlistError(f"{self.cells[spare][1]}: {spare} is in no declared group")
-
-    @staticmethod
-    def split(spare):
-        match = re.fullmatch(r"(\w+)/([a-z0-9]+)_(\d+)", spare)
-        if match is None or match.group(2) not in KINDS:
-            raise NetlistError(f"unknown spare {spare}")
-        return match.group(1), match.group(2)
-
-
-def pin_reference(text):
-    """instance.pin, where the instance name may itself hold dots."""
-    instance, dot, pin = text.rpartition(".")
-    if not dot or not instance or not pin:
-        raise NetlistError(f"unparsed pin reference {text!r}")
-    return instance, pin
 
 
 def insert_group(netlist, cells, prefix):
-    low = f"{prefix}_tielo_0_L"
+    """A spare group as the base places it: every input on the TIELO's net, every other output open."""
+    low = tie_net(prefix)
+    if low in netlist.wires:
+        raise NetlistError(f"{low} is already in the netlist")
     netlist.wires[low] = None
     for kind, master, count in GROUP:
         cell = cells[master + FLAVOUR]
@@ -81,51 +30,35 @@ def insert_group(netlist, cells, prefix):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Writes a copy of a netlist rewired by a spare-cell patch.")
+    parser = argparse.ArgumentParser(description="Writes a copy of a netlist rewired by a resolved spare-cell patch.")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--patch", required=True)
-    parser.add_argument("--group", nargs="+", required=True, metavar="LABEL=ID",
-                        help="group label of the patch to the group id of the spare names (regs=g00)")
-    parser.add_argument("--insert-spares", action="store_true",
-                        help="first add each group's spare cells, tied as the base places them")
+    parser.add_argument("--patch", help="resolved patch (find_nets.py --resolve)")
+    parser.add_argument("--insert-spares", nargs="*", default=[], metavar="PREFIX",
+                        help="first add these spare groups (spare_g00), tied as the base places them")
     parser.add_argument("--spares-only", action="store_true", help="add the spares and leave them unwired")
     parser.add_argument("--liberty", nargs="+", default=simulation.KIT_LIBERTY)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
-
-    patch = Patch(arguments.patch)
-    prefixes = {}
-    for item in arguments.group:
-        label, equals, group = item.partition("=")
-        if not equals or not re.fullmatch(r"g\d+", group):
-            raise NetlistError(f"unparsed group {item!r}")
-        prefixes[label] = f"spare_{group}"
-    missing = [label for label in patch.groups if label not in prefixes]
-    if missing:
-        raise NetlistError(f"no group id for {', '.join(missing)}")
+    if not arguments.spares_only and not arguments.patch:
+        raise NetlistError("--patch is needed unless --spares-only")
+    if arguments.spares_only and not arguments.insert_spares:
+        raise NetlistError("--spares-only needs --insert-spares")
 
     netlist = read_verilog(arguments.netlist)
-    cells = read_liberty(arguments.liberty, set(KINDS.values()) | {i.master for i in netlist.instances.values()})
-    if arguments.insert_spares or arguments.spares_only:
-        for label in patch.groups:
-            insert_group(netlist, cells, prefixes[label])
+    masters = {master + FLAVOUR for _, master, _ in GROUP}
+    cells = read_liberty(arguments.liberty, masters | {i.master for i in netlist.instances.values()})
+    for prefix in arguments.insert_spares:
+        if not re.fullmatch(r"spare_g\d+", prefix):
+            raise NetlistError(f"unparsed spare group {prefix!r}")
+        insert_group(netlist, cells, prefix)
     if arguments.spares_only:
         write_verilog(netlist, arguments.out,
                       f"Generated by flow/plb_top_metal/apply_patch.py: {os.path.basename(arguments.netlist)} "
-                      f"with unwired spare groups {' '.join(prefixes[label] for label in patch.groups)}")
-        print(f"apply_patch: {arguments.out}: {len(patch.groups)} spare groups added, no pin moved")
+                      f"with unwired spare groups {' '.join(arguments.insert_spares)}")
+        print(f"apply_patch: {arguments.out}: {len(arguments.insert_spares)} spare groups added, no pin moved")
         return
 
-    def instance_of(spare):
-        group, _ = Patch.split(spare)
-        name = f"{prefixes[group]}_{spare.split('/')[1]}"
-        instance = netlist.instances.get(name)
-        if instance is None:
-            raise NetlistError(f"{spare}: no instance {name}")
-        if instance.master != KINDS[Patch.split(spare)[1]]:
-            raise NetlistError(f"{name} is a {instance.master}, not a {KINDS[Patch.split(spare)[1]]}")
-        return name, instance
-
+    inputs, moves = read_resolved(arguments.patch)
     drivers = set()
     for port in netlist.ports:
         if netlist.directions[port] == "input":
@@ -136,51 +69,78 @@ def main():
         if cell is not None:
             drivers |= {instance.pins[pin] for pin in cell.outputs if isinstance(instance.pins.get(pin), str)}
 
+    def pin_of(name, pin, where):
+        instance = netlist.instances.get(name)
+        if instance is None:
+            raise NetlistError(f"{where}: no instance {name}")
+        cell = cells.get(instance.master)
+        if cell is None or pin not in cell.directions:
+            raise NetlistError(f"{where}: {instance.master} has no pin {pin}")
+        return instance, cell
+
     # SPARE OUTPUTS
     outputs = {}
-    for spare in patch.cells:
-        name, instance = instance_of(spare)
-        cell = cells[instance.master]
-        for pin in cell.outputs:
-            if instance.pins.get(pin) is not None:
-                raise NetlistError(f"{name}.{pin} already drives {instance.pins[pin]}; the spare is in use")
-            net = f"{name}_{pin}"
-            outputs[f"{spare}.{pin}"] = net
-            instance.pins[pin] = net
-            netlist.wires[net] = None
 
-    def resolve(reference):
-        if reference in outputs:
+    def resolve(reference, where):
+        if reference.startswith("spare_") and "." in reference:
+            name, pin = reference.rsplit(".", 1)
+            instance, cell = pin_of(name, pin, where)
+            if pin not in cell.outputs:
+                raise NetlistError(f"{where}: {reference} is no output")
+            if reference not in outputs:
+                if instance.pins.get(pin) is not None:
+                    raise NetlistError(f"{where}: {reference} already drives {instance.pins[pin]}; the spare is in use")
+                outputs[reference] = f"{name}_{pin}"
+                instance.pins[pin] = outputs[reference]
+                netlist.wires[outputs[reference]] = None
             return outputs[reference]
-        if "/" in reference:
-            raise NetlistError(f"{reference}: no such spare output in the patch")
-        if reference not in drivers:
-            raise NetlistError(f"net {reference} has no driver in {arguments.netlist}")
-        return reference
+        net = netlist_name(reference)
+        if net not in drivers:
+            raise NetlistError(f"{where}: net {reference} has no driver in {arguments.netlist}")
+        return net
 
     # SPARE INPUTS
-    ties = {f"{prefix}_tielo_0_L" for prefix in prefixes.values()}
-    for spare, (pins, where) in patch.cells.items():
-        name, instance = instance_of(spare)
-        cell = cells[instance.master]
-        for pin, reference in pins.items():
-            if pin not in cell.inputs:
-                raise NetlistError(f"{where}: {instance.master} has no input {pin}")
-            if instance.pins.get(pin) not in ties:
-                raise NetlistError(f"{where}: {name}.{pin} is on {instance.pins.get(pin)}, not on its group's tie net")
-            instance.pins[pin] = resolve(reference)
-        print(f"  {name} ({instance.master}): " + " ".join(f"{pin}={instance.pins[pin]}" for pin in cell.inputs))
+    # A new flop's clock leaf is the layout's choice by position. Here it is the
+    # leaf of the flop before it in its chain, which carries the same clock.
+    leaves = []
+    used = set()
+    for name, pin, reference, where in inputs:
+        instance, cell = pin_of(name, pin, where)
+        group = spare_group(name)
+        if group is None or pin not in cell.inputs:
+            raise NetlistError(f"{where}: {name}.{pin} is no spare input")
+        if instance.pins.get(pin) != tie_net(group):
+            raise NetlistError(f"{where}: {name}.{pin} is on {instance.pins.get(pin)}, not on {tie_net(group)}")
+        if re.fullmatch(r"@leaf:\w+", reference):
+            leaves.append((instance, pin, reference, where))
+            continue
+        instance.pins[pin] = resolve(reference, where)
+        used.add(name)
+    for instance, pin, reference, where in leaves:
+        previous = None
+        for other in netlist.instances.values():
+            if instance.pins.get("SI") in (other.pins.get("QN"), other.pins.get("Q")) and other is not instance:
+                previous = other
+        if previous is None or previous.pins.get("CLK") is None:
+            raise NetlistError(f"{where}: {instance.name}.{pin} takes {reference}, and no flop drives its SI")
+        instance.pins[pin] = previous.pins["CLK"]
+        used.add(instance.name)
+        print(f"  {instance.name}.{pin}: {reference} taken as {previous.pins['CLK']}, the leaf of {previous.name}")
+    for name in sorted(used):
+        instance = netlist.instances[name]
+        print(f"  {name} ({instance.master}): " +
+              " ".join(f"{pin}={instance.pins[pin]}" for pin in cells[instance.master].inputs))
 
     # MOVED PINS
-    for pin_text, old, new, where in patch.moves:
-        name, pin = pin_reference(pin_text)
-        instance = netlist.instances.get(name)
-        if instance is None or pin not in instance.pins:
-            raise NetlistError(f"{where}: no pin {pin_text}")
-        if instance.pins[pin] != old:
-            raise NetlistError(f"{where}: {pin_text} is on {instance.pins[pin]}, not on {old}")
-        instance.pins[pin] = resolve(new)
-        print(f"  {pin_text}: {old} -> {instance.pins[pin]}")
+    for name, pin, old, new, where in moves:
+        name = netlist_name(name)
+        instance, cell = pin_of(name, pin, where)
+        if pin not in cell.inputs:
+            raise NetlistError(f"{where}: {name}.{pin} is no input")
+        if instance.pins[pin] != netlist_name(old):
+            raise NetlistError(f"{where}: {name}.{pin} is on {instance.pins[pin]}, not on {old}")
+        instance.pins[pin] = resolve(new, where)
+        print(f"  {name}.{pin}: {instance.pins[pin]} instead of {netlist_name(old)}")
 
     loaded = set()
     for instance in netlist.instances.values():
@@ -189,19 +149,22 @@ def main():
             if cell is None or pin not in cell.outputs:
                 loaded |= set(net) if isinstance(net, list) else {net}
     unused = [reference for reference, net in outputs.items() if net not in loaded]
+    for name in used:
+        unused += [f"{name}.{pin}" for pin in cells[netlist.instances[name].master].outputs
+                   if f"{name}.{pin}" not in outputs]
     if unused:
-        raise NetlistError(f"spare outputs that drive nothing: {', '.join(unused)}")
+        raise NetlistError(f"spare outputs that drive nothing: {', '.join(sorted(unused))}")
 
     write_verilog(netlist, arguments.out,
                   f"Generated by flow/plb_top_metal/apply_patch.py: {os.path.basename(arguments.netlist)} "
                   f"rewired by {os.path.basename(arguments.patch)}")
     kinds = {}
-    for spare in patch.cells:
-        kind = Patch.split(spare)[1]
+    for name in used:
+        kind = name.split("_")[2]
         kinds[kind] = kinds.get(kind, 0) + 1
-    print(f"apply_patch: {arguments.out}: {len(patch.cells)} spare cells "
-          f"({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}) in {len(patch.groups)} "
-          f"group(s), {len(patch.moves)} pins moved")
+    print(f"apply_patch: {arguments.out}: {len(used)} spare cells "
+          f"({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}), {len(inputs)} spare inputs, "
+          f"{len(moves)} pins moved")
 
 
 if __name__ == "__main__":

@@ -195,6 +195,10 @@ def main():
         if pins.get("QN") is not None:
             scan_moves = [(pins["QN"], pins["SI"])]
 
+        # The new register's scan input is judged at the endpoint that its QN
+        # now drives, and a reference with spares has its pins on the tie net.
+        checked_pins |= {f"{instance}.{pin}" for pin in ("CLK", "SE", "SI")}
+
     # EVERY OTHER ENDPOINT
     equal = 0
     for point, reference_net in sorted(reference_points.items()):

@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 from collections import defaultdict
 
+from metal_patch import Patch
 from netlist import NetlistError
 import register_file
+import resolve
 import simulation
+from structure import describe, endpoints, reached_endpoints, support, trace_sinks
 
 # TARGETS
 # Each target is a signal of the register file's RTL; the flop named beside it
@@ -52,106 +56,9 @@ TARGETS = [
 SELF_CHECKS = [(f"prdata_d[{index}]", f"u_regs.prdata[{index}]") for index in range(32)]
 
 
-def describe(design, net):
-    driver = design.driver[net]
-    if driver[0] == "port":
-        return "port"
-    if driver[0] == "black box":
-        return f"black box {driver[1][0]}.{driver[1][1]}"
-    instance = design.netlist.instances[driver[0]]
-    return f"{instance.master}.{driver[1]} of {driver[0]}"
-
-
-def endpoints(design):
-    """Endpoint names by net."""
-    ends = defaultdict(list)
-    for point, net in simulation.endpoints(design).items():
-        ends[net].append(point)
-    return ends
-
-
-def gate_loads(design, net):
-    """Gate output nets that a net feeds directly."""
-    result = []
-    for instance, pin in design.loads.get(net, []):
-        if instance == "port" or design.cell(instance).state:
-            continue
-        for output in design.cell(instance).outputs:
-            wire = design.netlist.instances[instance].pins.get(output)
-            if wire is not None:
-                result.append(wire)
-    return result
-
-
-def reached_endpoints(design, net, ends, memo):
-    """Endpoints in the fan-out of a net."""
-    stack = [(net, False)]
-    while stack:
-        top, expanded = stack.pop()
-        if top in memo:
-            continue
-        loads = gate_loads(design, top)
-        if expanded:
-            memo[top] = set(ends.get(top, [])).union(*[memo[wire] for wire in loads])
-            continue
-        stack.append((top, True))
-        stack.extend((wire, False) for wire in loads if wire not in memo)
-    return memo[net]
-
-
-def repeater(design, instance):
-    """+1 for a buffer, -1 for an inverter, 0 for any other cell."""
-    cell = design.cell(instance)
-    if cell.state or len(cell.outputs) != 1:
-        return 0
-    gate = design.gates.get((cell.name, cell.outputs[0]))
-    if gate is None:
-        return 0
-    if gate.tree[0] == "var":
-        return 1
-    if gate.tree[0] == "not" and gate.tree[1][0] == "var":
-        return -1
-    return 0
-
-
-def trace_sinks(design, net, polarity):
-    """Load pins behind buffers and inverters: (instance, pin, master, polarity, net)."""
-    sinks = []
-    stack = [(net, polarity)]
-    seen = set()
-    while stack:
-        wire, sign = stack.pop()
-        if wire in seen:
-            continue
-        seen.add(wire)
-        for instance, pin in design.loads.get(wire, []):
-            if instance == "port":
-                sinks.append(("port", pin, "-", sign, wire))
-                continue
-            kind = repeater(design, instance)
-            if kind:
-                output = design.cell(instance).outputs[0]
-                stack.append((design.netlist.instances[instance].pins[output], sign * kind))
-            else:
-                sinks.append((instance, pin, design.netlist.instances[instance].master, sign, wire))
-        for instance, pin in design.black_box_pins.get(wire, []):
-            sinks.append((instance, pin, design.netlist.instances[instance].master, sign, wire))
-    return sinks
-
-
-def support(design, net, register_of):
-    """Register and port words in the fan-in of a net."""
-    words = set()
-    for wire in design.fan_in([net]):
-        if design.is_gate(wire):
-            continue
-        name = register_of.get(wire, wire)
-        words.add(re.sub(r"\[\d+\]$", "", name))
-    return sorted(words)
-
-
 def main():
-    parser = argparse.ArgumentParser(description="Finds the nets of a netlist that carry given register-file functions.")
+    parser = argparse.ArgumentParser(description="Finds the nets of a netlist that carry given register-file functions, "
+                                                 "or resolves a patch written in those functions.")
     simulation.add_arguments(parser)
     parser.add_argument("--targets", nargs="*", help="target names (all when left out)")
     parser.add_argument("--sinks", nargs="*", default=["u_regs.box_z[15]", "u_regs.rlist[15]"],
@@ -159,7 +66,29 @@ def main():
     parser.add_argument("--cone", nargs="*", default=["u_regs.pslverr", "u_regs.write_ok"],
                         help="flops whose D cone a sink may feed alone")
     parser.add_argument("--show", type=int, default=0, help="nets listed for each target (0 for all)")
+    parser.add_argument("--patch", help="patch by function to resolve (with --resolve)")
+    parser.add_argument("--resolve", metavar="FILE", help="the patch with the netlist's names, for the layout")
+    parser.add_argument("--chains", help="scan chain list: a line per flop, chain and database name, in order")
+    parser.add_argument("--group", nargs="*", default=[], metavar="LABEL=PREFIX",
+                        help="spare group of each patch label (regs=spare_g00)")
     arguments = parser.parse_args()
+
+    patch = None
+    prefixes = {}
+    if bool(arguments.patch) != bool(arguments.resolve):
+        simulation.fail("--patch and --resolve go together")
+    if arguments.patch:
+        if os.path.exists(arguments.resolve):
+            os.remove(arguments.resolve)
+        patch = Patch(arguments.patch)
+        for item in arguments.group:
+            label, equals, prefix = item.partition("=")
+            if not equals or not re.fullmatch(r"spare_g\d+", prefix):
+                simulation.fail(f"unparsed group {item!r}")
+            prefixes[label] = prefix
+        missing = [label for label in patch.groups if label not in prefixes]
+        if missing:
+            simulation.fail(f"no spare group given for {', '.join(missing)} (--group LABEL=spare_gNN)")
 
     names = [name for name, _ in TARGETS]
     wanted = arguments.targets or names
@@ -197,6 +126,21 @@ def main():
           f"functions agree with the model, {failures} differ")
     if failures:
         simulation.fail("the model disagrees with the netlist")
+
+    # PATCH
+    if patch:
+        chains = resolve.read_chains(arguments.chains) if arguments.chains else None
+        resolver = resolve.Resolver(design, values, signals, mask, prefixes, chains)
+        lines = resolve.resolve(resolver, patch)
+        header = (f"# Generated by flow/plb_top_metal/find_nets.py from {arguments.netlist} "
+                  f"and {arguments.patch}")
+        with open(arguments.resolve + ".part", "w") as handle:
+            handle.write("\n".join([header] + lines) + "\n")
+        os.replace(arguments.resolve + ".part", arguments.resolve)
+        inputs = sum(1 for line in lines if line.startswith("input "))
+        moves = sum(1 for line in lines if line.startswith("move "))
+        print(f"\nfind_nets: {arguments.resolve}: {len(patch.cells)} spares, {inputs} spare inputs, {moves} pins moved")
+        return
 
     # TARGETS
     found = 0

@@ -247,6 +247,7 @@ class Netlist:
         self.wires = {}
         self.instances = {}
         self.order = []
+        self.escaped = set()
 
 
 def read_verilog(path):
@@ -289,6 +290,8 @@ def read_verilog(path):
         if kind not in ("name", "escaped"):
             raise NetlistError(f"{where(index)}: expected a name, found {value!r}")
         index += 1
+        if kind == "escaped":
+            netlist.escaped.add(value)
         return value
 
     def bit_range():
@@ -400,6 +403,18 @@ def read_verilog(path):
     if missing:
         raise NetlistError(f"{path}: ports without direction: {', '.join(missing[:5])}")
     return netlist
+
+
+def database_name(netlist, name):
+    """A name as the layout database writes it: brackets of an escaped Verilog name take a backslash."""
+    if name in netlist.escaped:
+        return re.sub(r"([\[\]])", r"\\\1", name)
+    return name
+
+
+def netlist_name(name):
+    """The inverse of database_name."""
+    return re.sub(r"\\(.)", r"\1", name)
 
 
 def escape(name):
