@@ -27,14 +27,34 @@ include tools/metal.mk
 # M1 REWIRE
 # The patch names its nets by what they carry; they are found by function in
 # the routed ECO's netlist, and the patch with those names is what the layout
-# applies.
+# applies. The new flop follows the last flop of chain 8 in the ECO's chain
+# list, and the spares are those of the group at the register file.
+METAL_SCRIPTS := $(wildcard flow/plb_top_metal/*.py)
+
 $(METAL_DB)/patch.sha: FORCE | $(METAL_START).v
-	$(call stamp,$(METAL_START).v $(METAL_PATCH_SOURCE) flow/plb_top_metal/find_nets.py)
+	$(call stamp,$(METAL_START).v $(ECO_DB)/scan_chains.txt $(METAL_PATCH_SOURCE) $(METAL_SCRIPTS))
 
 $(METAL_PATCH): $(METAL_DB)/patch.sha
 	@mkdir -p $(@D) $(METAL_DB)/logs
-	$(PYTHON) flow/plb_top_metal/find_nets.py --netlist $(METAL_START).v --patch $(METAL_PATCH_SOURCE) --resolve $@ \
+	$(PYTHON) flow/plb_top_metal/find_nets.py --netlist $(METAL_START).v --patch $(METAL_PATCH_SOURCE) \
+	  --chains $(ECO_DB)/scan_chains.txt --group regs=spare_g00 --resolve $@ \
 	  > $(METAL_DB)/logs/find_nets.log 2>&1 || (tail -20 $(METAL_DB)/logs/find_nets.log; rm -f $@; exit 1)
+	@grep -h "^find_nets:" $(METAL_DB)/logs/find_nets.log
+
+# PATCH CHECK
+# The resolved patch applied to a copy of the ECO's netlist, and every D pin
+# that it changes compared with the metal revision's register file by
+# simulation and by a miter, every other endpoint with the ECO's.
+.PHONY: metal-patch-check
+metal-patch-check: $(METAL_PATCH)
+	$(PYTHON) flow/plb_top_metal/apply_patch.py --netlist $(METAL_START).v --patch $(METAL_PATCH) \
+	  --out $(METAL_DB)/patch/patched.v > $(METAL_DB)/logs/apply_patch.log 2>&1 \
+	  || (tail -20 $(METAL_DB)/logs/apply_patch.log; exit 1)
+	@grep -h "^apply_patch:" $(METAL_DB)/logs/apply_patch.log
+	$(PYTHON) flow/plb_top_metal/check_patch.py --netlist $(METAL_DB)/patch/patched.v --reference $(METAL_START).v \
+	  --formal $(METAL_DB)/patch/formal > $(METAL_DB)/logs/check_patch.log 2>&1; status=$$?; \
+	grep -h "agree\|differ\|carries\|takes\|endpoints\|quivalent\|problem\|error\|check_patch:" $(METAL_DB)/logs/check_patch.log; \
+	[ $$status -eq 0 ] && grep -q "^check_patch: PASS" $(METAL_DB)/logs/check_patch.log
 
 $(METAL_DB)/m1_rewire.sha: $(METAL_DB)/patch.sha FORCE | $(METAL_PATCH)
 	$(call stamp,$(METAL_PATCH) $(METAL_START).odb $(ECO_DB)/scan_chains.txt flow/plb_top_metal/rewire.tcl $(METAL_FLOW))
