@@ -20,6 +20,18 @@ step() {
     fi
 }
 
+# A check of a bad input passes when the command exits 1 and prints the line
+# that names the fault.
+expect_failure() {
+    local line=$1
+    shift
+    local output
+    output=$("$@" 2>&1)
+    local status=$?
+    echo "$output" | tail -3
+    [ "$status" -eq 1 ] && grep -qF -- "$line" <<< "$output"
+}
+
 step lock signoff lock
 step function signoff run signoff/plb_top.toml --only ${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 8 --out build/ci/function
 # The ECO revision's sources are the base's with eco/*.patch applied, and its
@@ -30,6 +42,11 @@ step lane make lane-ci
 step top make top-ci
 step four-state make four-state
 step scan-lane make scan-lane
+# The metal revision's net finder must stop on a cell that it has no function
+# for, before it resolves the patch.
+step metal-finder-bad expect_failure "error: cells without a Liberty function: AND2x9_ASAP7_75t_R" \
+    python3 flow/plb_top_metal/find_nets.py --netlist tests/cases/metal/unknown_cell.v \
+    --patch flow/plb_top_metal/patch.txt --group regs=spare_g00 --resolve build/ci/metal_finder_bad.txt
 
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
