@@ -47,7 +47,9 @@ def formal(design, flops, aliases, folder, reference):
     register_of = {}
     for register, outputs in flops.items():
         for instance, pin, inverted in outputs:
-            register_of[design.netlist.instances[instance].pins[pin]] = (aliases.get(register, register), inverted)
+            net = design.netlist.instances[instance].pins.get(pin)
+            if net is not None:
+                register_of[net] = (aliases.get(register, register), inverted)
     instance_register = {alias: register for register, alias in aliases.items()}
     outputs = {port: simulation.d_net(design, instance_register.get(register, register))
                for port, register in REFERENCE_OUTPUTS}

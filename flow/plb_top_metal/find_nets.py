@@ -186,7 +186,9 @@ def main():
                 else:
                     reach = set()
                     for output in design.cell(sink).outputs:
-                        output_net = design.netlist.instances[sink].pins[output]
+                        output_net = design.netlist.instances[sink].pins.get(output)
+                        if output_net is None:
+                            continue
                         reach |= reached_endpoints(design, output_net, ends, memo)
                         words = support(design, output_net, register_of)
                 alone = "only the D cone of " + " and ".join(arguments.cone) if reach and reach <= cone else \

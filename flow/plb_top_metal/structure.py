@@ -81,9 +81,9 @@ def trace_sinks(design, net, polarity):
                 sinks.append(("port", pin, "-", sign, wire))
                 continue
             kind = repeater(design, instance)
-            if kind:
-                output = design.cell(instance).outputs[0]
-                stack.append((design.netlist.instances[instance].pins[output], sign * kind))
+            output = design.netlist.instances[instance].pins.get(design.cell(instance).outputs[0]) if kind else None
+            if output is not None:
+                stack.append((output, sign * kind))
             else:
                 sinks.append((instance, pin, design.netlist.instances[instance].master, sign, wire))
         for instance, pin in design.black_box_pins.get(wire, []):
