@@ -58,7 +58,7 @@ METAL_CHECK_VARS = ECO_DB=$(METAL_DB) ECO_FINAL_STAGE=m2_route ECO_SOURCE=$(META
   ECO_SIGNOFF_OUT=$(BUILD)/signoff/plb_top_metal ECO_FLAT=$(BUILD)/flat_timing_metal
 
 .PHONY: metal-own-checks metal-changes
-metal-own-checks: metal-changes
+metal-own-checks: metal-changes metal-patch-check
 	$(MAKE) --no-print-directory -k eco-four-state eco-four-state-top eco-scan eco-slvt eco-floorplan \
 	  eco-flat-timing eco-idle-power $(METAL_CHECK_VARS)
 
