@@ -107,7 +107,10 @@ set spare_anchors {u_regs.*}      ;# instance patterns whose registers get a gro
 # REPAIR
 set setup_margin 10
 # The list loop keeps the ECO's 60 ps on top of the SDC's 30 ps of setup
-# uncertainty, at S and at the bounds macros that the advance addresses.
+# uncertainty, at S and at the bounds macros that the advance addresses, and
+# so does the ring release register, which the ECO loads with 4 + D less the
+# survivor count. Without it the ECO on base 1.3 ended 50.5 ps short there,
+# with its register clocked 60 ps before the box test's.
 # The loader's ready register takes ld_tvalid after the port's 450 ps and the
 # core's START, whose register lies mid-die: on base 1.3's netlist placement
 # left the gate that joins them there, and repair ended 104 ps short. It keeps
@@ -115,6 +118,7 @@ set setup_margin 10
 set capture_margins {
   {u_dispatcher.ring_slots*/CLK u_dispatcher.u_bounds_*.u_macro/clk} 90
   {u_loader.ld_tready_q*/CLK} 80
+  {u_dispatcher.ring_release_q*/CLK} 90
 }
 set slvt_share_max 32.0           ;# percent of the cells
 set tie_separation 5.0
