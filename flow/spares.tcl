@@ -121,9 +121,10 @@ proc spare_reached {centre registers reach} {
   return $found
 }
 
-# New group centres among the registers, beside the given ones: a greedy
-# cover, each centre at the candidate that reaches the most registers not yet
-# reached, then at the register farthest from every centre until the count.
+# New group centres among the registers, beside the given ones: those of a
+# greedy cover, each at the candidate that reaches the most registers not yet
+# reached, and those at the register farthest from every centre until the
+# count.
 # Candidates are the registers nearest the middle of each bin of a grid,
 # which keeps the cover quick on some ten thousand registers.
 proc spare_centres {registers given count reach bin} {
@@ -198,13 +199,14 @@ proc spare_centres {registers given count reach bin} {
   set distances [lmap register $registers {
     tcl::mathfunc::min {*}[lmap centre $all { spare_distance $centre $register }]
   }]
+  set farthest {}
   while {[llength $all] < $count} {
     set centre [lindex $registers [lsearch -exact $distances [tcl::mathfunc::max {*}$distances]]]
-    lappend centres $centre
+    lappend farthest $centre
     lappend all $centre
     set distances [lmap register $registers nearest $distances { expr {min($nearest, [spare_distance $centre $register])} }]
   }
-  return $centres
+  return [list $centres $farthest]
 }
 
 proc place_spares {count radius anchors halo} {
@@ -257,7 +259,9 @@ proc place_spares {count radius anchors halo} {
     }
     lappend centres [spare_nearest $matched {*}[spare_centroid $matched]]
   }
-  lappend centres {*}[spare_centres $registers $centres $count $reach [expr {10 * $scale}]]
+  lassign [spare_centres $registers $centres $count $reach [expr {10 * $scale}]] cover far_centres
+  puts "spares: [llength $centres] groups at anchors, [llength $cover] for the cover, [llength $far_centres] at the farthest registers"
+  lappend centres {*}$cover {*}$far_centres
 
   # GROUPS
   # Every input, clock and scan pins included, is tied low by the group's own
@@ -320,7 +324,7 @@ proc place_spares {count radius anchors halo} {
       if {$round == 3} {
         error "spares: [llength $missed] registers out of reach after $round rounds of added groups"
       }
-      set centres [spare_centres $missed {} 0 $reach [expr {10 * $scale}]]
+      set centres [lindex [spare_centres $missed {} 0 $reach [expr {10 * $scale}]] 0]
       puts "spares: legalization left [llength $missed] registers out of reach, [llength $centres] groups added"
     }
   }
