@@ -1380,6 +1380,92 @@ were fixed at RTL freeze (see *RTL freeze*).
   straps over the lanes joining their M6 supply pins. Of the 3% static IR budget
   the lane takes 1.0% and the top 2.0%.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a later fix can be made in
+the metal layers alone. Every group holds the same 15 cells, all LVT like the
+flops, in sizes that the flow allows (no ``xp`` or ``x1p`` cell):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``BUFx2``
+     - 2 each
+     - gates, inversion, a buffer or a delay
+   * - ``AO21x1``, ``OA21x2``, ``XOR2x1``
+     - 1 each
+     - complex gates and a comparison
+   * - ``AO22x1``
+     - 1
+     - with an inverter a 2:1 multiplexer, which the kit does not have
+   * - ``SDFHx1``
+     - 1
+     - a register
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the group's tie low, and a spare constant one
+
+Every spare input, the flop's ``CLK``, ``D``, ``SI`` and ``SE`` included, is
+tied low by the group's ``TIELOx1``, and every output is left open. The spare
+flop's clock is tied rather than joined to a leaf, so that it adds no sink to
+the tree and no flop to a chain, and the tree, the chains and hold repair stay
+as they are without spares. A fix that uses the flop connects it to the
+nearest leaf net of its clock and stitches it into that clock's chain, and its
+sign-off configuration names that one new sink. Spares are named
+``spare_gNN_<kind>_<index>`` (``spare_g07_nand2_0``). The scan steps skip the
+prefix, and the report of each layout stage exempts the ``check_setup``
+findings on spare pins by name, since the tied clock is listed as an
+unclocked register.
+
+On the final layout every register must lie within 50 um of the centre of a
+spare group (Manhattan, from the register's centre). The flow places the
+groups to reach every register within 40 um at its global-placement place,
+which leaves 10 um for legalization and later moves. Clock gates and spares
+do not count as registers. The groups are made at the end of global
+placement, after the timing-driven pass, so that CI's early sign-off and its
+equivalence run see them:
+
+- At the top, one group is placed at the register file (the centroid of the
+  ``u_regs`` registers, on ``pclk``), because a fix of its status bits needs a
+  spare flop there.
+- A greedy cover then adds the group that reaches the most registers not yet
+  reached, until every register is reached.
+- Groups go at the register farthest from every group until the level's count
+  is met: at least 11 at the lane and 30 at the top, about 1% of the placed
+  cells.
+- A register that global placement leaves over a lane or macro counts at the
+  edge of the halo, where legalization will take it.
+
+Each group starts as a block of four rows at its centre, and one legalization
+of every cell gives the spares their places. Where it took a group so far that
+registers fell out of reach, groups are added for them. The spares are then
+FIRM and ``dont_touch`` with their nets, and every other cell goes back to its
+global-placement place, so the later stages start from the placement they
+would have without spares. The spares' supply pins are joined with the rest.
+
+Legalization, repair, the clock tree, routing, fill, the top's last repair and
+every ECO stage then leave the spares as they are: FIRM cells are fixed for the
+legalizer, and ``dont_touch`` keeps timing repair, hold repair and the tie
+repair off the cells and their tie nets. The top's last repair and each ECO
+stage compare the spares before and after and stop on any change. The ECO
+neither uses nor counts them: its connection dumps leave them out, its dead
+logic sweep skips them, and its cell count takes them apart and fails if one
+changed. The spare flops are in no chain, so the scan lengths and the chain
+rules leave them out, and their open outputs reach no control output of the
+four-state run.
+
+``scripts/check_spares.py`` holds a placed level to these rules: the 50 um
+reach, the group's cells, every input on the group's tie net and every output
+open, and every spare fixed. CI runs it on the lane's global placement, and
+on a case with a register 60 um from every group, where it must fail. ``make
+spare-check`` runs it on both levels' final layouts, with every spare at its
+place of global placement, and ``make spare-list`` writes the groups to
+``runs/spare_groups_plb_lane.txt`` and ``runs/spare_groups_plb_top.txt``.
+
 ECO revision
 ------------
 

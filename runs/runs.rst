@@ -384,3 +384,43 @@ Runs
      - 0 beyond stock
      - top 50.1%, ECO 50.0%, lane 52.0%; top 45,097 placed cells; ECO 156 cells added
      - *Release 1.2*
+   * - spare cells, lane: 11 groups of 15
+     - lane
+     - GDS and views; sign-off timing, logic and placement groups
+     - +31.1 (sign-off +36.0)
+     - 0
+     - +7.8 (FF; sign-off +7.8)
+     - 0 router violations
+     - not run
+     - lane 52.2%, 16,534 placed cells (165 spares)
+     - *Spare cells in both levels*
+   * - spare cells, top: 33 groups, on the lane with spares
+     - top
+     - last repair stage
+     - +20.6 (loop +103.0)
+     - 0
+     - +4.7 (FF)
+     - 0 router violations
+     - not run
+     - top 50.5%, 47,493 placed cells (495 spares), over 47,000
+     - *Spare cells in both levels*
+   * - top without its spares on the lane with spares (A); top with spares on release 1.2's lane (B)
+     - top
+     - last repair stage
+     - A +18.1, B +40.7 (loop A +85.8, B +132.4)
+     - 0
+     - A +5.1, B +5.2 (FF)
+     - 0 router violations
+     - not run
+     - A 47,148, B 45,340 placed cells (510 spares)
+     - *Spare cells in both levels*
+   * - functional ECO on the top with spares; on B's top; on B's top without spares (C)
+     - top (ECO revision)
+     - fill
+     - −127.2; −20.4; −20.3
+     - −418.4; −27.4; −27.3
+     - +4.6; +5.1; +5.2 (FF)
+     - 0; 11; 9 router violations
+     - not run
+     - 84, 137 and 138 cells added, 0 moved, no spare changed
+     - *Spare cells in both levels*
