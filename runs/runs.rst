@@ -414,13 +414,23 @@ Runs
      - not run
      - A 47,148, B 45,340 placed cells (510 spares)
      - *Spare cells in both levels*
-   * - functional ECO on the top with spares; on B's top; on B's top without spares (C)
+   * - spare cells, top on the branch merged with 79798e8: 32 groups
+     - top
+     - last repair stage
+     - +24.5 (loop +102.5)
+     - 0
+     - +5.2 (FF)
+     - 0 router violations
+     - not run
+     - 44,509 placed cells (480 spares)
+     - *Spare cells in both levels*
+   * - functional ECO on the top with spares; on B's top; on B's top without spares (C); on the merged top
      - top (ECO revision)
      - fill
-     - −127.2; −20.4; −20.3
-     - −418.4; −27.4; −27.3
-     - +4.6; +5.1; +5.2 (FF)
-     - 0; 11; 9 router violations
+     - −127.2; −20.4; −20.3; −50.5
+     - −418.4; −27.4; −27.3; −126.1
+     - +4.6; +5.1; +5.2; +4.1 (FF)
+     - 0; 11; 9; 0 router violations
      - not run
-     - 84, 137 and 138 cells added, 0 moved, no spare changed
+     - 84, 137, 138 and 106 cells added, 0 moved, no spare changed
      - *Spare cells in both levels*

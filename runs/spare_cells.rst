@@ -4,7 +4,7 @@ Spare cells in both levels
 Release 1.3 puts groups of spare cells into the lane and the top (design plan,
 section *Spare cells*). This record gives what the first build with spares
 showed at each level, against the same stages built without them, and what is
-still open: the top's cell budget and the ECO's setup slack.
+still open: the ECO's setup slack on a new base.
 
 Both builds ran in folders of their own, with four threads, through the lane's
 fill, views and GDS and the top's last repair stage. The build without spares
@@ -141,6 +141,14 @@ reports::
      - +5.2 ps
      - +132.4 ps
      - 45,340
+   * - merged with ``79798e8``
+     - 32 groups
+     - with spares
+     - not run
+     - +24.5 ps
+     - +5.2 ps
+     - +102.5 ps
+     - 44,509
 
 The top with spares places 47,493 cells, over the 47,000 that the plan allows
 it. Two more builds separate the two changes that the top sees: run A is the
@@ -153,8 +161,16 @@ short of it, and layout ends with 4,235 timing-repair buffers against
 2,511. Run A, without spares at the top, shows the same growth. With
 the release's lane views, the top's own 34 groups keep it at 45,340 cells
 (run B). The growth therefore follows the lane's views and not the top's
-spares, and any change of the lane's layout can bring it. It is not mended
-here.
+spares, and any change of the lane's layout can bring it.
+
+Commit ``79798e8`` gives ``u_loader.ld_tready_q`` 50 ps more setup margin in
+placement and repair. With the branch merged onto it, the top with spares
+places 44,509 cells (480 spares in 32 groups, 2,262 timing-repair buffers),
+within its 47,000, and the farthest register lies 35.2 um from a group after
+the last repair. The committed group lists come from that build:
+``runs/spare_groups_plb_lane.txt`` from the lane's fill stage, which equals
+the branch's own, and ``runs/spare_groups_plb_top.txt`` from the top's last
+repair stage.
 
 ECO on the top with spares
 --------------------------
@@ -175,8 +191,9 @@ kept +27.3 ps in the flow's report on its base. In
 run C the ECO ran on run B's base with its spares taken out of the database.
 It placed the same 71 new cells, repair ended at the same −31.1 ps, and the
 routed ECO missed by −20.3 ps. The spares therefore cost the ECO nothing; its
-miss comes from the base top that the spares' build gave, and the ECO must be
-closed again on the release 1.3 base.
+miss comes from the base top that the spares' build gave. On the branch
+merged with ``79798e8`` the ECO added 106 cells and missed by −50.5 ps, so it
+must be closed again on the release 1.3 base.
 
 Not run
 -------
