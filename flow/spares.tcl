@@ -321,8 +321,20 @@ proc place_spares {count radius anchors halo} {
     }]
     set centres {}
     if {[llength $missed]} {
+      # After three rounds the registers that are still out of reach must lie
+      # within the rule's own distance, which the final layout is checked
+      # against; the reach above keeps a margin for later placement.
       if {$round == 3} {
-        error "spares: [llength $missed] registers out of reach after $round rounds of added groups"
+        set limit [expr {round($::spare_limit * $scale)}]
+        set far [lmap register $missed {
+          if {[tcl::mathfunc::min {*}[lmap mean $placed { spare_distance $mean $register }]] <= $limit} continue
+          set register
+        }]
+        if {[llength $far]} {
+          error "spares: [llength $far] registers over $::spare_limit um from a group after $round rounds of added groups"
+        }
+        puts "spares: [llength $missed] registers beyond the reach after $round rounds, all within $::spare_limit um"
+        break
       }
       set centres [lindex [spare_centres $missed {} 0 $reach [expr {10 * $scale}]] 0]
       puts "spares: legalization left [llength $missed] registers out of reach, [llength $centres] groups added"

@@ -58,6 +58,7 @@ set clock_min_layer M4
 # Groups of spare cells for fixes in metal alone (design plan, section Spare cells)
 set spare_groups 11               ;# at least, about 1% of the placed cells
 set spare_radius 40.0             ;# um from every register to a group centre, Manhattan
+set spare_limit 50.0              ;# um, the rule that the final layout is checked against
 set spare_anchors {}              ;# instance patterns whose registers get a group at their centroid
 
 # REPAIR

@@ -102,6 +102,7 @@ set clock_min_layer M4
 # status bits needs a spare flop on pclk there.
 set spare_groups 30               ;# at least, about 1% of the placed cells
 set spare_radius 40.0             ;# um from every register to a group centre, Manhattan
+set spare_limit 50.0              ;# um, the rule that the final layout is checked against
 set spare_anchors {u_regs.*}      ;# instance patterns whose registers get a group at their centroid
 
 # REPAIR
