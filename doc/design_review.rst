@@ -215,3 +215,45 @@ with the ECO cases, and its directed checks are named below.
      - minor
      - DROPPED is set at the done event of every build that dropped a result, kept through later builds and cleared only by a write to ``STATUS`` with bit 5 set or by ``presetn``. A set wins over a clear in the same cycle. The RTL and model patches, the cell budget and the ECO cases follow.
      - ECO bench runs ``apb`` (set, sticky across builds and START, cleared by software, clear two edges before to two after the set), ``reset_apb`` (``presetn``), ``reset_core`` (``rst_n`` alone), ``reset_both``
+
+Release 1.3 plan
+----------------
+
+The plan for release 1.3 (spare cells in both levels and a metal revision of
+the ECO top) was read in the same way, against the requirements, the plan and
+the released design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - On base 1.2 the ECO's incremental route moved 588 nets, 17 of them clock nets, and base paths lost up to 6 ps of hold at FF, which the ECO mended with added hold cells. A metal revision can add no cell, so hold could read about -3 ps.
+     - serious
+     - The metal revision's route stage has no hold-cell step. Every path through a net whose wires changed is timed at SS and FF on the extracted wires, and a miss would be mended with a spare buffer rewired as delay.
+     - metal revision's sign-off (``frozen`` with ``base_layers``, ``nets_rerouted`` recorded, ``slack``) and its moved-net report (``build/plb_top_metal/reports/m2_route.moved.txt``)
+   * - S2
+     - A spare SDFH with its clock tied is an unclocked register to ``check_setup``, which stops the flow's stage report, and the scan steps collect every SDFH by its clock and stop on clock ''.
+     - serious
+     - Spare flops have their clock tied low and the name prefix ``spare_``. The scan stitching and the clock-aware scan order skip that prefix, and the stage report exempts ``check_setup`` findings on ``spare_`` pins by name and still stops on any other. The choice was tried on the lane first.
+     - CI's lane run (``make lane-ci``: equivalence, chain rules, spare check and the early sign-off on the placed lane with spares); both levels' sign-off
+   * - S3
+     - The ECO's DROPPED flop made chain 8 312 flops. The metal revision's new register makes it 313, and a shift test of 312 stages would see a short, inverted chain.
+     - minor
+     - Every chain's length is taken from the stitching list. The metal revision's rewiring stage writes its own list, with the new flop after the one whose scan output it takes.
+     - metal revision's scan-shift check (``make metal-own-checks``, chain 8 of 313 flops)
+   * - S4
+     - Clocking an SRAM 34 ps earlier gains setup on its read paths and costs setup into its inputs. The list loop ends at the bounds macros' address pins, so it falls from +155.4 to about +121 ps.
+     - minor
+     - The attempt was judged on setup into the SRAM inputs, the list loop and read-path hold at FF, and kept only because hold buffers fell and every sign-off figure held.
+     - run record *Base revision 1.3* (SRAM input and read paths, loop report on extracted wires)
+   * - S5
+     - With tied spare clocks the new register adds a sink and a wire to a ``pclk`` leaf net, which ``clock_tree`` in ``[frozen]`` reports.
+     - minor
+     - The one new sink, ``spare_g00_sdfh_0``, is named under ``except`` in the metal revision's configuration with its reason, and the flop takes the nearest leaf net of ``pclk`` that no clock gate drives.
+     - metal revision's sign-off (``frozen``, ``slack`` at FF)
