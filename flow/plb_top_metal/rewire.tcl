@@ -15,6 +15,7 @@ proc metal_net {name {inst ""}} {
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block ${inst}_$pin]
       set term [metal_pin $inst $pin]
+      [$term getInst] setDoNotTouch 0
       $term connect $net
     }
     return $net
@@ -106,6 +107,10 @@ foreach line [split [read $handle] \n] {
       if {$old eq "NULL" || ![string match spare_*_low [$old getName]]} {
         error "rewire: $inst/$pin is not on its tie net"
       }
+      # Spares and their tie nets are dont_touch, which the database enforces
+      # on every connection. A used spare is freed here and held again below.
+      [$term getInst] setDoNotTouch 0
+      $old setDoNotTouch 0
       $term disconnect
       set net [metal_net $net_name $inst]
       $term connect $net
@@ -137,6 +142,7 @@ close $handle
 
 # Every output of a used spare drives something, and no cell came or went.
 foreach inst [lsort -unique $spares] {
+  [$block findInst $inst] setDoNotTouch 1
   foreach term [[$block findInst $inst] getITerms] {
     if {[$term isOutputSignal] && ([$term getNet] eq "NULL" || [llength [[$term getNet] getITerms]] < 2)} {
       error "rewire: $inst/[[$term getMTerm] getName] drives nothing"

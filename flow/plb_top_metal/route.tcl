@@ -23,10 +23,17 @@ foreach net $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  # Each net is reconnected once inside the session, so that the global router
+  # takes it up. Spares are dont_touch, which the database enforces on every
+  # connection, so a spare's pin is freed for that and held again.
   set term [lindex [$net getITerms] 0]
   if {$term ne ""} {
+    set inst [$term getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $term disconnect
     $term connect $net
+    $inst setDoNotTouch $held
   }
 }
 global_route -end_incremental
