@@ -321,19 +321,17 @@ proc place_spares {count radius anchors halo} {
     }]
     set centres {}
     if {[llength $missed]} {
-      # After three rounds the registers that are still out of reach must lie
-      # within the rule's own distance, which the final layout is checked
-      # against; the reach above keeps a margin for later placement.
+      # After three rounds the registers that are still out of reach are only
+      # reported: registers that global placement left over a lane move at
+      # legalization, and the rule is checked on the final layout
+      # (scripts/check_spares.py).
       if {$round == 3} {
         set limit [expr {round($::spare_limit * $scale)}]
         set far [lmap register $missed {
           if {[tcl::mathfunc::min {*}[lmap mean $placed { spare_distance $mean $register }]] <= $limit} continue
           set register
         }]
-        if {[llength $far]} {
-          error "spares: [llength $far] registers over $::spare_limit um from a group after $round rounds of added groups"
-        }
-        puts "spares: [llength $missed] registers beyond the reach after $round rounds, all within $::spare_limit um"
+        puts "spares: after $round rounds [llength $missed] registers lie beyond the reach, [llength $far] of them over $::spare_limit um: [lmap register $far { lindex $register 0 }]"
         break
       }
       set centres [lindex [spare_centres $missed {} 0 $reach [expr {10 * $scale}]] 0]
