@@ -522,6 +522,14 @@ Clocks, resets and modes
   the 12 top macros and the four lane clock pins. Each lane builds its own tree,
   and the top balances to the lane registers by the lane view's latency.
 - ``pclk`` drives only ``plb_regs`` and its side of the crossings.
+- Each top SRAM clock pin has a buffer of its own. From base revision 1.3 the
+  buffer hangs at the tree level where the SRAM is clocked no later than the
+  mean of the registers that feed its inputs, one to three levels above the
+  nearest register leaf and never across a clock gate. Hung on the leaf, the
+  ring banks had been clocked 28 to 74 ps after their writers and took most of
+  the top's hold buffers. The earlier clock costs setup into the SRAM inputs
+  and hold on the read paths, which both keep their margins (run record
+  *Base revision 1.3*).
 - Each reset asserts asynchronously and deasserts through its own two-flop
   ``plb_reset_sync``. All other registers reset synchronously. ``test_mode``
   bypasses the reset synchronizers. The bypass is an instance of the kit's
