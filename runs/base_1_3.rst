@@ -1,0 +1,160 @@
+Base revision 1.3
+=================
+
+Base revision 1.3 keeps release 1.2's RTL and outline and adds spare cell
+groups to both levels (run record *Spare cells in both levels*). This record
+covers the two findings of release 1.2's review that the base takes (the SRAM
+clocks and the hold correlation between the flow and sign-off), the two setup
+margins that the new netlist asked for, and the figures of the base as built.
+
+SRAM clocks
+-----------
+
+Each SRAM clock pin hung from a buffer of its own below its nearest register
+leaf, and the cluster, exclusion and bounds memories one level higher. On base
+1.2's placement, timed at the tree stage, the ring banks were clocked 28 to
+74 ps after the registers that feed their inputs, and the exclusion memory and
+the column table about 20 ps after::
+
+   u_compactor.g_bank[1].u_ring.u_macro rclk   writers' mean 292.8, SRAM 366.7 ps (FF)
+   u_bus.u_exclusion.u_macro clk               writers' mean 265.7, SRAM 289.2 ps (FF)
+
+The tree stage now moves each SRAM's own buffer up the tree, one buffer level
+at a time and never across a clock gate, until the SRAM is clocked no later
+than the mean of its writers' clock arrivals (``sram_clock_by_writers``). The
+memories went one to three levels up. The attempt was judged at the tree stage
+and on the routed top, on base 1.2's netlist and placement with nothing else
+changed but the extraction below (commit ``3abe0bd``), against base 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off parasitics, SS for setup, FF for hold)
+     - base 1.2
+     - SRAMs clocked by their writers
+   * - hold buffers inserted at the tree stage
+     - 1,934
+     - 1,035
+   * - hold buffers on the routed top (SRAM pins, logic)
+     - 1,653 (362, 875)
+     - 915 (64, 435)
+   * - setup into SRAM inputs
+     - +172.5 ps
+     - +77.7 ps
+   * - hold into SRAM inputs
+     - +3.3 ps
+     - +5.2 ps
+   * - setup on SRAM read paths
+     - +82.9 ps
+     - +49.9 ps
+   * - hold on SRAM read paths
+     - +173.3 ps
+     - +156.6 ps
+   * - list loop (flow, extracted wires)
+     - +155.4 ps
+     - +113.4 ps
+   * - sign-off setup, hold (``slack``)
+     - +83.2, +2.7 ps
+     - +46.3, +5.2 ps
+   * - placed cells
+     - 45,097
+     - 44,330
+
+Hold buffers fell by 738 and every figure kept its margin, so the change is
+kept. The list loop lost 42 ps, close to the 34 ps that the review foresaw, and
+keeps 53 ps over its floor of 60 ps. The read paths lost setup rather than
+gaining it. The worst of them still runs from the bounds z memory into the box
+test; why its capture register lost more than the memory gained was not
+traced.
+
+Hold correlation
+----------------
+
+Sign-off read the worst hold path at FF of base 1.2 at +2.7 ps, where the flow
+showed its 5 ps margin. The same path, from a sorter register into the scan
+input of ``lane_rst_n[2]``, timed in the flow's report session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - launch clock at CLK
+     - capture clock at CLK
+     - slack
+   * - layout tool's extraction (flow)
+     - 222.4 ps
+     - 264.9 ps
+     - +9.7 ps
+   * - layout tool's extraction, cut resistances set as sign-off sets them
+     - 222.4 ps
+     - 264.9 ps
+     - +9.7 ps
+   * - sign-off's SPEF read into the flow's session
+     - 228.0 ps
+     - 277.0 ps
+     - +2.7 ps
+
+The term that differs is the clock nets' wire capacitance. The layout tool's
+own extractor reads it up to a tenth lower than OpenROAD's extraction, which
+sign-off runs (``clkbuf_3_0__f_clk`` drives 33.0 fF against 36.6 fF, and the
+long branch ``clkbuf_4_0_0_clk`` takes 50.4 ps against 56.1 ps), and the
+capture branch is the longer of the two. Cut resistance is not the term. The
+flow can model it exactly: the routed stages (last repair, final and loop
+reports, census, the ECO's route stage and the metal revision's) now write a
+DEF and extract it with OpenROAD (``flow/extract_rcx.tcl``), with the cut
+resistances taken from the platform's via values. On base 1.2's routed top
+that gave a SPEF equal to sign-off's after its header, and on the attempt
+above the flow's FF hold of +5.2 ps equalled sign-off's +5.196 ps. The hold
+margin of the last repair stage is now the margin that sign-off sees.
+
+Setup margins for the new netlist
+---------------------------------
+
+The lane's spares change its timing views, and the top's synthesis against
+them gave a new netlist. Two paths then missed:
+
+- ``ld_tvalid`` into ``u_loader.ld_tready_q``: the gate that joins the port's
+  valid with the core's START was placed mid-die beside START's register, and
+  repair ended 104 ps short (``-4.6 ps`` on the routed top). The register
+  keeps 50 ps more setup margin in placement and repair.
+- The ECO on that base missed by 50.5 ps at SS from the box test's stage 2
+  registers into ``u_dispatcher.ring_release_q``, which the ECO loads with
+  ``4 + D`` less the survivor count, with the capture register clocked 60 ps
+  before the launch. The register now keeps the ECO's 60 ps in the base, as
+  the list loop's registers do.
+
+The second margin changed global placement, and legalization then kept
+moving the spare group added for one register (``u_core_reset_sync.stages[0]``)
+about 45 um away. Such registers are now
+reported at global placement, and the 50 um rule is judged on the final
+layout, where the farthest register lies 37.6 um from a group.
+
+Base revision 1.3
+-----------------
+
+The base as signed off, from commit ``41f92db`` (build of the integration
+worktree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - base 1.3
+   * - top placed cells (spares)
+     - 45,097
+     - 45,288 (525)
+   * - hold, timing-repair, design-rule buffers
+     - 1,653, 2,511, 2,911
+     - 1,678, 2,408, 2,701
+   * - flow: setup at SS, hold at FF, list loop
+     - +78.7, +5.0, +155.4 ps
+     - +37.8, +5.1, +123.1 ps
+
+The hold buffers did not fall on the new netlist as they did on release 1.2's:
+768 of them sit on the loader's capture registers and the sorter's fill
+registers, whose data comes straight from ``ld_tdata``. Those registers were
+clocked later than the mean arrival that the port budgets count from. The
+SRAM inputs take 70 (362 in release 1.2). On the first build with spares,
+before the ring release margin, the same flow gave 775 hold buffers; the share
+on port-fed registers follows where the tree puts the loader's branch.
