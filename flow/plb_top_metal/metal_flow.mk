@@ -56,7 +56,15 @@ metal-patch-check: $(METAL_PATCH)
 	grep -h "agree\|differ\|carries\|takes\|endpoints\|quivalent\|problem\|error\|check_patch:" $(METAL_DB)/logs/check_patch.log; \
 	[ $$status -eq 0 ] && grep -q "^check_patch: PASS" $(METAL_DB)/logs/check_patch.log
 
-$(METAL_DB)/m1_rewire.sha: $(METAL_DB)/patch.sha FORCE | $(METAL_PATCH)
+# The stages read the base's copy of the register file macro's LEF, as the
+# ECO's do.
+METAL_LEF_COPIES = $(addprefix $(METAL_DB)/macros/,$(notdir $(TOP_LEF_COPIES)))
+
+$(METAL_DB)/macros/%.lef: $(ECO_BASE_MACROS)/%.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(METAL_DB)/m1_rewire.sha: $(METAL_DB)/patch.sha FORCE $(METAL_LEF_COPIES) | $(METAL_PATCH)
 	$(call stamp,$(METAL_PATCH) $(METAL_START).odb $(ECO_DB)/scan_chains.txt flow/plb_top_metal/rewire.tcl $(METAL_FLOW))
 
 $(METAL_DB)/m1_rewire.odb: $(METAL_DB)/m1_rewire.sha
