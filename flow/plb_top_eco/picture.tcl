@@ -52,6 +52,20 @@ if {[info exists env(VIEW)] && $env(VIEW) eq "east"} {
 }
 set area [list [expr {$x_min / double($unit)}] [expr {[$die yMin] / double($unit)}] \
   [expr {[$die xMax] / double($unit)}] [expr {[$die yMax] / double($unit)}]]
+# VIEW=cells gives a close view of the highlighted cells, 30 um round them.
+if {[info exists env(VIEW)] && $env(VIEW) eq "cells"} {
+  set boxes [lmap name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    $inst getBBox
+  }]
+  set margin [expr {30.0 * $unit}]
+  set area [list \
+    [expr {max([$die xMin], [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] - $margin) / double($unit)}] \
+    [expr {max([$die yMin], [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] - $margin) / double($unit)}] \
+    [expr {min([$die xMax], [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] + $margin) / double($unit)}] \
+    [expr {min([$die yMax], [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] + $margin) / double($unit)}]]
+}
 # The layout viewer's highlight is faint, so each added cell's middle and the
 # picture's area go to files beside the picture, from which dots are drawn.
 set handle [open $env(IMAGE).cells.tsv w]

@@ -122,3 +122,28 @@ $(METAL_DB)/plb_top.gds: $(METAL_DB)/m2_route.def $(ECO_BLOCK_GDS) $(ECO_BLOCK_V
 	  --blocks $(ECO_BLOCK_GDS) \
 	  --allow-empty '$(subst $(space),|,$(TOP_EMPTY_CELLS))' --out $@ > $(METAL_DB)/logs/gds.log 2>&1 \
 	  || (tail -5 $(METAL_DB)/logs/gds.log; exit 1)
+
+# PICTURE
+# The routed metal revision with the spares that it uses marked, over the
+# whole die and close round them.
+.PHONY: metal-picture
+metal-picture: runs/plb_top_metal_routed.png runs/plb_top_metal_spares.png
+
+$(METAL_DB)/picture/cells.txt: $(METAL_DB)/reports/m2_route.changes.txt
+	@mkdir -p $(@D)
+	awk '!/^#/ { print "added", $$1, $$2 }' $(METAL_DB)/reports/m2_route.spares.txt | sort -u > $@
+	@test -s $@
+
+$(METAL_DB)/plb_top_metal_routed.png $(METAL_DB)/plb_top_metal_spares.png: $(METAL_DB)/plb_top_metal_%.png: \
+  $(METAL_DB)/m2_route.def $(METAL_DB)/picture/cells.txt flow/plb_top_eco/picture.tcl
+	@mkdir -p $(METAL_DB)/logs
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(plb_top_MACROS)" BLOCK_LEFS="$(plb_top_BLOCK_LEFS)" \
+	  DEF=$< CELLS=$(METAL_DB)/picture/cells.txt IMAGE=$@ \
+	  IMAGE_WIDTH=$(if $(filter spares,$*),800,$(TOP_IMAGE_WIDTH)) $(if $(filter spares,$*),VIEW=cells) \
+	  openroad -no_splash -gui -exit flow/plb_top_eco/picture.tcl > $(METAL_DB)/logs/picture_$*.log 2>&1 \
+	  || (tail -5 $(METAL_DB)/logs/picture_$*.log; exit 1)
+	@test -s $@
+
+runs/plb_top_metal_routed.png runs/plb_top_metal_spares.png: runs/%.png: $(METAL_DB)/%.png scripts/census_dots.py
+	$(PYTHON) scripts/census_dots.py --census $<.cells.tsv --classes added --def $(METAL_DB)/m2_route.def \
+	  --area $<.area --picture $< --radius 4 --out $@
