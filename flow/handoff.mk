@@ -1,12 +1,14 @@
 # HAND-OFF VIEWS
-# One folder for each revision and level. The ECO revision takes the top from
-# the ECO's last stage and keeps the base lane.
+# One folder for each revision and level. The ECO and metal revisions take
+# the top from their last stages and keep the base lane.
 HANDOFF := $(BUILD)/handoff
 ECO_DB ?= $(BUILD)/plb_top_eco
 ECO_FINAL_STAGE := e7_fill
+METAL_DB ?= $(BUILD)/plb_top_metal
+METAL_FINAL_STAGE := m2_route
 
-.PHONY: handoff handoff-base handoff-eco top-abstract
-handoff: handoff-base handoff-eco
+.PHONY: handoff handoff-base handoff-eco handoff-metal top-abstract
+handoff: handoff-base handoff-eco handoff-metal
 
 top-abstract: $(BUILD)/plb_top/views/plb_top.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/plb_top/views/plb_top_$(corner).lib)
 
@@ -20,6 +22,7 @@ $(2)/views/$(1)_%.spef: $(2)/$(3).odb flow/spef.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call SPEF_RULES,$(level),$(BUILD)/$(level),$($(level)_ABSTRACT_STAGE))))
 $(eval $(call SPEF_RULES,plb_top,$(ECO_DB),$(ECO_FINAL_STAGE)))
+$(eval $(call SPEF_RULES,plb_top,$(METAL_DB),$(METAL_FINAL_STAGE)))
 
 # ECO TOP VIEWS
 # The abstract, and the timing view of each corner in a session of its own,
@@ -33,6 +36,18 @@ $(ECO_DB)/views/plb_top.lef: $(ECO_DB)/$(ECO_FINAL_STAGE).odb flow/abstract.tcl
 $(ECO_DB)/views/plb_top_%.lib: $(ECO_DB)/$(ECO_FINAL_STAGE).odb flow/timing_view.tcl $(plb_top_BLOCK_VIEWS)
 	@mkdir -p $(ECO_DB)/logs
 	$(ECO_VIEW) VIEW_CORNER=$* $(RUN_LAYOUT) flow/timing_view.tcl > $(ECO_DB)/logs/view_$*.log 2>&1 || (tail -20 $(ECO_DB)/logs/view_$*.log; exit 1)
+
+# METAL TOP VIEWS
+# The same from the metal revision's last stage.
+METAL_VIEW = LEVEL=plb_top BUILD_DIR=$(METAL_DB) PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_STAGE=$(METAL_FINAL_STAGE)
+
+$(METAL_DB)/views/plb_top.lef: $(METAL_DB)/$(METAL_FINAL_STAGE).odb flow/abstract.tcl
+	@mkdir -p $(METAL_DB)/logs
+	$(METAL_VIEW) $(RUN_LAYOUT) flow/abstract.tcl > $(METAL_DB)/logs/abstract.log 2>&1 || (tail -20 $(METAL_DB)/logs/abstract.log; exit 1)
+
+$(METAL_DB)/views/plb_top_%.lib: $(METAL_DB)/$(METAL_FINAL_STAGE).odb flow/timing_view.tcl $(plb_top_BLOCK_VIEWS)
+	@mkdir -p $(METAL_DB)/logs
+	$(METAL_VIEW) VIEW_CORNER=$* $(RUN_LAYOUT) flow/timing_view.tcl > $(METAL_DB)/logs/view_$*.log 2>&1 || (tail -20 $(METAL_DB)/logs/view_$*.log; exit 1)
 
 # FOLDERS
 define copy_file
@@ -70,12 +85,14 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call HANDOFF_RULES,base,$(level),$(BUILD)/$(level),$($(level)_ABSTRACT_STAGE))))
 $(eval $(call HANDOFF_RULES,eco,plb_lane,$(BUILD)/plb_lane,$(plb_lane_ABSTRACT_STAGE)))
 $(eval $(call HANDOFF_RULES,eco,plb_top,$(ECO_DB),$(ECO_FINAL_STAGE)))
+$(eval $(call HANDOFF_RULES,metal,plb_lane,$(BUILD)/plb_lane,$(plb_lane_ABSTRACT_STAGE)))
+$(eval $(call HANDOFF_RULES,metal,plb_top,$(METAL_DB),$(METAL_FINAL_STAGE)))
 
 # TIMING-MODEL ARCS
 # Every arc of the top's timing view at each corner, with the worse of its
 # rising and falling tables (integration notes, section *Timing model*).
 .PHONY: timing-model
-timing-model: $(foreach revision,base eco,$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(revision)/plb_top/arcs_$(corner).tsv))
+timing-model: $(foreach revision,base eco metal,$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(revision)/plb_top/arcs_$(corner).tsv))
 
 $(HANDOFF)/%/plb_top/arcs_SS.tsv $(HANDOFF)/%/plb_top/arcs_TT.tsv $(HANDOFF)/%/plb_top/arcs_FF.tsv: \
   $(HANDOFF)/%/plb_top/plb_top_SS.lib $(HANDOFF)/%/plb_top/plb_top_TT.lib $(HANDOFF)/%/plb_top/plb_top_FF.lib scripts/liberty_arcs.py
