@@ -132,8 +132,10 @@ layout, where the farthest register lies 37.6 um from a group.
 Base revision 1.3
 -----------------
 
-The base as signed off, from commit ``41f92db`` (build of the integration
-worktree):
+The base as signed off, from commit ``41f92db`` (integration build; record
+runs ``signoff run signoff/plb_lane.toml --record`` and ``signoff run
+signoff/plb_top.toml --record``, which ended ``SIGNOFF PASS plb_lane: 28
+passed`` and ``SIGNOFF PASS plb_top: 29 passed``):
 
 .. list-table::
    :header-rows: 1
@@ -147,9 +149,33 @@ worktree):
    * - hold, timing-repair, design-rule buffers
      - 1,653, 2,511, 2,911
      - 1,678, 2,408, 2,701
+   * - top cell area, power with the lanes
+     - 7,293.8 um2, 135.60 mW
+     - 7,317.1 um2, 135.62 mW
+   * - lane placed cells, cell area, power
+     - 16,390, 2,512.5 um2, 17.96 mW
+     - 16,534, 2,528.3 um2, 18.00 mW
    * - flow: setup at SS, hold at FF, list loop
      - +78.7, +5.0, +155.4 ps
      - +37.8, +5.1, +123.1 ps
+   * - sign-off: top setup at SS, hold at FF
+     - +83.2, +2.7 ps
+     - +38.4, +5.1 ps
+   * - sign-off: lane setup at SS, hold at FF
+     - +30.6, +6.8 ps
+     - +36.0, +7.8 ps
+   * - flat timing: setup at SS, hold at FF
+     - +30.3, +2.7 ps
+     - +35.7, +5.2 ps
+   * - SLVT share: lane, top
+     - 14.1%, 9.5%
+     - 15.1%, 7.7%
+   * - static IR drop: lane, top
+     - 0.25%, 1.28%
+     - 0.27%, 1.28%
+   * - idle power
+     - 2.99%
+     - 3.08%
 
 The hold buffers did not fall on the new netlist as they did on release 1.2's:
 768 of them sit on the loader's capture registers and the sorter's fill

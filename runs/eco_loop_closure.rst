@@ -163,6 +163,11 @@ added, 0 moved, 0 resized, 21 removed.
      - 156 (45 + 1 + 110)
      - 18
      - +27.3 / +5.2 (flow); +35.5 / +2.7 (sign-off)
+   * - 6, the same ECO on base revision 1.3 (release 1.3)
+     - the scripted stages unchanged but for the spares, which every stage leaves where they are and counts apart; the base holds ``ring_release_q`` to the ECO's 60 ps in placement and repair (section *Base revision 1.3*)
+     - 84 (64 + 1 + 19)
+     - 11
+     - +14.4 / +4.8 (flow); +15.2 / +4.8 (sign-off)
 
 The first three attempts worked on the ECO side and were limited by the base:
 its tag select shared its second mux level between bank pairs, selected by
@@ -365,3 +370,59 @@ The first sign-off run of attempt 4's kept form (before the new flop moved in
 its chain and before the design-rule repair) failed only ``electrical``, on
 the slew of the new flop's scan output and of an AO32 that it drives, and was
 stopped.
+
+Base revision 1.3
+-----------------
+
+Release 1.3 applies the ECO to base revision 1.3 (run record *Base revision
+1.3*), whose RTL is that of base 1.2 and whose layout has spare groups, SRAMs
+clocked by their writers and a new top netlist, synthesized against the
+lane's views with spares. The figures come from the integration build of
+commit ``41f92db`` (``make eco-route eco-gds``, six threads) and its record
+run ``signoff run signoff/plb_top_eco.toml -j 4 --record``, which ended
+``SIGNOFF PASS plb_top_eco: 30 passed``.
+
+On the first base with spares the ECO missed setup by 50.5 ps at SS, from the
+box test's stage 2 registers into ``ring_release_q[1]``, whose register was
+clocked 60 ps before the launch. The base then kept the ECO's 60 ps at
+``ring_release_q`` in placement and repair, as it does at the list loop's
+registers, and the ECO met timing again.
+
+.. list-table:: ECO revision on base 1.3
+   :header-rows: 1
+
+   * - figure
+     - base 1.3
+     - ECO 1.3, flow report
+     - ECO 1.3, sign-off
+   * - cells added / moved / removed (own count and sign-off's)
+     -
+     - 84 / 0 / 11
+     - 84 added or moved
+   * - setup WNS, SS, func (ps)
+     - +37.8
+     - +14.4
+     - +15.2
+   * - hold WNS, FF (ps)
+     - +5.1
+     - +4.8
+     - +4.8
+   * - list loop, SS: from S / into S / bounds read (ps)
+     - +165.2 / +123.1 / +179.4
+     - +164.8 / +123.1 / +179.0
+     -
+   * - power with the lanes (mW)
+     -
+     -
+     - 135.18
+   * - nets with new wires (sign-off's ``nets_rerouted``)
+     -
+     -
+     - 414
+
+The 84 added cells are 64 cells of the patch, the new flop and 19 cells of
+timing and design-rule repair; the route stage needed no hold cell, and the
+525 spares stayed where the base placed them, none of them used. The ECO's
+worst path is its own again: +15.2 ps by sign-off from
+``u_box_test.stage2_low[45]`` into ``ring_release_q[1]``.
+
