@@ -560,13 +560,11 @@ CORE_RESET is set. Reads of ``STATUS`` do not clear it, and a write to
 
    * - case
      - outcome
-   * - START with a failing range check while BUSY
-     - refused with ``apb_pslverr``, the running build is untouched, and CONFIG_REFUSED is unchanged
+   * - START while BUSY
+     - refused with ``apb_pslverr``, the running build is untouched, and CONFIG_REFUSED is unchanged. Its range check passes, because the configuration that a build was accepted with cannot be written until BUSY falls
    * - START with a failing range check while CORE_RESET is set
      - refused with ``apb_pslverr``, and CONFIG_REFUSED is unchanged
    * - START with a failing range check while idle, within two ``pclk`` cycles of ``rst_n`` asserting and before CORE_RESET is set
-     - refused by the range check alone, so CONFIG_REFUSED is set
-   * - START with a failing range check whose setup cycle is the first with BUSY low after a build
      - refused by the range check alone, so CONFIG_REFUSED is set
    * - START on an open z axis with ``RLIST > BOX_Z``, the x and y terms holding, while idle
      - accepted, and CONFIG_REFUSED is cleared

@@ -434,3 +434,63 @@ Runs
      - not run
      - 84, 137, 138 and 106 cells added, 0 moved, no spare changed
      - *Spare cells in both levels*
+   * - SRAMs clocked by their writers, OpenROAD extraction, on release 1.2's netlist (commit ``3abe0bd``)
+     - top
+     - last repair, sign-off ``slack``
+     - +46.3 (sign-off)
+     - 0
+     - +5.2 (FF, sign-off and flow)
+     - 0
+     - not run
+     - 44,330 placed cells, 915 hold buffers
+     - *Base revision 1.3*
+   * - base with spares on the new lane views, before the loader margin
+     - top
+     - last repair
+     - −4.6 (flow, ``ld_tvalid`` to ``u_loader.ld_tready_q``)
+     - −4.6
+     - +5.1 (FF)
+     - 0
+     - not run
+     - 45,176 placed cells (495 spares)
+     - *Base revision 1.3*
+   * - base with the loader margin; ECO on it
+     - top; top (ECO revision)
+     - sign-off; fill
+     - +24.6 (sign-off, SIGNOFF PASS); −50.5 (flow)
+     - 0; −126.1
+     - +5.2; +4.1 (FF)
+     - 0
+     - sign-off ``drc`` passed
+     - 44,928 placed cells (480 spares), 775 hold buffers; 106 cells added
+     - *Base revision 1.3*
+   * - base revision 1.3 (commit ``41f92db``), record run
+     - lane; top
+     - sign-off
+     - +36.0; +38.4
+     - 0
+     - +7.8; +5.1 (FF)
+     - 0
+     - sign-off ``drc`` passed
+     - lane 2,528.3 um2, 16,534 placed; top 7,317.1 um2, 45,288 placed (525 spares)
+     - *Base revision 1.3*
+   * - ECO revision 1.3, record run
+     - top (ECO revision)
+     - sign-off
+     - +15.2
+     - 0
+     - +4.8 (FF)
+     - 0
+     - sign-off ``drc`` passed
+     - 7,323.9 um2; 84 cells added, 0 moved, 11 removed
+     - *ECO revision: list loop closure and cell budget*
+   * - metal revision 1.3, record run
+     - top (metal revision)
+     - sign-off
+     - METAL_SETUP_ROW
+     - 0
+     - METAL_HOLD_ROW (FF)
+     - 0
+     - sign-off ``drc`` passed
+     - no cell changed, 7 spares used, METAL_NETS nets rerouted
+     - *Metal revision*

@@ -14,20 +14,40 @@ placed four times.
 
 ![Top level after routing](runs/plb_top_routed.png)
 
-Release 1.2 holds two revisions, and both are signed off at every level. It
-keeps release 1.1's RTL, outline and lanes, and takes the top's layout growth
-out at its causes (run record *Top area recovery*): the top places 45,097
-cells instead of 52,312, with 2,511 timing-repair buffers instead of 7,504,
-1,653 hold buffers instead of 5,626 (88 on scan inputs instead of 1,703) and
-2,911 design-rule buffers instead of 1,127, for 7,293.8 um2 of cell area
-instead of 7,720.5 and 135.60 mW instead of 136.02. The timing-driven
-placement no longer buffers its unfinished placement, hold repair pads only
-what misses its margin, the scan chains are ordered by clock leaf once the
-tree stands, and the last repair stage takes out the hold buffers that the
-extracted wires show to be in excess. The ECO revision (results with an
-all-zero mask dropped, and the sticky DROPPED flag) is the same scripted
-functional ECO, run again on the new routed base top: 156 cells added and 0
-moved, against the budget of 250.
+Release 1.3 is in progress and is not released yet. Its three top revisions
+are built and each signed off in the integration build of commit `41f92db`
+(record runs, section *Targets and results*): the base revision 1.3 with spare
+cell groups in both levels, the ECO revision rerun on it, and a new metal
+revision that makes three fixes in metal and vias alone from the spares. What
+a release needs beyond that, `make signoff` from a fresh clone and
+`--release` with `make handoff` in a second one, has not been run (section
+*Open*). Release 1.2 (commit `f5f94d2`) is the latest release.
+
+Base revision 1.3 against release 1.2 (run records *Spare cells in both
+levels* and *Base revision 1.3*):
+
+- Spare groups of 15 cells (two-input NAND and NOR, inverters, buffers, AO21,
+  OA21, XOR2, AO22, a scan flop and tie cells, all LVT): 35 at the top (525
+  cells, 1.2% of its placed cells) and 11 in each lane (165 cells). Every
+  register lies within 50 um of a group (top at most 37.6 um, lane 28.5 um).
+  Spare inputs are tied low, outputs open, and spare flops have their clock
+  tied and the prefix `spare_`, which the scan steps and the stage report's
+  gate skip by name. No stage sizes, buffers, moves or removes a spare.
+- Each SRAM is clocked no later than the registers that write it: on release
+  1.2's netlist that took the hold buffers from 1,653 to 915 (SRAM pins 362
+  to 64).
+- The routed stages extract with OpenROAD, as sign-off does: the flow's hold
+  margin is now sign-off's (+5.1 ps at FF in both, where release 1.2 showed
+  +5.0 against sign-off's +2.7).
+- The top places 45,288 cells with its spares (release 1.2: 45,097), for
+  7,317.1 um2 of cell area (7,293.8) and 135.62 mW (135.60). The lane places
+  16,534 (16,390), 2,528.3 um2 (2,512.5) and 18.00 mW (17.96).
+
+The metal revision (run record *Metal revision*) lets a START with an open z
+axis through the range check when `RLIST > BOX_Z`, adds the sticky
+CONFIG_REFUSED flag in `STATUS[6]`, and reads `ID` 0x504C4203; the base and
+ECO revisions keep 0x504C4201. It wires 7 spares of the register file's group
+into the routed ECO top and changes no cell.
 
 ## Release 1.2
 
@@ -66,41 +86,38 @@ pictures of the top's added cells, release 1.1 and 1.2, are
 ## Targets and results
 
 Figures come from the whole `signoff run` of each configuration with
-`--record` on the release 1.2 layouts (lane: the unchanged layout of release
-1.0, its run made again in release 1.1; base top: run record *Top area
-recovery*; ECO top: run record *ECO revision: list loop closure and cell
-budget*, section *Base revision 1.2*), repeated by the release runs (run
-record *Release 1.2*), at the slow (SS 0.63 V 100 C), typical and fast
-corners with 5% OCV and extracted parasitics, and from the own checks of
-`make signoff`. The lane is the same in both revisions. SRAM paths and power
-rest on typical-only views and are estimates.
+`--record` in the integration build (commit `41f92db`, with the ECO's frozen
+list and the metal stages' copy of the register file LEF from the two commits
+after it), at the slow (SS 0.63 V 100 C), typical and fast corners with 5%
+OCV and extracted parasitics, and from the own checks of `make signoff` run in
+that build. The lane is the same in every revision. SRAM paths and power rest
+on typical-only views and are estimates. Release 1.2's figures stand in its
+run record *Release 1.2*.
 
-| target | limit | base revision 1.2 | ECO revision 1.2 | run |
-|---|---|---|---|---|
-| core clock, setup, SS | 1.0 GHz, no negative slack | lane +30.6 ps, top +83.2 ps, flat +30.3 ps | top +35.5 ps, flat +30.3 ps | sign-off `slack`; flat timing |
-| hold, SS and FF | no negative slack | lane +6.8 ps, top +2.7 ps, flat +2.7 ps (FF) | top +2.7 ps, flat +2.6 ps (FF) | same |
-| shift mode (scan at 100 MHz) | no negative slack | top setup +296.7 ps, hold +2.7 ps | top setup +295.8 ps, hold +2.7 ps | same |
-| list loop slack, SS | base at least 60 ps; ECO at least 0 | +155.4 ps | +154.2 ps | flow loop report on extracted wires |
-| ECO cells added or moved | at most 250 | | 156 added, 0 moved, 0 resized, 18 removed, by sign-off and by the own count | sign-off `goals`, `make eco-changes` |
-| top placed cells, taps and fill apart | at most 47,000 (release 1.2) | 45,097 (release 1.1: 52,312) | 45,235 | `make cells`; the ECO's SLVT check |
-| top hold buffers | at most 2,800 (release 1.2) | 1,653 (release 1.1: 5,626) | 1,656 (the base's and 3 of the ECO) | `make cells`; `make eco-changes` |
-| top scan-input hold buffers | at most 200 (release 1.2) | 88 (release 1.1: 1,703) | 88 | `make cells` |
-| throughput, sustained workload | 90% of peak: 1,800 cluster pairs per 1000 cycles at TESTERS 8 | 1,995 | 1,995 | sign-off bench, run `test=workload` |
-| candidate issue to ring write, no contention | at most 20 cycles | 14 at TESTERS 8 | 14 at TESTERS 8 | reference model, every case |
-| outline (locked) | lane die at most 9,155 um2, top at most 71,381 um2 | lane 9,154.1 um2, top 71,380.5 um2 | same outline (frozen) | sign-off `goals`, `frozen` |
-| placed cells, all levels | about 94,000 | 110,657 placed (taps and fill apart; release 1.1: 117,872); 95,163 synthesized | 110,795 placed | `make cells`; the ECO's SLVT check |
-| top own cells | about 18,000 | 45,097 placed, 36,183 synthesized | 45,235 placed, 36,276 synthesized | same; sign-off's synthesized count |
-| lane cells | about 19,000 | 16,390 placed, 14,745 synthesized | same lane | same |
-| cell area and power | (beside release 1.1) | top 7,293.8 um2 (7,720.5); 135.60 mW with the lanes (136.02) | 7,308.5 um2; 135.22 mW | sign-off `power`, record figures |
-| utilization | lanes 54%, top 52% | lane 52.0%, top 50.1% of the core less the lanes | top 50.0% | final report, floorplan check |
-| channels between lanes | at most 12 um | 12.0 and 11.97 um | frozen | floorplan check |
-| SLVT share | at most 32% | lane 14.1%, top 9.5% | top 9.6% | own checks |
-| static IR drop | 3% (lane 1.0%, top 2.0%) | lane 0.25%, top 1.28% | top 1.27% | sign-off `ir` |
-| idle standard-cell power | at most 15% of full load | 2.99% (1.201 mW against 40.137 mW) | 3.00% (1.204 mW against 40.132 mW) | idle-power check, typical corner |
-| scan shift | every chain | lane 1,270 x 2; top 2,378 to 2,379 and 311 | top 2,378 to 2,379 and 312 | own scan checks |
-| coverage | 90% of lines and branches | top 100% lines, 98.9% branches; lane 100% and 100% | 100% lines, 98.9% branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | sign-off `mutants` |
-| sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS (29 and 30 passed) in `make signoff` from a fresh clone and with `--release`, lock compared | SIGNOFF PASS (31 passed) in `make signoff` and with `--release` | whole runs, *Release 1.2* |
+| target | limit | base revision 1.3 | ECO revision 1.3 | metal revision 1.3 | run |
+|---|---|---|---|---|---|
+| core clock, setup, SS | 1.0 GHz, no negative slack | lane +36.0 ps, top +38.4 ps, flat +35.7 ps | top +15.2 ps, flat ECO_FLAT_SETUP | top METAL_SETUP, flat METAL_FLAT_SETUP | sign-off `slack`; flat timing |
+| hold, SS and FF | no negative slack | lane +7.8 ps, top +5.1 ps, flat +5.2 ps (FF) | top +4.8 ps, flat ECO_FLAT_HOLD (FF) | top METAL_HOLD, flat METAL_FLAT_HOLD (FF) | same |
+| shift mode (scan at 100 MHz) | no negative slack | top setup +468.8 ps, hold +5.1 ps | top setup +464.7 ps, hold +4.8 ps | METAL_SHIFT | same |
+| list loop slack, SS | base at least 60 ps; ECO at least 0 | +123.1 ps | +123.1 ps | +123.1 ps | flow loop report on extracted wires |
+| ECO cells added or moved | at most 250 | | 84 added, 0 moved, 0 resized, 11 removed, by sign-off and by the own count | | sign-off `goals`, `make eco-changes` |
+| metal revision's cells | none added, moved, resized or removed | | | METAL_CELLS | sign-off `goals` and `frozen`, `make metal-changes` |
+| spare groups | every register within 50 um; about 1% of the top's cells | top 35 groups, 525 cells (1.2%), farthest register 37.6 um; lane 11 groups, 165 cells (1.0%), 28.5 um | spares untouched | 7 spares of `spare_g00` used | `make spare-check`, *Spare cells in both levels* |
+| top placed cells, taps and fill apart | at most 47,000, spares included | 45,288 (525 spares; release 1.2: 45,097) | 45,361 | 45,361 | `make cells` |
+| throughput, sustained workload | 90% of peak: 1,800 cluster pairs per 1000 cycles at TESTERS 8 | 1,995 | 1,995 | 1,995 | sign-off bench, run `test=workload` |
+| candidate issue to ring write, no contention | at most 20 cycles | 14 at TESTERS 8 | 14 at TESTERS 8 | 14 at TESTERS 8 | reference model, every case |
+| outline (locked) | lane die at most 9,155 um2, top at most 71,381 um2 | lane 9,154.1 um2, top 71,380.5 um2 | same outline (frozen) | same outline (frozen) | sign-off `goals`, `frozen` |
+| placed cells, all levels | about 94,000 | 111,424 placed (taps and fill apart, spares included); 95,097 synthesized | 111,497 placed | 111,497 placed | `make cells` |
+| top own cells | about 18,000 | 45,288 placed, 36,117 synthesized | 45,361 placed, 36,235 synthesized | 45,361 placed, METAL_SYNTH synthesized | same; sign-off's synthesized count |
+| lane cells | about 19,000 | 16,534 placed (165 spares), 14,745 synthesized | same lane | same lane | same |
+| cell area and power | (beside release 1.2) | top 7,317.1 um2 (7,293.8); 135.62 mW with the lanes (135.60); lane 2,528.3 um2 (2,512.5), 18.00 mW (17.96) | 7,323.9 um2; 135.18 mW | METAL_AREA; METAL_POWER | sign-off `power`, record figures |
+| SLVT share | at most 32% | lane 15.1%, top 7.7% | ECO_SLVT | METAL_SLVT | own checks |
+| static IR drop | 3% (lane 1.0%, top 2.0%) | lane 0.27%, top 1.28% | top 1.27% | METAL_IR | sign-off `ir` |
+| idle standard-cell power | at most 15% of full load | 3.08% (1.239 mW against 40.278 mW) | ECO_IDLE | METAL_IDLE | idle-power check, typical corner |
+| scan shift | every chain | lane 1,270 x 2; top 2,378 to 2,379 and 311 | ECO_SCAN | METAL_SCAN | own scan checks |
+| coverage | 90% of lines and branches | top 100% lines, 98.9% branches; lane 100% and 100% | 100% lines, 98.9% branches | METAL_COV | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | METAL_MUT | sign-off `mutants` |
+| sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS (28 and 29 passed) | SIGNOFF PASS (30 passed) | METAL_VERDICT | whole runs with `--record` in the integration build |
 
 ## Layout
 
@@ -149,37 +166,47 @@ CI and takes about 90 minutes, most of it in the three sign-off runs.
 
 ## Open
 
-- Both revisions sign off with under 3 ps of hold at FF (base and ECO
-  +2.7 ps by sign-off), where the flow's report keeps its 5 ps repair margin
-  (+5.0 and +5.2 ps). They meet the target of no negative slack.
-- SRAM inputs now hold three quarters of the top's hold buffers (1,237 of
-  1,653 by the census): each SRAM clock pin hangs from a buffer of its own
-  below a register leaf, so the SRAMs are clocked about 34 ps after the
-  registers that write them. Clocking them earlier would trade their read
-  paths' setup; it was not tried.
-- The design-rule buffers rose from 1,127 to 2,911 once placement stopped
-  buffering, mostly on the lane buses in the horizontal channel, for the
-  libraries' slew and capacitance limits. Giving long nets the upper layers
-  changed that by 44 buffers and was not taken.
-- Placing the clock gates by their sinks cut the hold buffers further (1,643
-  against 2,350 on the same flow) but left 8 M6 shorts at the horizontal
-  channel's east mouth; clock-gate copies did not pay off. Neither is in the
-  flow, and the mouth's congestion was not worked on.
+- Release 1.3 is not released. Its revisions were built and signed off in the
+  integration build, but `make signoff` from a fresh clone with an empty
+  build folder, `signoff run --release` on each configuration and `make
+  handoff` for the three top revisions in a second clone have not been run,
+  and no release commit is named. Releases 1.2, 1.1 and 1.0 stand at their
+  commits.
+- The hold buffers did not fall on base 1.3's own netlist (1,678 against
+  1,653), although they fell from 1,653 to 915 on release 1.2's netlist with
+  the same SRAM clocking: 768 of them sit on the loader's capture registers
+  and the sorter's fill registers, which take `ld_tdata` straight from the
+  port and were clocked after the mean arrival that the port budgets count
+  from. An earlier build with spares (without the ring release margin) had
+  775 hold buffers in all. Where the tree puts the loader's branch was not
+  worked on.
+- The ECO revision of 1.3 keeps +14.4 ps of setup at SS in the flow, from the
+  box test's stage 2 registers into `u_dispatcher.ring_release_q`, which the
+  base now holds to the ECO's 60 ps in placement and repair.
+- At global placement, a register that legalization leaves beyond the 40 um
+  reach of every spare group after three rounds of added groups is only
+  reported (one, `u_core_reset_sync.stages[0]`, in base 1.3); the 50 um rule
+  is judged on the final layout, where it passes.
+- The top's stage report after detailed placement (`make top-place`) stops on
+  `presetn` and `rst_n` having no input delay, with or without spares; the
+  flow's later stages and `make signoff` do not run that report.
+- The design-rule buffers (2,701) sit mostly on the lane buses in the
+  horizontal channel, for the libraries' slew and capacitance limits. Giving
+  long nets the upper layers changed that by 44 buffers in release 1.2 and
+  was not taken.
+- Placing the clock gates by their sinks cut the hold buffers in release 1.2
+  but left 8 M6 shorts at the horizontal channel's east mouth; clock-gate
+  copies did not pay off. Neither is in the flow.
 - The ECO's router moves routed wires of the frozen design, clock trunks among
-  them (17 clock nets on base 1.2), which cost base paths up to 6 ps of hold.
-  The ECO's route stage mends that with hold cells (3 on base 1.2); routing
-  the clock nets first did not keep them in place.
-- The lanes keep release 1.0's layout: the same scan order and placement
-  change saved 60 cells a lane and added 218 hold buffers, so they were not
-  taken.
+  them, which the ECO's route stage mends with hold cells. The metal revision
+  has no such step; its router moved one wire besides those of the patch, and
+  every path through a moved net keeps its margins.
 - That `kept_q` and `ring_release_q` of the base revision carry the same
   values as the registers that they stand beside rests on the RTL and on the
-  bench, which compares every list, status and statistic with the model. No
-  formal proof of it was run, and the netlist check leaves
+  bench. No formal proof of it was run, and the netlist check leaves
   `ring_release_q` among the compare points that rest on random cycles.
 - The placed netlist names few cells by unit, so synthesis alone is given by
-  unit (`make unit-cells`); the census names the unit of a buffer tree's
-  driver for a quarter of the timing-repair buffers.
+  unit (`make unit-cells`).
 - Every SRAM path and the SRAMs' power rest on typical-only views, so those
   figures are estimates.
 - The clock-path slew at every clock pin has no check of its own, because the
