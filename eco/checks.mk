@@ -1,6 +1,12 @@
 # PATHS
 ECO_CHECKS := $(BUILD)/own_checks_eco
 ECO_DB ?= $(BUILD)/plb_top_eco
+# The checks read their layout and sources through names of their own, so that
+# the metal revision can run them on its build and copy without renaming the
+# ECO's (eco/metal_checks.mk).
+ECO_CHECK_DB ?= $(ECO_DB)
+ECO_CHECK_SOURCE ?= $(ECO_SOURCE)
+ECO_CHECK_STAGE ?= $(ECO_FINAL_STAGE)
 ECO_FINAL_STAGE ?= e7_fill
 ECO_BASE ?= $(BUILD)/plb_top
 ECO_BASE_STAGE ?= 11_repair
@@ -9,8 +15,8 @@ ECO_LANE_DB ?= $(BUILD)/plb_lane
 ECO_LANE_STAGE ?= $(plb_lane_ABSTRACT_STAGE)
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/plb_top_eco
 
-ECO_DEF := $(ECO_DB)/$(ECO_FINAL_STAGE).def
-ECO_CHAINS := $(ECO_DB)/scan_chains.txt
+ECO_DEF := $(ECO_CHECK_DB)/$(ECO_CHECK_STAGE).def
+ECO_CHAINS := $(ECO_CHECK_DB)/scan_chains.txt
 
 .PHONY: eco-own-checks eco-four-state eco-four-state-lane eco-four-state-top eco-scan eco-slvt eco-floorplan \
   eco-changes eco-flat-timing eco-idle-power
@@ -23,10 +29,12 @@ eco-own-checks: eco-four-state eco-four-state-lane eco-four-state-top eco-scan e
 # The copy's files are listed when a check runs, after the copy is made. The
 # copy's design file names them from the project's root, as the ECO's
 # synthesis reads them.
-eco_rtl = $(eco_files)
-ECO_MACRO_MODELS = $(foreach macro,$(plb_top_MACROS),$(ECO_SOURCE)/macros/$(macro).v)
+eco_rtl = $(shell $(PYTHON) -c 'import json, os, sys; root = sys.argv[1]; \
+  print(" ".join(os.path.join(root, f) if os.path.exists(os.path.join(root, f)) else f \
+  for f in json.load(open(os.path.join(root, "design.json")))["files"]))' $(ECO_CHECK_SOURCE))
+ECO_MACRO_MODELS = $(foreach macro,$(plb_top_MACROS),$(ECO_CHECK_SOURCE)/macros/$(macro).v)
 
-$(ECO_CHECKS)/netlists/plb_top.v: $(ECO_DB)/$(ECO_FINAL_STAGE).v
+$(ECO_CHECKS)/netlists/plb_top.v: $(ECO_CHECK_DB)/$(ECO_CHECK_STAGE).v
 	@mkdir -p $(@D)
 	sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' $< > $@
 
@@ -54,34 +62,34 @@ endef
 # to the ECO revision's own case, whose list drops entries and sets DROPPED.
 define eco_cases
 	@mkdir -p $(ECO_CHECKS)/$(1)
-	@printf '%s\n' +cases=$(ECO_SOURCE)/tests/cases > $(ECO_CHECKS)/$(1)/plusargs.f
+	@printf '%s\n' +cases=$(ECO_CHECK_SOURCE)/tests/cases > $(ECO_CHECKS)/$(1)/plusargs.f
 endef
 
 eco-four-state: $(ECO_SOURCE_STAMP)
 	$(call eco_cases,four_state)
 	$(call eco_bench,$@,four_state,four_state_tb,$(eco_rtl) $(ECO_MACRO_MODELS) \
-	  $(wildcard $(ECO_SOURCE)/tests/cells/*.v) $(ECO_SOURCE)/$(FOUR_STATE_BENCH),SIMULATE,$(ECO_CHECKS)/four_state/plusargs.f,FOUR-STATE PASS)
+	  $(wildcard $(ECO_CHECK_SOURCE)/tests/cells/*.v) $(ECO_CHECK_SOURCE)/$(FOUR_STATE_BENCH),SIMULATE,$(ECO_CHECKS)/four_state/plusargs.f,FOUR-STATE PASS)
 
 eco-four-state-lane: $(ECO_SOURCE_STAMP) $(ECO_CHECKS)/netlists/plb_lane.v
 	$(call eco_cases,four_state_lane)
-	$(call eco_bench,$@,four_state_lane,four_state_tb,$(filter-out $(addprefix $(ECO_SOURCE)/,$(LANE_ONLY_FILES)),$(eco_rtl)) \
-	  $(ECO_MACRO_MODELS) $(ECO_CHECKS)/netlists/plb_lane.v $(KIT_MODELS) $(ECO_SOURCE)/$(FOUR_STATE_BENCH),SIMULATE_NETLIST,\
+	$(call eco_bench,$@,four_state_lane,four_state_tb,$(filter-out $(addprefix $(ECO_CHECK_SOURCE)/,$(LANE_ONLY_FILES)),$(eco_rtl)) \
+	  $(ECO_MACRO_MODELS) $(ECO_CHECKS)/netlists/plb_lane.v $(KIT_MODELS) $(ECO_CHECK_SOURCE)/$(FOUR_STATE_BENCH),SIMULATE_NETLIST,\
 	  $(ECO_CHECKS)/four_state_lane/plusargs.f,FOUR-STATE PASS)
 
 eco-four-state-top: $(ECO_SOURCE_STAMP) $(ECO_NETLISTS)
 	$(call eco_cases,four_state_top)
 	$(call eco_bench,$@,four_state_top,four_state_tb,$(ECO_NETLISTS) $(ECO_MACRO_MODELS) $(KIT_MODELS) \
-	  $(ECO_SOURCE)/$(FOUR_STATE_BENCH),SIMULATE_NETLIST,$(ECO_CHECKS)/four_state_top/plusargs.f,FOUR-STATE PASS)
+	  $(ECO_CHECK_SOURCE)/$(FOUR_STATE_BENCH),SIMULATE_NETLIST,$(ECO_CHECKS)/four_state_top/plusargs.f,FOUR-STATE PASS)
 
 # SCAN SHIFT
 # Every chain of the ECO's netlist against the lengths that the ECO's scan
 # stage listed, with the new flops in their chains.
 eco-scan: $(ECO_SOURCE_STAMP) $(ECO_NETLISTS) $(ECO_CHAINS)
 	@mkdir -p $(ECO_CHECKS)/scan
-	$(PYTHON) scripts/scan_lengths.py --level plb_top --netlist $(ECO_DB)/$(ECO_FINAL_STAGE).v --build $(BUILD) \
+	$(PYTHON) scripts/scan_lengths.py --level plb_top --netlist $(ECO_CHECK_DB)/$(ECO_CHECK_STAGE).v --build $(BUILD) \
 	  --chains $(ECO_CHAINS) --out $(ECO_CHECKS)/scan/lengths.f || { echo "$@: FAIL"; exit 1; }
 	$(call eco_bench,$@,scan,scan_top_tb,$(ECO_NETLISTS) $(ECO_MACRO_MODELS) $(KIT_MODELS) \
-	  $(ECO_SOURCE)/$(SCAN_CHECK) $(ECO_SOURCE)/tests/scan_top_tb.sv,SIMULATE_NETLIST,$(ECO_CHECKS)/scan/lengths.f,SCAN PASS)
+	  $(ECO_CHECK_SOURCE)/$(SCAN_CHECK) $(ECO_CHECK_SOURCE)/tests/scan_top_tb.sv,SIMULATE_NETLIST,$(ECO_CHECKS)/scan/lengths.f,SCAN PASS)
 
 # LAYOUT
 # SLVT share, the floorplan and scan targets with the utilization among them,
@@ -146,13 +154,13 @@ $(ECO_IDLE)/netlists/plb_lane.v: $(ECO_IDLE)/inputs.sha
 	sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' $(IDLE_LANE_OUT)/layout/final.v > $@
 
 ECO_IDLE_BENCH = $(ECO_IDLE)/netlists/plb_top.v $(ECO_IDLE)/netlists/plb_lane.v $(ECO_MACRO_MODELS) $(KIT_MODELS) \
-  $(ECO_SOURCE)/rtl/plb_pkg.sv $(ECO_SOURCE)/tb/plb_tb.sv $(ECO_SOURCE)/tests/power_dump.sv
+  $(ECO_CHECK_SOURCE)/rtl/plb_pkg.sv $(ECO_CHECK_SOURCE)/tb/plb_tb.sv $(ECO_CHECK_SOURCE)/tests/power_dump.sv
 
 $(ECO_IDLE)/%.vcd: $(ECO_IDLE)/netlists/plb_top.v $(ECO_IDLE)/netlists/plb_lane.v $(ECO_SOURCE_STAMP)
 	@mkdir -p $(ECO_IDLE)/$*
 	@rm -f $@
-	@printf '%s\n' +incdir+$(ECO_SOURCE)/tb $(ECO_IDLE_BENCH) > $(ECO_IDLE)/$*/files.f
-	@printf '%s\n' +test=$* +cases=$(ECO_SOURCE)/tests/cases +power_from_ns=$(IDLE_FROM_NS) +power_cycles=$(IDLE_CYCLES) \
+	@printf '%s\n' +incdir+$(ECO_CHECK_SOURCE)/tb $(ECO_IDLE_BENCH) > $(ECO_IDLE)/$*/files.f
+	@printf '%s\n' +test=$* +cases=$(ECO_CHECK_SOURCE)/tests/cases +power_from_ns=$(IDLE_FROM_NS) +power_cycles=$(IDLE_CYCLES) \
 	  +power_vcd=$@.part > $(ECO_IDLE)/$*/plusargs.f
 	$(call SIMULATE_NETLIST,$(ECO_IDLE)/$*/files.f,plb_tb,$(ECO_IDLE)/$*/log.txt,$(ECO_IDLE)/$*/plusargs.f) \
 	  || { tail -20 $(ECO_IDLE)/$*/log.txt; echo "eco-idle-power: FAIL"; exit 1; }

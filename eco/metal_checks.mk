@@ -53,7 +53,7 @@ $(addprefix metal-bench-,$(METAL_RUNS)): metal-bench-%: metal-source
 # The ECO revision's own checks on the metal revision's layout, netlist and
 # sign-off run, each into a folder of its own, and the metal revision's cell
 # count against the routed ECO top. The lanes are the base's.
-METAL_CHECK_VARS = ECO_DB=$(METAL_DB) ECO_FINAL_STAGE=m2_route ECO_SOURCE=$(METAL_SOURCE) \
+METAL_CHECK_VARS = ECO_CHECK_DB=$(METAL_DB) ECO_CHECK_STAGE=m2_route ECO_CHECK_SOURCE=$(METAL_SOURCE) \
   ECO_SOURCE_STAMP=$(METAL)/source.done ECO_CHECKS=$(BUILD)/own_checks_metal \
   ECO_SIGNOFF_OUT=$(BUILD)/signoff/plb_top_metal ECO_FLAT=$(BUILD)/flat_timing_metal
 
