@@ -487,10 +487,10 @@ Runs
    * - metal revision 1.3, record run
      - top (metal revision)
      - sign-off
-     - METAL_SETUP_ROW
+     - +15.2 (sign-off)
      - 0
-     - METAL_HOLD_ROW (FF)
+     - +4.9 (FF)
      - 0
      - sign-off ``drc`` passed
-     - no cell changed, 7 spares used, METAL_NETS nets rerouted
+     - no cell changed, 7 spares used, 22 nets rerouted (sign-off and own count)
      - *Metal revision*

@@ -422,8 +422,10 @@ def main():
         index, name = line.split(None, 1)
         listed.setdefault(int(index), []).append(unescape(name.strip()))
     scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")}
-    # Spare flops (spare_*) have their clock tied low and join no chain.
-    flops = {name for name in scan_flops if not name.startswith("spare_")}
+    # Spare flops (spare_*) have their clock tied low and join no chain, until
+    # a fix in metal wires one in and its stitching list names it.
+    stitched = {name for names in listed.values() for name in names}
+    flops = {name for name in scan_flops if not name.startswith("spare_") or name in stitched}
     print(f"note  {len(scan_flops) - len(flops)} spare flops left out of the chains")
     failures.check(len(chains) == CHAINS.get(args.level), f"{len(chains)} chains set, {CHAINS.get(args.level)} in the targets")
     failures.check(len(listed) == len(chains), f"{len(listed)} chains stitched, {len(chains)} set")

@@ -96,28 +96,28 @@ run record *Release 1.2*.
 
 | target | limit | base revision 1.3 | ECO revision 1.3 | metal revision 1.3 | run |
 |---|---|---|---|---|---|
-| core clock, setup, SS | 1.0 GHz, no negative slack | lane +36.0 ps, top +38.4 ps, flat +35.7 ps | top +15.2 ps, flat ECO_FLAT_SETUP | top METAL_SETUP, flat METAL_FLAT_SETUP | sign-off `slack`; flat timing |
-| hold, SS and FF | no negative slack | lane +7.8 ps, top +5.1 ps, flat +5.2 ps (FF) | top +4.8 ps, flat ECO_FLAT_HOLD (FF) | top METAL_HOLD, flat METAL_FLAT_HOLD (FF) | same |
-| shift mode (scan at 100 MHz) | no negative slack | top setup +468.8 ps, hold +5.1 ps | top setup +464.7 ps, hold +4.8 ps | METAL_SHIFT | same |
+| core clock, setup, SS | 1.0 GHz, no negative slack | lane +36.0 ps, top +38.4 ps, flat +35.7 ps | top +15.2 ps, flat +14.4 ps | top +15.2 ps, flat METAL_FLAT_SETUP | sign-off `slack`; flat timing |
+| hold, SS and FF | no negative slack | lane +7.8 ps, top +5.1 ps, flat +5.2 ps (FF) | top +4.8 ps, flat +4.8 ps (FF) | top +4.9 ps, flat METAL_FLAT_HOLD (FF) | same |
+| shift mode (scan at 100 MHz) | no negative slack | top setup +468.8 ps, hold +5.1 ps | top setup +464.7 ps, hold +4.8 ps | top setup +464.7 ps, hold +4.9 ps | same |
 | list loop slack, SS | base at least 60 ps; ECO at least 0 | +123.1 ps | +123.1 ps | +123.1 ps | flow loop report on extracted wires |
 | ECO cells added or moved | at most 250 | | 84 added, 0 moved, 0 resized, 11 removed, by sign-off and by the own count | | sign-off `goals`, `make eco-changes` |
-| metal revision's cells | none added, moved, resized or removed | | | METAL_CELLS | sign-off `goals` and `frozen`, `make metal-changes` |
+| metal revision's cells | none added, moved, resized or removed | | | 0 added, 0 moved, 0 resized, 0 removed, by sign-off and by the own count; 22 nets with new wires (sign-off `nets_rerouted`) | sign-off `goals` and `frozen`, `make metal-changes` |
 | spare groups | every register within 50 um; about 1% of the top's cells | top 35 groups, 525 cells (1.2%), farthest register 37.6 um; lane 11 groups, 165 cells (1.0%), 28.5 um | spares untouched | 7 spares of `spare_g00` used | `make spare-check`, *Spare cells in both levels* |
 | top placed cells, taps and fill apart | at most 47,000, spares included | 45,288 (525 spares; release 1.2: 45,097) | 45,361 | 45,361 | `make cells` |
 | throughput, sustained workload | 90% of peak: 1,800 cluster pairs per 1000 cycles at TESTERS 8 | 1,995 | 1,995 | 1,995 | sign-off bench, run `test=workload` |
 | candidate issue to ring write, no contention | at most 20 cycles | 14 at TESTERS 8 | 14 at TESTERS 8 | 14 at TESTERS 8 | reference model, every case |
 | outline (locked) | lane die at most 9,155 um2, top at most 71,381 um2 | lane 9,154.1 um2, top 71,380.5 um2 | same outline (frozen) | same outline (frozen) | sign-off `goals`, `frozen` |
 | placed cells, all levels | about 94,000 | 111,424 placed (taps and fill apart, spares included); 95,097 synthesized | 111,497 placed | 111,497 placed | `make cells` |
-| top own cells | about 18,000 | 45,288 placed, 36,117 synthesized | 45,361 placed, 36,235 synthesized | 45,361 placed, METAL_SYNTH synthesized | same; sign-off's synthesized count |
+| top own cells | about 18,000 | 45,288 placed, 36,117 synthesized | 45,361 placed, 36,235 synthesized | 45,361 placed, 36,227 synthesized | same; sign-off's synthesized count |
 | lane cells | about 19,000 | 16,534 placed (165 spares), 14,745 synthesized | same lane | same lane | same |
-| cell area and power | (beside release 1.2) | top 7,317.1 um2 (7,293.8); 135.62 mW with the lanes (135.60); lane 2,528.3 um2 (2,512.5), 18.00 mW (17.96) | 7,323.9 um2; 135.18 mW | METAL_AREA; METAL_POWER | sign-off `power`, record figures |
-| SLVT share | at most 32% | lane 15.1%, top 7.7% | ECO_SLVT | METAL_SLVT | own checks |
-| static IR drop | 3% (lane 1.0%, top 2.0%) | lane 0.27%, top 1.28% | top 1.27% | METAL_IR | sign-off `ir` |
-| idle standard-cell power | at most 15% of full load | 3.08% (1.239 mW against 40.278 mW) | ECO_IDLE | METAL_IDLE | idle-power check, typical corner |
-| scan shift | every chain | lane 1,270 x 2; top 2,378 to 2,379 and 311 | ECO_SCAN | METAL_SCAN | own scan checks |
-| coverage | 90% of lines and branches | top 100% lines, 98.9% branches; lane 100% and 100% | 100% lines, 98.9% branches | METAL_COV | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | METAL_MUT | sign-off `mutants` |
-| sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS (28 and 29 passed) | SIGNOFF PASS (30 passed) | METAL_VERDICT | whole runs with `--record` in the integration build |
+| cell area and power | (beside release 1.2) | top 7,317.1 um2 (7,293.8); 135.62 mW with the lanes (135.60); lane 2,528.3 um2 (2,512.5), 18.00 mW (17.96) | 7,323.9 um2; 135.18 mW | 7,323.9 um2; 135.18 mW | sign-off `power`, record figures |
+| SLVT share | at most 32% | lane 15.1%, top 7.7% | top 7.7% | top 7.7% | own checks |
+| static IR drop | 3% (lane 1.0%, top 2.0%) | lane 0.27%, top 1.28% | top 1.27% | top 1.27% | sign-off `ir` |
+| idle standard-cell power | at most 15% of full load | 3.08% (1.239 mW against 40.278 mW) | 3.09% (1.240 mW against 40.157 mW) | METAL_IDLE | idle-power check, typical corner |
+| scan shift | every chain | lane 1,270 x 2; top 2,378 to 2,379 and 311 | top 2,378 to 2,379 and 312 | METAL_SCAN | own scan checks |
+| coverage | 90% of lines and branches | top 100% lines, 98.9% branches; lane 100% and 100% | 100% lines, 98.9% branches | 100% lines, 98.9% branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | sign-off `mutants` |
+| sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS (28 and 29 passed) | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed), `equiv` against the synthesized metal RTL | whole runs with `--record` in the integration build |
 
 ## Layout
 
