@@ -740,3 +740,25 @@ ECO database, beside the base revision's, in ``build/handoff/eco/plb_top``.
 The views of release 1.2 hold at each corner the same 1,028 timing arcs in
 both revisions, counted by pin, related pin and arc type (1,340 timing groups,
 ``make timing-model``), as release 1.1's did.
+
+Release 1.3
+-----------
+
+Release 1.3 is being prepared and the figures above stay release 1.2's until
+it ships. It adds spare cell groups to both levels, which change no port, pin,
+outline or constraint, and a third revision of the top, the metal revision:
+the ECO revision's routed top with three changes made in metal and vias from
+spare cells (*swansea-plb design plan*, section Metal revision). Its ports,
+pin positions, outline, lanes, macros and constraints are the ECO revision's,
+and its clock tree gains one sink, the CONFIG_REFUSED flop, on a ``pclk``
+leaf. What software sees differs from the ECO revision in three points:
+
+- ``ID`` reads 0x504C4203 (base and ECO revisions 0x504C4201).
+- ``STATUS[6]`` is CONFIG_REFUSED, sticky, set by a START that the range check
+  alone refuses and cleared by an accepted START or ``presetn``.
+- On an open z axis (``GRID[10]`` clear) a START is no longer refused for
+  ``RLIST > BOX_Z``.
+
+The interface notes give the full rules (*swansea-plb interface*, section
+Metal revision). ``make handoff`` builds the metal revision's views in
+``build/handoff/metal/<level>`` as it does the other two revisions'.

@@ -150,19 +150,28 @@ and the sign-off command `signoff`, which is the project's sign-off.
     make eco-source     # the ECO revision's sources: eco/*.patch applied to a copy in build/eco/src
     make eco-route      # the functional ECO on the routed base top, in build/plb_top_eco
     make eco-picture    # runs/plb_top_eco_routed.png and _east.png: the routed ECO top, its added cells marked
+    make metal-source   # the metal revision's sources: eco/metal/*.patch applied to a copy of the ECO's in build/metal/src
+    make metal-bench    # the metal revision's testbench runs on its sources
+    make metal-route    # the metal revision: spares rewired on the routed ECO top, in build/plb_top_metal
+    make metal-picture  # runs/plb_top_metal_routed.png and _spares.png: the metal top, its used spares marked
+    make spare-list     # runs/spare_groups_<level>.txt: each level's spare groups from its final layout
+    make spare-check    # every register within 50 um of a spare group, each level
     make top-census     # the top's added cells by class, cause and place, with pictures (run record Top area recovery)
     make timing-model   # every arc of both revisions' top timing views, the worse of its rising and falling tables
     make cells          # placed cells by kind and hold buffers by endpoint, each level
     make unit-cells     # the top's synthesized cells by unit, against release 1.0's RTL
-    make handoff        # GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode in build/handoff/<revision>/<level>
+    make handoff        # GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode in build/handoff/<revision>/<level>, three revisions
     python3 model/gen_cases.py   # regenerate the testbench cases
 
 `make check` is the test command. It runs `signoff lock`, the sign-off
-function checks (design, bench, coverage, mutants), the lane through global
-placement with its netlist proved equal to the RTL, the floorplan check and
-the early sign-off of both levels, the four-state run and the lane's scan
-shift. It ends with a line `N passed, N failed`. `make signoff` runs outside
-CI and takes about 90 minutes, most of it in the three sign-off runs.
+function checks (design, bench, coverage, mutants) of the base, ECO and metal
+revisions, the lane through global placement with its netlist proved equal to
+the RTL and its spare groups checked, the floorplan check and the early
+sign-off of both levels, the four-state run, the lane's scan shift, and two
+checks seen to fail on bad inputs (the spare check and the metal revision's
+net finder). It ends with a line `N passed, N failed`. `make signoff` runs
+outside CI and signs off the lane and the three top revisions, each with its
+own checks.
 
 ## Open
 
