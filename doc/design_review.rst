@@ -250,7 +250,7 @@ the released design.
    * - S4
      - Clocking an SRAM 34 ps earlier gains setup on its read paths and costs setup into its inputs. The list loop ends at the bounds macros' address pins, so it falls from +155.4 to about +121 ps.
      - minor
-     - The attempt was judged on setup into the SRAM inputs, the list loop and read-path hold at FF, and kept only because hold buffers fell and every sign-off figure held.
+     - The attempt was judged on setup into the SRAM inputs, the list loop and read-path hold at FF. On release 1.2's netlist hold buffers fell from 1,653 to 915 and every sign-off figure held, so it was kept. Base 1.3's own netlist has 1,678, most of the rise on registers fed straight from the load port, and its loop keeps +123.1 ps.
      - run record *Base revision 1.3* (SRAM input and read paths, loop report on extracted wires)
    * - S5
      - With tied spare clocks the new register adds a sink and a wire to a ``pclk`` leaf net, which ``clock_tree`` in ``[frozen]`` reports.

@@ -96,8 +96,8 @@ run record *Release 1.2*.
 
 | target | limit | base revision 1.3 | ECO revision 1.3 | metal revision 1.3 | run |
 |---|---|---|---|---|---|
-| core clock, setup, SS | 1.0 GHz, no negative slack | lane +36.0 ps, top +38.4 ps, flat +35.7 ps | top +15.2 ps, flat +14.4 ps | top +15.2 ps, flat METAL_FLAT_SETUP | sign-off `slack`; flat timing |
-| hold, SS and FF | no negative slack | lane +7.8 ps, top +5.1 ps, flat +5.2 ps (FF) | top +4.8 ps, flat +4.8 ps (FF) | top +4.9 ps, flat METAL_FLAT_HOLD (FF) | same |
+| core clock, setup, SS | 1.0 GHz, no negative slack | lane +36.0 ps, top +38.4 ps, flat +35.7 ps | top +15.2 ps, flat +14.4 ps | top +15.2 ps, flat +14.4 ps | sign-off `slack`; flat timing |
+| hold, SS and FF | no negative slack | lane +7.8 ps, top +5.1 ps, flat +5.2 ps (FF) | top +4.8 ps, flat +4.8 ps (FF) | top +4.9 ps, flat +4.9 ps (FF) | same |
 | shift mode (scan at 100 MHz) | no negative slack | top setup +468.8 ps, hold +5.1 ps | top setup +464.7 ps, hold +4.8 ps | top setup +464.7 ps, hold +4.9 ps | same |
 | list loop slack, SS | base at least 60 ps; ECO at least 0 | +123.1 ps | +123.1 ps | +123.1 ps | flow loop report on extracted wires |
 | ECO cells added or moved | at most 250 | | 84 added, 0 moved, 0 resized, 11 removed, by sign-off and by the own count | | sign-off `goals`, `make eco-changes` |
@@ -114,7 +114,7 @@ run record *Release 1.2*.
 | SLVT share | at most 32% | lane 15.1%, top 7.7% | top 7.7% | top 7.7% | own checks |
 | static IR drop | 3% (lane 1.0%, top 2.0%) | lane 0.27%, top 1.28% | top 1.27% | top 1.27% | sign-off `ir` |
 | idle standard-cell power | at most 15% of full load | 3.08% (1.239 mW against 40.278 mW) | 3.09% (1.240 mW against 40.157 mW) | METAL_IDLE | idle-power check, typical corner |
-| scan shift | every chain | lane 1,270 x 2; top 2,378 to 2,379 and 311 | top 2,378 to 2,379 and 312 | METAL_SCAN | own scan checks |
+| scan shift | every chain | lane 1,270 x 2; top 2,378 to 2,379 and 311 | top 2,378 to 2,379 and 312 | top 2,378 to 2,379 and 313 | own scan checks |
 | coverage | 90% of lines and branches | top 100% lines, 98.9% branches; lane 100% and 100% | 100% lines, 98.9% branches | 100% lines, 98.9% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | sign-off `mutants` |
 | sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS (28 and 29 passed) | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed), `equiv` against the synthesized metal RTL | whole runs with `--record` in the integration build |
