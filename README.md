@@ -113,7 +113,7 @@ run record *Release 1.2*.
 | cell area and power | (beside release 1.2) | top 7,317.1 um2 (7,293.8); 135.62 mW with the lanes (135.60); lane 2,528.3 um2 (2,512.5), 18.00 mW (17.96) | 7,323.9 um2; 135.18 mW | 7,323.9 um2; 135.18 mW | sign-off `power`, record figures |
 | SLVT share | at most 32% | lane 15.1%, top 7.7% | top 7.7% | top 7.7% | own checks |
 | static IR drop | 3% (lane 1.0%, top 2.0%) | lane 0.27%, top 1.28% | top 1.27% | top 1.27% | sign-off `ir` |
-| idle standard-cell power | at most 15% of full load | 3.08% (1.239 mW against 40.278 mW) | 3.09% (1.240 mW against 40.157 mW) | METAL_IDLE | idle-power check, typical corner |
+| idle standard-cell power | at most 15% of full load | 3.08% (1.239 mW against 40.278 mW) | 3.09% (1.240 mW against 40.157 mW) | 3.09% (1.240 mW against 40.157 mW) | idle-power check, typical corner |
 | scan shift | every chain | lane 1,270 x 2; top 2,378 to 2,379 and 311 | top 2,378 to 2,379 and 312 | top 2,378 to 2,379 and 313 | own scan checks |
 | coverage | 90% of lines and branches | top 100% lines, 98.9% branches; lane 100% and 100% | 100% lines, 98.9% branches | 100% lines, 98.9% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | sign-off `mutants` |
