@@ -15,8 +15,8 @@ placed four times.
 ![Top level after routing](runs/plb_top_routed.png)
 
 Release 1.3 is in progress and is not released yet. Its three top revisions
-are built and each signed off in the integration build of commit `41f92db`
-(record runs, section *Targets and results*): the base revision 1.3 with spare
+are built and each signed off in an integration build (record runs, section
+*Targets and results*): the base revision 1.3 with spare
 cell groups in both levels, the ECO revision rerun on it, and a new metal
 revision that makes three fixes in metal and vias alone from the spares. What
 a release needs beyond that, `make signoff` from a fresh clone and
@@ -86,11 +86,13 @@ pictures of the top's added cells, release 1.1 and 1.2, are
 ## Targets and results
 
 Figures come from the whole `signoff run` of each configuration with
-`--record` in the integration build (commit `41f92db`, with the ECO's frozen
-list and the metal stages' copy of the register file LEF from the two commits
-after it), at the slow (SS 0.63 V 100 C), typical and fast corners with 5%
+`--record` in the integration build, at the slow (SS 0.63 V 100 C), typical and fast corners with 5%
 OCV and extracted parasitics, and from the own checks of `make signoff` run in
-that build. The lane is the same in every revision. SRAM paths and power rest
+that build. Its layouts come from the flow of commit `41f92db`; the ECO's
+frozen list, the metal stages' copy of the register file's LEF, and the fixes
+to the own checks' variable names and to the floorplan check's count of a
+stitched spare flop came in later commits, up to the one that this README was
+last written with. The lane is the same in every revision. SRAM paths and power rest
 on typical-only views and are estimates. Release 1.2's figures stand in its
 run record *Release 1.2*.
 
