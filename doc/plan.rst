@@ -1452,7 +1452,10 @@ equivalence run see them:
 
 Each group starts as a block of four rows at its centre, and one legalization
 of every cell gives the spares their places. Where it took a group so far that
-registers fell out of reach, groups are added for them. The spares are then
+registers fell out of reach, groups are added for them, in up to three
+rounds; a register still beyond 40 um after those is reported, and the final
+layout's 50 um check decides (one in base 1.3, which ended within 37.6 um of
+a group). The spares are then
 FIRM and ``dont_touch`` with their nets, and every other cell goes back to its
 global-placement place, so the later stages start from the placement they
 would have without spares. The spares' supply pins are joined with the rest.
@@ -1466,7 +1469,8 @@ neither uses nor counts them: its connection dumps leave them out, its dead
 logic sweep skips them, and its cell count takes them apart and fails if one
 changed. The spare flops are in no chain, so the scan lengths and the chain
 rules leave them out, and their open outputs reach no control output of the
-four-state run.
+four-state run. A spare flop that a metal fix stitches into a chain is in its
+stitching list, and the scan and chain checks count it there.
 
 ``scripts/check_spares.py`` holds a placed level to these rules: the 50 um
 reach, the group's cells, every input on the group's tie net and every output
