@@ -179,8 +179,10 @@ passed`` and ``SIGNOFF PASS plb_top: 29 passed``):
 
 The hold buffers did not fall on the new netlist as they did on release 1.2's:
 768 of them sit on the loader's capture registers and the sorter's fill
-registers, whose data comes straight from ``ld_tdata``. Those registers were
-clocked later than the mean arrival that the port budgets count from. The
-SRAM inputs take 70 (362 in release 1.2). On the first build with spares,
-before the ring release margin, the same flow gave 775 hold buffers; the share
-on port-fed registers follows where the tree puts the loader's branch.
+registers, whose data comes straight from ``ld_tdata`` with a minimum input
+delay of 0 ps from the mean clock arrival. At FF those registers are clocked
+at 274.8 and 275.0 ps on average, against 269.4 ps for the sorter network's
+and 268.1 ps for the dispatcher's (sign-off's parasitics). The SRAM inputs
+take 70 (362 in release 1.2). On the first build with spares, before the ring
+release margin, the same flow gave 775 hold buffers; why this base needs the
+port-fed ones was not traced.

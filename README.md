@@ -187,10 +187,11 @@ own checks.
   1,653), although they fell from 1,653 to 915 on release 1.2's netlist with
   the same SRAM clocking: 768 of them sit on the loader's capture registers
   and the sorter's fill registers, which take `ld_tdata` straight from the
-  port and were clocked after the mean arrival that the port budgets count
-  from. An earlier build with spares (without the ring release margin) had
-  775 hold buffers in all. Where the tree puts the loader's branch was not
-  worked on.
+  port with a minimum input delay of 0 ps from the mean clock arrival. At FF
+  those registers are clocked at about 275 ps, 6 ps after the sorter network's
+  and the dispatcher's. An earlier build with spares (without the ring release
+  margin) had 775 hold buffers in all. Why this base needs them where that
+  build did not was not traced.
 - The ECO revision of 1.3 keeps +14.4 ps of setup at SS in the flow, from the
   box test's stage 2 registers into `u_dispatcher.ring_release_q`, which the
   base now holds to the ECO's 60 ps in placement and repair.
