@@ -92,7 +92,9 @@ that build. Its layouts come from the flow of commit `41f92db`; the ECO's
 frozen list, the metal stages' copy of the register file's LEF, and the fixes
 to the own checks' variable names and to the floorplan check's count of a
 stitched spare flop came in later commits, up to the one that this README was
-last written with. The lane is the same in every revision. SRAM paths and power rest
+last written with. The base top and the ECO top were built again at four
+threads, `make`'s default, from the same lane: their routed DEFs and the ECO's
+frozen list are byte-equal to the integration build's, which ran at six. The lane is the same in every revision. SRAM paths and power rest
 on typical-only views and are estimates. Release 1.2's figures stand in its
 run record *Release 1.2*.
 
