@@ -180,9 +180,71 @@ passed`` and ``SIGNOFF PASS plb_top: 29 passed``):
 The hold buffers did not fall on the new netlist as they did on release 1.2's:
 768 of them sit on the loader's capture registers and the sorter's fill
 registers, whose data comes straight from ``ld_tdata`` with a minimum input
-delay of 0 ps from the mean clock arrival. At FF those registers are clocked
-at 274.8 and 275.0 ps on average, against 269.4 ps for the sorter network's
-and 268.1 ps for the dispatcher's (sign-off's parasitics). The SRAM inputs
-take 70 (362 in release 1.2). On the first build with spares, before the ring
-release margin, the same flow gave 775 hold buffers; why this base needs the
-port-fed ones was not traced.
+delay of 0 ps. At FF those registers are clocked at 274.8 and 275.0 ps on
+average, against 269.4 ps for the sorter network's and 268.1 ps for the
+dispatcher's (sign-off's parasitics). The SRAM inputs take 70 (362 in release
+1.2). On the first build with spares, before the ring release margin, the same
+flow gave 775 hold buffers.
+
+Where the port-fed buffers come from
+------------------------------------
+
+The SDC counts the port delays from one register's clock pin, the one that
+lies nearest the mean clock arrival at every corner (``-reference_pin``). A
+report of the worst port-fed hold path at FF on the tree stage's database
+(placement parasitics, ``report_checks -path_delay min -format
+full_clock_expanded``) shows the two ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage at FF
+     - reference register, clock arrival
+     - ``u_loader.captured[177]``, clock arrival
+     - gates on the capture clock
+   * - base revision 1.3
+     - ``u_dispatcher.u_box_test.stage2_cross[59]``, 238.7 ps
+     - 280.0 ps
+     - the loader's unit gate, then the capture enable's gate
+   * - base 1.3 without the ring release margin
+     - ``u_sorter.u_network.stage_valid[0]``, 252.5 ps
+     - 287.4 ps
+     - the same
+
+The loader's capture registers hang behind two clock gates, the loader's own
+and the one that synthesis made for the capture enable, so they are clocked 35
+to 41 ps after the reference register. With the port's 0 ps, the input buffer's
+15 ps, 8 ps of hold uncertainty and about 5 ps of hold time, each ``ld_tdata``
+bit needs about 30 ps of delay, which the repair gives as one to three hold
+cells. The tree stage's repair met a worst miss of −30.7 ps at
+``u_loader.captured[179]`` and inserted 1,435 hold buffers on base 1.3.
+Built again without one of the two placement margins of base 1.3, everything
+else equal, the tree stage inserted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - endpoints missing hold before repair
+     - worst miss
+     - hold buffers inserted
+   * - base revision 1.3
+     - 1,487
+     - −30.7 ps, ``u_loader.captured[179]``
+     - 1,435
+   * - without the ``u_loader.ld_tready_q`` margin
+     - 1,201
+     - −29.7 ps, ``u_loader.captured[177]``
+     - 906
+   * - without the ``u_dispatcher.ring_release_q`` margin
+     - 1,070
+     - −30.3 ps, ``u_loader.captured[62]``
+     - 848
+
+The worst miss is the same in all three: the loader's capture registers need
+their hold cells whichever tree is built, and the count moves by several
+hundred with placement, which moves the reference register and the other
+port-fed registers against it. These builds went up to global routing only and
+are not in the flow. Clocking the port-capture registers ahead of their enable
+gate, or counting the port budgets from the capturing branch, would change the
+base revision and its sign-off; neither was tried.

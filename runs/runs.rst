@@ -494,3 +494,13 @@ Runs
      - sign-off ``drc`` passed
      - no cell changed, 7 spares used, 22 nets rerouted (sign-off and own count)
      - *Metal revision*
+   * - base 1.3 without the ``ld_tready_q`` margin (H1); without the ``ring_release_q`` margin (H2)
+     - top
+     - global route
+     - H1 +33.9, H2 −118.0 at ``u_loader.ld_tready_q`` (flow, tree stage, its 80 ps margin counted)
+     - not read
+     - H1 +5.4, H2 +5.5 (FF)
+     - not read
+     - not run
+     - tree stage hold buffers H1 906, H2 848 (base 1.3: 1,435)
+     - *Base revision 1.3*

@@ -189,11 +189,15 @@ own checks.
   1,653), although they fell from 1,653 to 915 on release 1.2's netlist with
   the same SRAM clocking: 768 of them sit on the loader's capture registers
   and the sorter's fill registers, which take `ld_tdata` straight from the
-  port with a minimum input delay of 0 ps from the mean clock arrival. At FF
-  those registers are clocked at about 275 ps, 6 ps after the sorter network's
-  and the dispatcher's. An earlier build with spares (without the ring release
-  margin) had 775 hold buffers in all. Why this base needs them where that
-  build did not was not traced.
+  port with a minimum input delay of 0 ps. The port delays count from one
+  reference register near the mean clock arrival; at FF on the tree stage it
+  is clocked at 238.7 ps, and the loader's capture registers, behind the
+  loader's clock gate and their enable's gate, at 280.0 ps, so each bit needs
+  about 30 ps of hold delay. Built without either of base 1.3's two placement
+  margins, the tree stage inserted 906 or 848 hold buffers instead of 1,435,
+  with the same worst miss at the loader (run record *Base revision 1.3*,
+  section *Where the port-fed buffers come from*). Clocking those registers
+  ahead of their enable gate was not tried.
 - The ECO revision of 1.3 keeps +14.4 ps of setup at SS in the flow, from the
   box test's stage 2 registers into `u_dispatcher.ring_release_q`, which the
   base now holds to the ECO's 60 ps in placement and repair.
