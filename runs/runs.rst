@@ -504,3 +504,13 @@ Runs
      - not run
      - tree stage hold buffers H1 906, H2 848 (base 1.3: 1,435)
      - *Base revision 1.3*
+   * - release 1.3: make signoff in a fresh clone, --release and make handoff in a second, commit ea4e0a8
+     - lane, top, ECO top, metal top, own checks, flat timing
+     - GDS, sign-off, hand-off views
+     - lane +36.0, top +38.4, ECO +15.2, metal +15.2; flat +35.7, ECO and metal +14.4
+     - 0
+     - lane +7.8, top +5.1, ECO +4.8, metal +4.9 (FF); flat +5.2, ECO +4.8, metal +4.9
+     - 0 router violations
+     - sign-off ``drc`` passed
+     - top 45,288 placed cells (525 spares); ECO 84 cells added; metal no cell changed, 22 nets rerouted
+     - *Release 1.3*
