@@ -11,7 +11,8 @@ macros and clock tree. These notes give what the chip needs to place,
 connect, time and program the block. Everything up to the section *ECO
 revision* describes the base revision.
 
-Unless a table says otherwise, the figures come from the runs of release 1.2,
+Unless a table says otherwise, the figures come from the runs of release 1.2
+(section *Release 1.3* gives release 1.3's),
 whose layouts the files of release commit ``f5f94d2`` build:
 
 - Base top: the routed top after its last repair stage and its record run
@@ -744,8 +745,11 @@ both revisions, counted by pin, related pin and arc type (1,340 timing groups,
 Release 1.3
 -----------
 
-Release 1.3 is being prepared and the figures above stay release 1.2's until
-it ships. It adds spare cell groups to both levels, which change no port, pin,
+Release 1.3 is commit ``ea4e0a8``. ``make signoff`` from a fresh clone of it,
+and ``signoff run --release`` on each configuration in a second one, ended
+SIGNOFF PASS for the lane and the three top revisions (run record *Release
+1.3*). The sections above keep release 1.2's figures; the table at the end of
+this section gives release 1.3's. It adds spare cell groups to both levels, which change no port, pin,
 outline or constraint, and a third revision of the top, the metal revision:
 the ECO revision's routed top with three changes made in metal and vias from
 spare cells (*swansea-plb design plan*, section Metal revision). Its ports,
@@ -762,3 +766,65 @@ leaf. What software sees differs from the ECO revision in three points:
 The interface notes give the full rules (*swansea-plb interface*, section
 Metal revision). ``make handoff`` builds the metal revision's views in
 ``build/handoff/metal/<level>`` as it does the other two revisions'.
+
+Release 1.3's figures come from the ``--release`` runs of its second clone
+(sign-off's ``clocks``, ``slack``, ``power`` and ``ir`` checks), each on its
+own revision's netlist and extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - base top 1.3
+     - ECO top 1.3
+     - metal top 1.3
+   * - ``clk``, mean at the level's registers, SS / TT / FF
+     - 205.1 / 146.2 / 113.7 ps
+     - 425.4 / 315.9 / 253.8 ps
+     - 425.4 / 315.9 / 253.8 ps
+     - 425.4 / 315.9 / 253.8 ps
+   * - ``pclk``, mean at the registers, SS / TT / FF
+     -
+     - 153.4 / 106.9 / 81.5 ps
+     - 153.1 / 106.8 / 81.4 ps
+     - 153.1 / 106.8 / 81.4 ps
+   * - port skew, worst clock slew
+     - 11.0 ps, 43.3 ps
+     - 16.3 ps, 26.9 ps
+     - 16.2 ps, 26.9 ps
+     - 16.2 ps, 26.9 ps
+   * - worst setup slack, ``func`` / ``shift`` at SS
+     - +36.0 / +9,036.0 ps
+     - +38.4 / +468.8 ps
+     - +15.2 / +464.7 ps
+     - +15.2 / +464.7 ps
+   * - worst hold slack, every mode and corner
+     - +7.8 ps (FF)
+     - +5.1 ps (FF)
+     - +4.8 ps (FF)
+     - +4.9 ps (FF)
+   * - excepted endpoints (sign-off's count)
+     - 0
+     - 3,086
+     - 3,094
+     - 3,096
+   * - power, typical corner, sustained workload
+     - 18.00 mW
+     - 135.62 mW with the lanes
+     - 135.18 mW with the lanes
+     - 135.18 mW with the lanes
+   * - static IR drop, worst rail
+     - 0.27% (1.92 mV)
+     - 1.28% (8.94 mV)
+     - 1.27% (8.86 mV)
+     - 1.27% (8.86 mV)
+
+With release 1.3 the chip should treat the ``clk`` pin as a clock sink with
+about 425 ps of insertion delay at SS (316 ps at TT, 254 ps at FF), and the
+``pclk`` pin with 153 ps at SS. The arrivals at the lane clock pins were not
+measured again for release 1.3, and the metal revision's two excepted
+endpoints more than the ECO revision's were not named by a timing query. At
+each corner the three top revisions'
+timing views hold the same 1,028 timing arcs as release 1.2's (``make
+timing-model`` on the views of ``make handoff``).

@@ -14,14 +14,12 @@ placed four times.
 
 ![Top level after routing](runs/plb_top_routed.png)
 
-Release 1.3 is in progress and is not released yet. Its three top revisions
-are built and each signed off in an integration build (record runs, section
-*Targets and results*): the base revision 1.3 with spare
-cell groups in both levels, the ECO revision rerun on it, and a new metal
-revision that makes three fixes in metal and vias alone from the spares. What
-a release needs beyond that, `make signoff` from a fresh clone and
-`--release` with `make handoff` in a second one, has not been run (section
-*Open*). Release 1.2 (commit `f5f94d2`) is the latest release.
+Release 1.3 is commit `ea4e0a8` (section *Release 1.3*). It holds three
+revisions of the top, each signed off at every level: the base revision 1.3
+with spare cell groups in both levels, the ECO revision rerun on it, and a new
+metal revision that makes three fixes in metal and vias alone from the spares.
+Releases 1.2 (`f5f94d2`), 1.1 (`46fc511`) and 1.0 (`38ea8ad`) stay at their
+commits.
 
 Base revision 1.3 against release 1.2 (run records *Spare cells in both
 levels* and *Base revision 1.3*):
@@ -49,54 +47,77 @@ CONFIG_REFUSED flag in `STATUS[6]`, and reads `ID` 0x504C4203; the base and
 ECO revisions keep 0x504C4201. It wires 7 spares of the register file's group
 into the routed ECO top and changes no cell.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `f5f94d2`; the commits after it change only documents,
-run records and the first output line of `scripts/census.py`. `make signoff`
-ran from a fresh clone with an empty build folder and the locked limits in
-reach (90 min 27 s, exit 0), and a second fresh clone of the same commit built
-the same layouts and ran `signoff run --release` on each configuration and
-`make handoff` (run record *Release 1.2*). Both clones' routed DEFs equal
-those of the record runs, and the second clone's 44 hand-off files equal
-theirs. The last lines of `make signoff`, then of the `--release` runs:
-
-    SIGNOFF PASS plb_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS plb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    SIGNOFF PASS plb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+Release 1.3 is commit `ea4e0a8`; the commits after it change only documents
+and run records. `make signoff` ran from a fresh clone with an empty build
+folder and the locked limits in reach (125 min 23 s, exit 0): the lane, the
+base top, the ECO top and the metal top, each to GDS with its whole sign-off
+run, the record compared, and every own check of each revision. A second
+fresh clone of the same commit built the same layouts and ran `signoff run
+--release` on each configuration and `make handoff` for the three revisions
+(run record *Release 1.3*). Both clones' routed DEFs equal, byte for byte,
+those of the record runs, and both clones wrote the same 66 hand-off files.
+The last lines of `make signoff`, then of the `--release` runs:
 
     SIGNOFF PASS plb_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS plb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS plb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS plb_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
 
-Every own check of `make signoff` passed for both revisions. `make handoff`
-built each revision's views in `build/handoff/<revision>/<level>`, and `make
-timing-model` lists the top views' arcs with the worse of each arc's rising
-and falling tables.
+    SIGNOFF PASS plb_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS plb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS plb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS plb_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
 
-Release 1.1 stays at commit `46fc511` (run record *Release 1.1*) and release
-1.0 at commit `38ea8ad` (run record *Release 1.0*): release 1.1 signed off
-both revisions, release 1.0 its base revision only.
+What changed from release 1.2:
 
-![ECO revision after routing, its 156 added cells marked](runs/plb_top_eco_routed.png)
+- Spare cell groups in both levels, kept by every stage, and a committed list
+  of them (`runs/spare_groups_<level>.txt`); `make spare-check` proves the
+  50 um rule.
+- The SRAMs are clocked by their writers, and the routed stages extract wires
+  as sign-off does, so the flow's hold margin is sign-off's.
+- Two capture margins in placement and repair (`u_loader.ld_tready_q`,
+  `u_dispatcher.ring_release_q`).
+- The ECO revision is rerun on base 1.3: 84 cells added, none moved, no spare
+  touched (release 1.2: 156 added).
+- The metal revision, new: `make metal-source`, `metal-route`,
+  `metal-signoff`, its own checks in `make signoff` and its views in `make
+  handoff`.
+- `ID` reads 0x504C4203 in the metal revision; the base and ECO revisions keep
+  0x504C4201.
 
-The close view of the east strip is `runs/plb_top_eco_east.png`; the census
+Every own check of `make signoff` passed for the three revisions. `make
+handoff` built each revision's views in `build/handoff/<revision>/<level>`,
+and `make timing-model` lists the top views' arcs with the worse of each arc's
+rising and falling tables: 1,028 arcs at each corner in all three revisions.
+
+Release 1.2 stays at commit `f5f94d2` (run record *Release 1.2*), release 1.1
+at commit `46fc511` (run record *Release 1.1*) and release 1.0 at commit
+`38ea8ad` (run record *Release 1.0*): release 1.2 signed off the base and ECO
+revisions, release 1.1 both revisions, release 1.0 its base revision only.
+
+![ECO revision 1.3 after routing, its 84 added cells marked](runs/plb_top_eco_routed.png)
+
+![Metal revision 1.3 after routing, its 7 used spares marked](runs/plb_top_metal_routed.png)
+
+The close views are `runs/plb_top_eco_east.png` (the ECO's east strip) and
+`runs/plb_top_metal_spares.png` (the metal revision's spares); the census
 pictures of the top's added cells, release 1.1 and 1.2, are
 `runs/plb_top_census11_*.png` and `runs/plb_top_census_*.png`.
 
 ## Targets and results
 
 Figures come from the whole `signoff run` of each configuration with
-`--record` in the integration build, at the slow (SS 0.63 V 100 C), typical and fast corners with 5%
-OCV and extracted parasitics, and from the own checks of `make signoff` run in
-that build. Its layouts come from the flow of commit `41f92db`; the ECO's
-frozen list, the metal stages' copy of the register file's LEF, and the fixes
-to the own checks' variable names and to the floorplan check's count of a
-stitched spare flop came in later commits, up to the one that this README was
-last written with. The base top and the ECO top were built again at four
-threads, `make`'s default, from the same lane: their routed DEFs and the ECO's
-frozen list are byte-equal to the integration build's, which ran at six. The lane is the same in every revision. SRAM paths and power rest
-on typical-only views and are estimates. Release 1.2's figures stand in its
-run record *Release 1.2*.
+`--record` in the integration build, at the slow (SS 0.63 V 100 C), typical
+and fast corners with 5% OCV and extracted parasitics, and from the own checks
+of `make signoff` run in that build. Its layouts come from the flow of commit
+`41f92db`. The release commit `ea4e0a8` rebuilt them in two fresh clones with
+byte-equal routed DEFs, and its sign-off runs compared every figure of
+`runs/signoff.csv` and passed (`record`); its own checks gave the same figures
+(run record *Release 1.3*). The lane is the same in every revision. SRAM paths
+and power rest on typical-only views and are estimates. Release 1.2's figures
+stand in its run record *Release 1.2*.
 
 | target | limit | base revision 1.3 | ECO revision 1.3 | metal revision 1.3 | run |
 |---|---|---|---|---|---|
@@ -121,7 +142,7 @@ run record *Release 1.2*.
 | scan shift | every chain | lane 1,270 x 2; top 2,378 to 2,379 and 311 | top 2,378 to 2,379 and 312 | top 2,378 to 2,379 and 313 | own scan checks |
 | coverage | 90% of lines and branches | top 100% lines, 98.9% branches; lane 100% and 100% | 100% lines, 98.9% branches | 100% lines, 98.9% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | sign-off `mutants` |
-| sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS (28 and 29 passed) | SIGNOFF PASS (30 passed) | SIGNOFF PASS (30 passed), `equiv` against the synthesized metal RTL | whole runs with `--record` in the integration build |
+| sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS (28 and 29 passed with `--record`; 29 and 30 with `--release`) | SIGNOFF PASS (30; `--release` 31) | SIGNOFF PASS (30; `--release` 31), `equiv` against the synthesized metal RTL | whole runs with `--record` in the integration build; `--release` at `ea4e0a8` |
 
 ## Layout
 
@@ -179,12 +200,6 @@ own checks.
 
 ## Open
 
-- Release 1.3 is not released. Its revisions were built and signed off in the
-  integration build, but `make signoff` from a fresh clone with an empty
-  build folder, `signoff run --release` on each configuration and `make
-  handoff` for the three top revisions in a second clone have not been run,
-  and no release commit is named. Releases 1.2, 1.1 and 1.0 stand at their
-  commits.
 - The hold buffers did not fall on base 1.3's own netlist (1,678 against
   1,653), although they fell from 1,653 to 915 on release 1.2's netlist with
   the same SRAM clocking: 768 of them sit on the loader's capture registers
