@@ -240,6 +240,12 @@ own checks.
   `ring_release_q` among the compare points that rest on random cycles.
 - The placed netlist names few cells by unit, so synthesis alone is given by
   unit (`make unit-cells`).
+- The ECO and metal route stages' logs print setup with the flow's capture
+  margins counted (−45.6 ps), while their final reports and sign-off read
+  +14.4 and +15.2 ps.
+- The integration notes keep release 1.2's figures in their sections and give
+  release 1.3's in a table of their own; the arrivals at the lane clock pins
+  were not measured again for release 1.3.
 - Every SRAM path and the SRAMs' power rest on typical-only views, so those
   figures are estimates.
 - The clock-path slew at every clock pin has no check of its own, because the
