@@ -202,6 +202,6 @@ From the ``--release`` reports of clone B (sign-off's ``clocks``, ``slack``,
 CI
 --
 
-``.ci/run`` in a fresh clone of a later commit that changes only documents
-and run records, with an empty ``HOME``: the result is in the README's
-section *Release 1.3*.
+``.ci/run`` in a fresh clone of commit ``09b53d7`` (documents and run records
+after the release), with an empty ``HOME``: ``12 passed, 0 failed`` in 15 min
+48 s.

@@ -91,6 +91,8 @@ Every own check of `make signoff` passed for the three revisions. `make
 handoff` built each revision's views in `build/handoff/<revision>/<level>`,
 and `make timing-model` lists the top views' arcs with the worse of each arc's
 rising and falling tables: 1,028 arcs at each corner in all three revisions.
+`.ci/run` in a fresh clone of commit `09b53d7`, which changes only documents
+after the release, with an empty `HOME`: 12 passed, 0 failed, in 15 min 48 s.
 
 Release 1.2 stays at commit `f5f94d2` (run record *Release 1.2*), release 1.1
 at commit `46fc511` (run record *Release 1.1*) and release 1.0 at commit
