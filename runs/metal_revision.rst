@@ -131,3 +131,95 @@ in as delay.
 .. image:: plb_top_metal_routed.png
 
 .. image:: plb_top_metal_spares.png
+
+Excepted endpoints of the metal revision
+----------------------------------------
+
+Sign-off's ``exceptions`` check counts, for each exception of the SDC, the
+endpoints of the paths that it covers at SS, in each mode, and records their
+sum as ``excepted_endpoints``. An endpoint under two exceptions counts twice.
+The release 1.3 sign-off runs of the two revisions give::
+
+   plb_top_eco:   0 of 12 exceptions match no path in any mode   excepted_endpoints 3094
+   plb_top_metal: 0 of 12 exceptions match no path in any mode   excepted_endpoints 3096
+
+The two extra counts are one endpoint, ``spare_g00_sdfh_0/D`` (the
+CONFIG_REFUSED flop), in shift mode. It is covered by the bound of the APB
+reset (``set_max_delay -ignore_clock_latency $pclk_period -from [get_ports
+presetn]``) and by that reset's hold false path, the RESETS section of the
+top's SDC. No crossing exception covers it, because the flop is clocked by
+``pclk`` like every register that it reads.
+
+.. list-table:: Endpoints covered at SS, from sign-off's exception record
+   :header-rows: 1
+
+   * - exception (``constraints/plb_top.sdc``)
+     - func, ECO
+     - func, metal
+     - shift, ECO
+     - shift, metal
+   * - ``rst_n`` max delay and hold false path (lines 96, 98)
+     - 5 each
+     - 5 each
+     - 748 each
+     - 748 each
+   * - ``presetn`` max delay and hold false path (lines 100, 102)
+     - 4 each
+     - 4 each
+     - 304 each
+     - 305 each
+   * - ``pclk`` to ``clk`` max delay and hold false path (lines 108, 112)
+     - 113 each
+     - 113 each
+     - 112 each
+     - 112 each
+   * - ``clk`` to ``pclk`` max delay and hold false path (lines 110, 114)
+     - 131 each
+     - 131 each
+     - 130 each
+     - 130 each
+   * - sum
+     - 506
+     - 506
+     - 2,588
+     - 2,590
+
+In func mode ``test_mode`` is low, so ``presetn`` ends at its synchronizer
+(both stages' reset pins and the bypass input) and at ``apb_pready``. In shift
+mode ``test_mode`` is high, the synchronizer's bypass passes ``presetn``
+straight into the synchronous reset terms of the ``pclk`` registers, and the
+new flop's D cone holds that term twice: in its NOR2 (reset or accepted START)
+and through the D of ``pslverr``, which feeds its NAND2.
+
+We confirmed the endpoint in a timing session of our own on the routed
+databases (ECO ``e7_fill``, metal ``m2_route``), with the top's SDC in each
+mode at SS and estimated wires. It listed the endpoints of every path from
+each reset: ``rst_n`` reaches 5 and 748 in both revisions, ``presetn`` 4 and
+304 in the ECO and 4 and 305 in the metal revision, and the only new one is
+``spare_g00_sdfh_0/D``. Its worst path in shift mode::
+
+   Startpoint: presetn (input port)
+   Endpoint: spare_g00_sdfh_0 (rising edge-triggered flip-flop clocked by pclk)
+   Path Group: path delay
+        20.8   20.8 v presetn (in)
+        55.5  126.0 v u_apb_reset_sync.u_bypass/Y (AO22x1_ASAP7_75t_R)
+        60.2  486.1 v eco_cell_1/Y (OR3x1_ASAP7_75t_R)
+        24.3  586.3 ^ spare_g00_nand2_0/Y (NAND2x1_ASAP7_75t_L)
+        29.3  615.6 ^ spare_g00_oa21_0/Y (OA21x2_ASAP7_75t_L)
+        12.0  627.6 v spare_g00_nor2_0/Y (NOR2x1_ASAP7_75t_L)
+         0.0  627.7 v spare_g00_sdfh_0/D (SDFHx1_ASAP7_75t_L)
+      10000.0 10000.0   max_delay
+               9348.0   slack (MET)
+
+A shorter path from ``presetn`` enters the NOR2 directly (+9,552.6 ps). The
+hold report from ``presetn`` to the same pin finds no path, as the false path
+asks. The pin also keeps its ``pclk`` setup check from the APB inputs
+(``apb_paddr[11]``, +5,252.7 ps in shift mode in the same session). The flop's scan input is a
+new timed endpoint as well, on chain 8 from ``u_regs.held_grid_x[0]``, and no
+exception covers it.
+
+The higher count is therefore expected, and the SDC needs no change. The
+runs table of sign-off figures already holds 3,096 for the metal revision, and
+the release runs passed the ``record`` check with it. We did not rerun
+sign-off for this note. The counts were read from the release 1.3 runs, and
+the session above used the flow's estimated wires, not sign-off's extraction.
