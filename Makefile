@@ -31,6 +31,47 @@ plb_top_SCAN_ENABLE := scan_en test_mode
 plb_top_SCAN_OUTPUTS := scan_out
 plb_top_ABSTRACT_STAGE := 11_repair
 
+# SPEED GRADES
+# The 1.1 GHz grade (make GRADE=1100 ...) runs the same rules in a folder of its
+# own, whose level folders are links to the grade's build folders. The grade's
+# settings come from each level's grade_1100.tcl, read after its config.tcl.
+GRADE ?=
+LANE_CONFIG := plb_lane
+TOP_CONFIG := plb_top
+ECO_CONFIG := plb_top_eco
+SIGNOFF_OUT := $(BUILD)/signoff
+ifneq ($(GRADE),)
+export GRADE
+BUILD := $(BUILD)/grade_$(GRADE)
+LANE_CONFIG := plb_lane_$(GRADE)
+TOP_CONFIG := plb_top_$(GRADE)
+ECO_CONFIG := plb_top_$(GRADE)_eco
+plb_lane_DESIGN := designs/plb_lane_$(GRADE).json
+plb_lane_SDC := constraints/plb_lane_$(GRADE).sdc
+plb_lane_SDC_ALL := $(plb_lane_SDC) constraints/plb_lane_$(GRADE)_shift.sdc
+plb_top_DESIGN := designs/plb_top_$(GRADE).json
+plb_top_SDC := constraints/plb_top_$(GRADE).sdc
+plb_top_SDC_ALL := $(plb_top_SDC) constraints/plb_top_$(GRADE)_shift.sdc
+FLAT_TOP_OUT := $(SIGNOFF_OUT)/$(TOP_CONFIG)
+FLAT_LANE_OUT := $(SIGNOFF_OUT)/$(LANE_CONFIG)
+IDLE_TOP_OUT := $(SIGNOFF_OUT)/$(TOP_CONFIG)
+IDLE_LANE_OUT := $(SIGNOFF_OUT)/$(LANE_CONFIG)
+ECO_SIGNOFF_OUT := $(SIGNOFF_OUT)/$(ECO_CONFIG)
+IDLE_BENCH_PLUSARGS := +period_ns=0.909
+IDLE_WINDOW_NS := 2727
+# The grade's ECO revision takes the metal revision's patches as well, from
+# the metal copy of the sources.
+ECO_DESIGN := $(plb_top_DESIGN)
+GRADE_LANE_FLOW := flow/plb_lane/grade_$(GRADE).tcl
+GRADE_TOP_FLOW := flow/plb_top/grade_$(GRADE).tcl
+ECO_REVISION_SOURCE := $(BUILD)/metal/src
+ECO_SOURCE_STAMP := $(BUILD)/metal/source.done
+GRADE_LINKS := plb_lane:plb_lane_$(GRADE) plb_top:plb_top_$(GRADE) plb_top_eco:plb_top_$(GRADE)_eco \
+  eco:plb_top_$(GRADE)_eco/eco metal:plb_top_$(GRADE)_eco/metal
+$(shell mkdir -p $(BUILD) $(foreach link,$(GRADE_LINKS),$(BUILD)/../$(word 2,$(subst :, ,$(link)))))
+$(foreach link,$(GRADE_LINKS),$(shell ln -sfn ../$(word 2,$(subst :, ,$(link))) $(BUILD)/$(word 1,$(subst :, ,$(link)))))
+endif
+
 # LAYOUT STAGES
 LAYOUT_CHAIN := synth:1_floorplan 1_floorplan:2_scan 2_scan:3_pdn 3_pdn:4_global_place \
   4_global_place:5_repair 5_repair:6_detail_place 6_detail_place:7_cts 7_cts:8_global_route \
@@ -94,11 +135,11 @@ lane-spare-check-global: $(BUILD)/plb_lane/4_global_place.def
 	$(PYTHON) scripts/check_spares.py --level plb_lane --def $<
 
 lane-early: $(BUILD)/plb_lane/4_global_place.def
-	signoff run signoff/plb_lane.toml --early $<
+	signoff run signoff/$(LANE_CONFIG).toml --early $<
 
 # Every check of the sign-off command on the routed lane, both modes.
 lane-signoff: lane-gds lane-abstract
-	signoff run signoff/plb_lane.toml -j $(THREADS)
+	signoff run signoff/$(LANE_CONFIG).toml -j $(THREADS)
 
 # GDS
 # The routed DEF with the kit's cell layouts merged in. The SRAMs have no layout
@@ -161,3 +202,7 @@ include tools/units.mk
 include checks.mk
 include eco/checks.mk
 include eco/metal_checks.mk
+
+# The grade's settings join each level's stage stamps.
+plb_lane_FLOW += $(GRADE_LANE_FLOW)
+plb_top_FLOW += $(GRADE_TOP_FLOW)

@@ -107,11 +107,12 @@ FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT)/$(mode).$(
 flat-timing: $(FLAT_RUNS)
 	@cat $^
 
-$(FLAT)/%.txt: scripts/flat_timing.tcl scripts/read_levels.tcl constraints/plb_top.sdc constraints/plb_top_shift.sdc \
+$(FLAT)/%.txt: scripts/flat_timing.tcl scripts/read_levels.tcl $(plb_top_SDC_ALL) \
   $(FLAT_TOP_OUT)/layout/final.v $(FLAT_LANE_OUT)/layout/final.v
 	@mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(word 1,$(subst ., ,$*)) FLAT_CORNER=$(word 2,$(subst ., ,$*)) \
 	FLAT_TOP_OUT=$(FLAT_TOP_OUT) FLAT_LANE_OUT=$(FLAT_LANE_OUT) FLAT_REPORT=$(FLAT)/$* \
+	FLAT_SDC=$(if $(filter shift.%,$*),$(word 2,$(plb_top_SDC_ALL)),$(plb_top_SDC)) \
 	$(RUN_LAYOUT) scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1 || (tail -20 $(FLAT)/$*.log; exit 1)
 	@test -s $@
 
@@ -126,6 +127,7 @@ IDLE_LANE_OUT ?= $(BUILD)/signoff/plb_lane
 IDLE_SCOPE ?= plb_tb/dut
 IDLE_FROM_NS := 2000
 IDLE_CYCLES := 3000
+IDLE_WINDOW_NS ?= $(IDLE_CYCLES)
 IDLE_LIMIT_PCT := 15
 IDLE_ANNOTATED_PCT := 90
 
@@ -151,12 +153,13 @@ $(IDLE)/netlists/plb_lane.v: $(IDLE)/inputs.sha
 IDLE_BENCH_FILES := $(IDLE)/netlists/plb_top.v $(IDLE)/netlists/plb_lane.v $(MACRO_MODELS) $(KIT_MODELS) \
   rtl/plb_pkg.sv tb/plb_tb.sv tests/power_dump.sv
 
-# The clock period is the bench's default of 1 ns, so the window is IDLE_CYCLES ns long.
+# The clock period is the bench's default of 1 ns, so the window is IDLE_CYCLES ns
+# long. A speed grade gives the bench its period and the window's length.
 $(IDLE)/%.vcd: $(IDLE_BENCH_FILES) tb/plb_tb_tests.svh
 	@mkdir -p $(IDLE)/$*
 	@rm -f $@
 	@printf '%s\n' +incdir+tb $(IDLE_BENCH_FILES) > $(IDLE)/$*/files.f
-	@printf '%s\n' +test=$* +power_from_ns=$(IDLE_FROM_NS) +power_cycles=$(IDLE_CYCLES) +power_vcd=$@.part \
+	@printf '%s\n' +test=$* +power_from_ns=$(IDLE_FROM_NS) +power_cycles=$(IDLE_CYCLES) $(IDLE_BENCH_PLUSARGS) +power_vcd=$@.part \
 	  > $(IDLE)/$*/plusargs.f
 	$(call SIMULATE_NETLIST,$(IDLE)/$*/files.f,plb_tb,$(IDLE)/$*/log.txt,$(IDLE)/$*/plusargs.f) \
 	  || { tail -20 $(IDLE)/$*/log.txt; exit 1; }
@@ -164,9 +167,9 @@ $(IDLE)/%.vcd: $(IDLE_BENCH_FILES) tb/plb_tb_tests.svh
 	@grep -q "^POWER WINDOW PASS" $(IDLE)/$*/log.txt || { echo "$*: no 'POWER WINDOW PASS' line"; exit 1; }
 	@mv $@.part $@
 
-$(IDLE)/%.txt: $(IDLE)/%.vcd $(IDLE)/inputs.sha scripts/idle_power.tcl scripts/read_levels.tcl constraints/plb_top.sdc
-	PLATFORM_DIR=$(PLATFORM_DIR) IDLE_TOP_OUT=$(IDLE_TOP_OUT) IDLE_LANE_OUT=$(IDLE_LANE_OUT) \
-	IDLE_WINDOW=$* IDLE_VCD=$< IDLE_SCOPE=$(IDLE_SCOPE) IDLE_WINDOW_NS=$(IDLE_CYCLES) IDLE_REPORT=$(IDLE)/$* \
+$(IDLE)/%.txt: $(IDLE)/%.vcd $(IDLE)/inputs.sha scripts/idle_power.tcl scripts/read_levels.tcl $(plb_top_SDC)
+	PLATFORM_DIR=$(PLATFORM_DIR) IDLE_TOP_OUT=$(IDLE_TOP_OUT) IDLE_LANE_OUT=$(IDLE_LANE_OUT) IDLE_SDC=$(plb_top_SDC) \
+	IDLE_WINDOW=$* IDLE_VCD=$< IDLE_SCOPE=$(IDLE_SCOPE) IDLE_WINDOW_NS=$(IDLE_WINDOW_NS) IDLE_REPORT=$(IDLE)/$* \
 	$(RUN_LAYOUT) scripts/idle_power.tcl > $(IDLE)/$*.log 2>&1 || { tail -20 $(IDLE)/$*.log; exit 1; }
 
 $(IDLE)/verdict.txt: $(IDLE)/idle.txt $(IDLE)/workload.txt scripts/idle_power_ratio.tcl
@@ -177,11 +180,25 @@ $(IDLE)/verdict.txt: $(IDLE)/idle.txt $(IDLE)/workload.txt scripts/idle_power_ra
 	grep "^idle power:\|^IDLE POWER" $@.log > $@
 
 # SIGN-OFF
-# Every level to GDS and its whole sign-off run, lane first, then the
-# project's own checks on the routed layouts and flat timing across the levels,
-# then the same for the ECO revision's top and for the metal revision's.
-.PHONY: signoff
+# Both speed grades side by side, each chain in its own build folders with its
+# own log. Each chain takes every level to GDS and its whole sign-off run, lane
+# first, then the project's own checks on the routed layouts and flat timing
+# across the levels, then the same for each revision's top. The 1.0 GHz chain
+# also compares its routed layouts with release 1.3's.
+SIGNOFF_LOGS := $(BUILD)/logs
+
+.PHONY: signoff signoff-1000 signoff-grade released-defs
 signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: 1.0 GHz chain in $(SIGNOFF_LOGS)/signoff_1000.log, 1.1 GHz chain in $(SIGNOFF_LOGS)/signoff_1100.log"
+	@$(MAKE) --no-print-directory signoff-1000 > $(SIGNOFF_LOGS)/signoff_1000.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory GRADE=1100 signoff-grade > $(SIGNOFF_LOGS)/signoff_1100.log 2>&1 & second=$$!; \
+	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	grep -h "SIGNOFF \|: PASS\|: FAIL\|^released: \|Error" $(SIGNOFF_LOGS)/signoff_1000.log $(SIGNOFF_LOGS)/signoff_1100.log; \
+	echo "signoff: 1.0 GHz chain exit $$first_status, 1.1 GHz chain exit $$second_status"; \
+	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
+
+signoff-1000:
 	$(MAKE) lane-signoff
 	$(MAKE) top-signoff
 	$(MAKE) own-checks LANE_STAGE=10_fill TOP_STAGE=11_repair TOP_FINAL_DEF=$(BUILD)/plb_top/11_repair.def
@@ -190,3 +207,23 @@ signoff:
 	$(MAKE) -k eco-own-checks
 	$(MAKE) metal-signoff
 	$(MAKE) -k metal-own-checks
+	$(MAKE) released-defs
+
+signoff-grade:
+	$(MAKE) lane-signoff
+	$(MAKE) top-signoff
+	$(MAKE) own-checks LANE_STAGE=10_fill TOP_STAGE=11_repair TOP_FINAL_DEF=$(BUILD)/plb_top/11_repair.def
+	$(MAKE) flat-timing
+	$(MAKE) eco-signoff
+	$(MAKE) -k eco-own-checks
+
+# RELEASED LAYOUTS
+# The 1.0 GHz grade is released, and its metal revision is a change of base
+# 1.3's metal alone, so its four routed layouts must stay byte for byte as
+# release 1.3 built them.
+RELEASED_DEFS := runs/release_1_3_defs.sha256
+
+released-defs: $(RELEASED_DEFS)
+	@cd $(BUILD)/.. && sha256sum --check --strict $(abspath $(RELEASED_DEFS)) \
+	  | sed 's/^/released: /' || { echo "released: FAIL, a 1.0 GHz layout differs from release 1.3's"; exit 1; }
+	@echo "released: PASS, $$(wc -l < $(RELEASED_DEFS)) layouts equal release 1.3's"

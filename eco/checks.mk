@@ -5,7 +5,7 @@ ECO_DB ?= $(BUILD)/plb_top_eco
 # the metal revision can run them on its build and copy without renaming the
 # ECO's (eco/metal_checks.mk).
 ECO_CHECK_DB ?= $(ECO_DB)
-ECO_CHECK_SOURCE ?= $(ECO_SOURCE)
+ECO_CHECK_SOURCE ?= $(ECO_REVISION_SOURCE)
 ECO_CHECK_STAGE ?= $(ECO_FINAL_STAGE)
 ECO_FINAL_STAGE ?= e7_fill
 ECO_BASE ?= $(BUILD)/plb_top
@@ -160,7 +160,7 @@ $(ECO_IDLE)/%.vcd: $(ECO_IDLE)/netlists/plb_top.v $(ECO_IDLE)/netlists/plb_lane.
 	@mkdir -p $(ECO_IDLE)/$*
 	@rm -f $@
 	@printf '%s\n' +incdir+$(ECO_CHECK_SOURCE)/tb $(ECO_IDLE_BENCH) > $(ECO_IDLE)/$*/files.f
-	@printf '%s\n' +test=$* +cases=$(ECO_CHECK_SOURCE)/tests/cases +power_from_ns=$(IDLE_FROM_NS) +power_cycles=$(IDLE_CYCLES) \
+	@printf '%s\n' +test=$* +cases=$(ECO_CHECK_SOURCE)/tests/cases +power_from_ns=$(IDLE_FROM_NS) +power_cycles=$(IDLE_CYCLES) $(IDLE_BENCH_PLUSARGS) \
 	  +power_vcd=$@.part > $(ECO_IDLE)/$*/plusargs.f
 	$(call SIMULATE_NETLIST,$(ECO_IDLE)/$*/files.f,plb_tb,$(ECO_IDLE)/$*/log.txt,$(ECO_IDLE)/$*/plusargs.f) \
 	  || { tail -20 $(ECO_IDLE)/$*/log.txt; echo "eco-idle-power: FAIL"; exit 1; }
@@ -168,9 +168,9 @@ $(ECO_IDLE)/%.vcd: $(ECO_IDLE)/netlists/plb_top.v $(ECO_IDLE)/netlists/plb_lane.
 	@grep -q "^POWER WINDOW PASS" $(ECO_IDLE)/$*/log.txt || { echo "eco-idle-power: FAIL, no 'POWER WINDOW PASS' line in $*"; exit 1; }
 	@mv $@.part $@
 
-$(ECO_IDLE)/%.txt: $(ECO_IDLE)/%.vcd $(ECO_IDLE)/inputs.sha scripts/idle_power.tcl scripts/read_levels.tcl constraints/plb_top.sdc
-	PLATFORM_DIR=$(PLATFORM_DIR) IDLE_TOP_OUT=$(ECO_SIGNOFF_OUT) IDLE_LANE_OUT=$(IDLE_LANE_OUT) \
-	IDLE_WINDOW=$* IDLE_VCD=$< IDLE_SCOPE=$(IDLE_SCOPE) IDLE_WINDOW_NS=$(IDLE_CYCLES) IDLE_REPORT=$(ECO_IDLE)/$* \
+$(ECO_IDLE)/%.txt: $(ECO_IDLE)/%.vcd $(ECO_IDLE)/inputs.sha scripts/idle_power.tcl scripts/read_levels.tcl $(plb_top_SDC)
+	PLATFORM_DIR=$(PLATFORM_DIR) IDLE_TOP_OUT=$(ECO_SIGNOFF_OUT) IDLE_LANE_OUT=$(IDLE_LANE_OUT) IDLE_SDC=$(plb_top_SDC) \
+	IDLE_WINDOW=$* IDLE_VCD=$< IDLE_SCOPE=$(IDLE_SCOPE) IDLE_WINDOW_NS=$(IDLE_WINDOW_NS) IDLE_REPORT=$(ECO_IDLE)/$* \
 	$(RUN_LAYOUT) scripts/idle_power.tcl > $(ECO_IDLE)/$*.log 2>&1 || { tail -20 $(ECO_IDLE)/$*.log; echo "eco-idle-power: FAIL"; exit 1; }
 
 $(ECO_IDLE)/verdict.txt: $(ECO_IDLE)/idle.txt $(ECO_IDLE)/workload.txt scripts/idle_power_ratio.tcl

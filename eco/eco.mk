@@ -5,6 +5,8 @@ ECO := $(BUILD)/eco
 ECO_SOURCE := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl model tb tests macros sim designs design.json
+# A speed grade's copy takes the grade's design file.
+ECO_DESIGN ?= design.json
 ECO_INPUTS := $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*') $(ECO_PATCHES)
 
 .PHONY: eco-source eco-cases
@@ -15,12 +17,13 @@ eco-cases: $(ECO)/cases.log
 # The copy is made again only when the content of its inputs changes (see the
 # stamp in tools/), so that the ECO stages behind it keep their results.
 $(ECO)/source.sha: FORCE
-	$(call stamp,$(ECO_INPUTS) eco/eco.mk eco/design_paths.py)
+	$(call stamp,$(ECO_INPUTS) $(ECO_DESIGN) eco/eco.mk eco/design_paths.py)
 
 $(ECO)/source.done: $(ECO)/source.sha
 	rm -rf $(ECO_SOURCE) $@
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	cp $(ECO_DESIGN) $(ECO_SOURCE)/design.json
 	find $(ECO_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
 	@for patch in $(ECO_PATCHES); do \
 	  echo "patch $$patch"; \

@@ -2,6 +2,10 @@ set level $env(LEVEL)
 set build $env(BUILD_DIR)
 set platform $env(PLATFORM_DIR)
 source flow/$level/config.tcl
+# A speed grade reads the level's settings and then its own changes to them.
+if {[info exists env(GRADE)] && $env(GRADE) ne ""} {
+  source flow/$level/grade_$env(GRADE).tcl
+}
 set_thread_count $threads
 
 # LIBRARIES

@@ -11,11 +11,7 @@ set lanes [read_levels $platform $corner $top_out $lane_out flat]
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-if {$mode eq "shift"} {
-  read_sdc constraints/plb_top_shift.sdc
-} else {
-  read_sdc constraints/plb_top.sdc
-}
+read_sdc $env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 # TIMING

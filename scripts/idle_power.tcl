@@ -9,7 +9,7 @@ set lanes [read_levels $platform TT $top_out $lane_out "idle power"]
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc constraints/plb_top.sdc
+read_sdc $env(IDLE_SDC)
 set_propagated_clock [all_clocks]
 
 # WINDOW

@@ -8,12 +8,12 @@ top-report: $(BUILD)/plb_top/reports/6_detail_place.top.txt
 top-picture: runs/plb_top_placed.png
 
 top-early: $(BUILD)/plb_top/4_global_place.def
-	signoff run signoff/plb_top.toml --early $< -j $(THREADS)
+	signoff run signoff/$(TOP_CONFIG).toml --early $< -j $(THREADS)
 
 # CI: the early sign-off of the top on its synthesized netlist, which reads the
 # lane by its abstract and timing views.
 top-ci: $(BUILD)/plb_top/synth/plb_top.v lane-abstract
-	signoff run signoff/plb_top.toml --early $< -j $(THREADS)
+	signoff run signoff/$(TOP_CONFIG).toml --early $< -j $(THREADS)
 
 # TIMING, LOOP, UTILIZATION AND CHANNEL
 # The router's own overflow total is taken from the log, and a report without it fails.
@@ -62,7 +62,7 @@ top-gds: $(BUILD)/plb_top/plb_top.gds
 # Every check of the sign-off command on the routed top, both modes, which
 # reads the lanes by their own routed layout and views.
 top-signoff: top-gds lane-gds lane-abstract
-	signoff run signoff/plb_top.toml -j 6
+	signoff run signoff/$(TOP_CONFIG).toml -j 6
 
 # The routed DEF with the kit's cell layouts and the lanes' own GDS merged in.
 # The SRAMs have no layout in the kit, so their cells stay empty.

@@ -6,6 +6,7 @@
 # and merged into a GDS with the lanes' own.
 ECO_DB ?= $(BUILD)/plb_top_eco
 ECO_SOURCE ?= $(BUILD)/eco/src
+ECO_REVISION_SOURCE ?= $(ECO_SOURCE)
 ECO_SOURCE_STAMP ?= $(BUILD)/eco/source.done
 ECO_BASE ?= $(BUILD)/plb_top
 ECO_BASE_STAGE ?= 11_repair
@@ -20,10 +21,10 @@ ECO_SCAN_PINS := scan_in*
 ECO_SCAN_PORTS := scan_out*
 
 ECO_FLOW := flow/common.tcl flow/corners.tcl flow/scan.tcl flow/spares.tcl flow/plb_top/config.tcl \
-  flow/plb_top_eco/eco.tcl flow/plb_top_eco/config.tcl
+  flow/plb_top_eco/eco.tcl flow/plb_top_eco/config.tcl $(GRADE_TOP_FLOW)
 # The scripts that the dumps and the patch stage source, which the ECO's own
 # settings (flow/plb_top_eco/config.tcl) do not reach.
-ECO_DUMP_FLOW := flow/common.tcl flow/spares.tcl flow/plb_top/config.tcl
+ECO_DUMP_FLOW := flow/common.tcl flow/spares.tcl flow/plb_top/config.tcl $(GRADE_TOP_FLOW)
 ECO_PATCH_FLOW := $(ECO_DUMP_FLOW) flow/scan.tcl flow/plb_top_eco/eco.tcl
 ECO_LAYOUT = LEVEL=plb_top BUILD_DIR=$(ECO_DB) PLATFORM_DIR=$(PLATFORM_DIR)
 ECO_CELL_LIBS = $(foreach vt,$(SYNTH_VT),\
@@ -39,7 +40,7 @@ ECO_PATCH_ARGUMENTS = --liberty $(ECO_CELL_LIBS) --clocks $(plb_top_CLOCKS) \
 # from the project's.
 eco_files = $(shell $(PYTHON) -c 'import json, os, sys; root = sys.argv[1]; \
   print(" ".join(os.path.join(root, f) if os.path.exists(os.path.join(root, f)) else f \
-  for f in json.load(open(os.path.join(root, "design.json")))["files"]))' $(ECO_SOURCE))
+  for f in json.load(open(os.path.join(root, "design.json")))["files"]))' $(ECO_REVISION_SOURCE))
 
 .PHONY: eco-synth eco-route eco-gds eco-signoff
 eco-synth: $(ECO_DB)/synth/plb_top.v
@@ -51,7 +52,7 @@ eco-route: $(foreach mode,$(REPORT_MODES),$(ECO_DB)/reports/e7_fill.$(mode).txt)
 eco-gds: $(ECO_DB)/plb_top.gds
 
 eco-signoff: eco-gds eco-route lane-gds lane-abstract
-	signoff run signoff/plb_top_eco.toml -j 6
+	signoff run signoff/$(ECO_CONFIG).toml -j 6
 
 # E1 SYNTHESIS
 # The rule stands with the tools' own; it synthesizes the patched sources into $(ECO_DB)/synth.
@@ -187,7 +188,7 @@ $(ECO_DB)/reports/e7_fill.cells.txt: $(ECO_DB)/e7_fill.odb
 # The sign-off configuration includes a committed copy of the fill stage's
 # frozen exceptions, so that it reads without a build. A fresh list that
 # differs from it stops here.
-ECO_FROZEN := signoff/plb_top_eco.frozen.toml
+ECO_FROZEN := signoff/$(ECO_CONFIG).frozen.toml
 
 $(ECO_DB)/reports/e7_fill.frozen.txt: $(ECO_DB)/e7_fill.odb $(ECO_FROZEN)
 	@mkdir -p $(@D)
