@@ -203,6 +203,11 @@ include checks.mk
 include eco/checks.mk
 include eco/metal_checks.mk
 
+# The stage report's constraint gate stands in a file of its own, which the
+# landing checks also run on a bad case.
+$(foreach level,$(LEVELS),$(foreach stage,4_global_place 6_detail_place,$(BUILD)/$(level)/reports/$(stage).summary.txt)): \
+  flow/constraint_gate.tcl
+
 # The grade's settings join each level's stage stamps.
 plb_lane_FLOW += $(GRADE_LANE_FLOW)
 plb_top_FLOW += $(GRADE_TOP_FLOW)

@@ -95,6 +95,21 @@ spare-check: $(SPARE_LANE_DEF) $(SPARE_TOP_DEF)
 check:
 	scripts/check_all.sh
 
+# CONSTRAINT GATE CASE
+# The stage report's gate on a small netlist whose SDC bounds one input without
+# an input delay, bounds another on one of its two paths and leaves a third
+# open. It passes when the gate stops and names exactly the last two.
+GATE_CASE := $(BUILD)/ci/constraint_gate
+
+.PHONY: constraint-gate-case
+constraint-gate-case: tests/constraint_gate_case.tcl flow/constraint_gate.tcl
+	@mkdir -p $(GATE_CASE)
+	PLATFORM_DIR=$(PLATFORM_DIR) CASE_OUT=$(GATE_CASE) $(RUN_LAYOUT) tests/constraint_gate_case.tcl \
+	  > $(GATE_CASE)/log.txt 2>&1; test $$? -eq 1 || { tail -5 $(GATE_CASE)/log.txt; exit 1; }
+	@tail -4 $(GATE_CASE)/log.txt
+	sed -n '/check_setup: Warning: There are 3 input ports missing set_input_delay/,$$p' $(GATE_CASE)/log.txt \
+	  | tail -n +2 | tr '\n' ' ' | grep -qx 'late_in split_in '
+
 # FLAT TIMING
 # The top with its lanes read flat from both levels' sign-off runs, whose
 # netlists and extracted wires it takes, at SS and FF in both modes.

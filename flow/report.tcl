@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/constraint_gate.tcl
 set stage $env(REPORT_STAGE)
 load_stage $build/$stage.odb
 estimate_parasitics -placement
@@ -7,37 +8,7 @@ file mkdir $reports
 
 # TIMING
 # Slow corner, with the SDC's derates and uncertainty, and the scan enable free.
-# A spare flop's clock is tied low, so check_setup lists it as an unclocked
-# register. Pins of spare cells (spare_*) are exempt by name, because no spare
-# drives anything until a fix wires it in. Every other finding stops the report.
-check_setup -verbose > $reports/$stage.check_setup.txt
-set check [open $reports/$stage.check_setup.txt]
-set lines [split [string trim [read $check]] \n]
-close $check
-set findings {}
-set exempt 0
-set heading ""
-set items {}
-foreach line [concat $lines [list ""]] {
-  if {$heading ne "" && [regexp {^\s+(\S+)$} $line -> item]} {
-    lappend items $item
-    continue
-  }
-  if {$heading ne ""} {
-    set others [lsearch -all -inline -not -glob $items spare_*]
-    if {[llength $items] && ![llength $others]} {
-      incr exempt [llength $items]
-    } else {
-      lappend findings $heading {*}$others
-    }
-  }
-  set heading $line
-  set items {}
-}
-puts "report: $exempt check_setup findings on spare pins exempt"
-if {[llength $findings]} {
-  error "check_setup: [join $findings \n]"
-}
+check_constraints $reports/$stage.check_setup.txt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/$stage.setup.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/$stage.hold.txt
 set setup_wns [sta::worst_slack -max]

@@ -52,6 +52,10 @@ step metal-finder-bad expect_failure "error: cells without a Liberty function: A
     python3 flow/plb_top_metal/find_nets.py --netlist tests/cases/metal/unknown_cell.v \
     --patch flow/plb_top_metal/patch.txt --group regs=spare_g00 --resolve build/ci/metal_finder_bad.txt
 
+# The stage report's constraint gate must stop on an input that no max delay
+# bounds on every path, and pass a reset that one bounds.
+step constraint-gate-case make constraint-gate-case
+
 # The spare check must fail on a register 60 um from every spare group.
 spare_case() {
     local output status
