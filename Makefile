@@ -202,6 +202,7 @@ include tools/units.mk
 include checks.mk
 include eco/checks.mk
 include eco/metal_checks.mk
+include flow/grade_measure.mk
 
 # The stage report's constraint gate stands in a file of its own, which the
 # landing checks also run on a bad case.

@@ -1,0 +1,389 @@
+Speed grade 1.1 GHz
+===================
+
+The 1.1 GHz grade runs clk at 909 ps with every other constraint as released.
+Before any change we timed release 1.3's routed lane, base top and ECO top at
+that period, to see which endpoints miss and by how much. No layout was
+changed.
+
+What was timed
+--------------
+
+The run is ``make grade-measure THREADS=4`` with ``MEASURE_SIGNOFF`` set to a
+copy of release 1.3's sign-off folders (``plb_lane``, ``plb_top``, ``plb_top_eco``). Its script,
+``scripts/grade_timing.tcl``, reads in one session per level and corner:
+
+- the sign-off netlists (``layout/final.v``) and sign-off's extracted wires
+  (``parasitics/SS.spef`` and ``FF.spef``), the tops flat with their four lane
+  copies, each copy with the lane's own SPEF;
+- the cell libraries as sign-off reads them, its changed copies of the
+  sequential libraries included, and the macros' typical views;
+- a run-time copy of the released SDC with the func clock period and the
+  clk-pclk crossing bound set to 909 ps. The reset bound follows the period
+  because the SDC takes it from ``clk_period``. Uncertainty, derates and port
+  delays stay as released, in picoseconds, and the lane keeps its 650 ps port
+  budget.
+
+Setup is judged at SS and hold at FF. The run writes one path of each kind
+with its clocks expanded (``*.samples.txt``), which shows 909 ps, 30 ps of
+uncertainty, 450 and 350 ps on the load, list and credit ports and the 909 ps
+bounds on ``rst_n`` and both crossings. The copy differs from the released SDC
+in those three lines only. At 1000 ps (the same run with
+``MEASURE_PERIOD=1000``) the script reads the lane at
++35.7 ps against sign-off's +36.0 ps, and the ECO top flat at +14.4 ps against
+sign-off's +15.2 ps, which reads the lanes by their timing views.
+
+Each endpoint counts once, with its worst path, in the first class that
+matches in this order: SRAM read, SRAM input, the loop segments from S, into S
+and to the bounds read address, ``ring_release_q``, ``kept_q``, lane
+internal, lane port (one end in a lane copy), between lanes, load, list and
+credit ports, others. The bounds read address pins are SRAM inputs, so that
+segment never gets endpoints of its own, and its slack is given separately
+below. The class totals equal the timer's TNS in every run, which the script
+checks.
+
+Failing setup endpoints at SS, 909 ps
+-------------------------------------
+
+Classes with no failing endpoint at any level are left out: SRAM inputs, the
+three loop segments, ``kept_q``, lane ports in the tops, between lanes, list
+and credit ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - lane: count, WNS, TNS (ps)
+     - top: count, WNS, TNS (ps)
+     - ECO top: count, WNS, TNS (ps)
+   * - SRAM read
+     - 11, −24.9, −143.8
+     - 120, −35.8, −1,357.0
+     - 120, −35.9, −1,363.9
+   * - ``ring_release_q``
+     - 
+     - 0 (+55.1)
+     - 4, −76.6, −234.9
+   * - lane internal
+     - 130, −55.3, −3,172.4
+     - 520, −55.3, −12,689.4
+     - 520, −55.3, −12,689.4
+   * - lane port
+     - 2, −8.2, −12.8
+     - 0
+     - 0
+   * - load port
+     - 
+     - 7, −18.0, −74.6
+     - 7, −17.8, −72.9
+   * - others
+     - 0
+     - 46, −53.2, −586.9
+     - 47, −53.2, −587.2
+   * - all
+     - 143, −55.3, −3,329.0
+     - 693, −55.3, −14,707.9
+     - 698, −76.6, −14,948.2
+
+The lane misses by 55.3 ps, its +35.7 ps at 1000 ps less 90.9 ps, on the pair
+testers' square sums. The tops carry the same lane paths four times. The lane
+ports miss only in the lane alone, where the 650 ps budget leaves the lane
+259 ps of the 909 ps cycle. Through the whole top they keep +48.4 ps or more.
+
+Worst path of each class at SS (top; the ECO's where it differs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - start
+     - end
+     - slack (ps)
+   * - SRAM read
+     - ``u_dispatcher.u_bounds_x.u_macro/rd_out[0]``
+     - ``u_dispatcher.u_box_test.stage1_gap[145]``
+     - −35.8
+   * - SRAM input
+     - ``u_compactor.kept_q[1]``
+     - ``u_compactor.g_bank[3].u_ring.u_macro/wdata_in[46]``
+     - +23.7
+   * - into S
+     - ``u_compactor.write_pointer[3]``
+     - ``u_dispatcher.ring_slots[9]``
+     - +32.1
+   * - ``ring_release_q`` (base, ECO)
+     - ``u_dispatcher.u_box_test.stage2_low[45]``
+     - ``u_dispatcher.ring_release_q[1]``
+     - +55.1, −76.6
+   * - ``kept_q`` (base, ECO)
+     - ``u_core_reset_sync.stages[1]``
+     - ``u_compactor.kept_q[3]``
+     - +261.4, +86.5
+   * - lane internal
+     - ``u_lane_1/g_tester[3].u_tester.distance[2]``
+     - ``u_lane_1/g_tester[3].u_tester.square_high[29]``
+     - −55.3
+   * - lane port
+     - ``scan_in[7]``
+     - ``u_lane_3/g_tester[3].u_tester.square_high[64]/SI``
+     - +48.4
+   * - load port
+     - ``ld_tkeep[7]``
+     - ``clockgate$_466/ENA``
+     - −18.0
+   * - list port
+     - ``u_compactor.lst_valid_q``
+     - ``lst_valid``
+     - +112.5
+   * - credit port
+     - ``crd_return``
+     - ``u_compactor.crd_q``
+     - +313.0
+   * - others
+     - ``u_dispatcher.u_box_test.stage1_gap[98]``
+     - ``u_dispatcher.u_box_test.stage2_cross[111]``
+     - −53.2
+
+In the lane alone the worst SRAM read runs from ``u_copy_z.u_macro/rd_out[16]``
+to ``stage_j[179]`` (−24.9 ps) and the worst lane port from ``bus_data[186]``
+to ``bus_data_q[186]`` (−8.2 ps).
+
+List loop and the ECO's registers
+---------------------------------
+
+The segments are taken as the flow's loop report takes them: from the cells
+``u_dispatcher.ring_slots*``, to their D pins, and to the ``addr_in*`` and
+``ce_in`` pins of the ``fakeram7_64x256`` macros, all in path group clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup at SS (ps)
+     - base, 1000 ps
+     - base, 909 ps
+     - ECO, 1000 ps
+     - ECO, 909 ps
+     - ECO's cost
+   * - from S
+     - +165.2
+     - +74.2
+     - +165.0
+     - +74.0
+     - 0.2
+   * - into S
+     - +123.1
+     - +32.1
+     - +123.1
+     - +32.1
+     - 0.0
+   * - to the bounds read address
+     - +179.4
+     - +88.4
+     - +179.0
+     - +88.0
+     - 0.4
+   * - ``ring_release_q``
+     - +146.1
+     - +55.1
+     - +14.4
+     - −76.6
+     - 131.7
+   * - ``kept_q``
+     - +352.4
+     - +261.4
+     - +177.5
+     - +86.5
+     - 174.9
+
+The ECO's cost (base slack less ECO slack) is the same at both periods. It
+leaves the loop alone and takes 131.7 ps at ``ring_release_q`` and 174.9 ps at
+``kept_q``, both on the same start and end registers in base and ECO. Of the
+loop segments only the S update misses the 60 ps floor at 909 ps.
+
+Channel delays
+--------------
+
+Each lane port is read at the lane's own pin buffer on the port's net, in the
+flat top at SS. For a lane input the top's share is the latest arrival there,
+counted from the mean clock arrival at the registers (416.8 ps), so it is
+the input delay that the lane's constraints would have to assume. The lane's
+share is the period less the earliest required time there, so it holds the
+lane's pin buffer, wire, setup, uncertainty and clock offset. Outputs are read
+the other way round. The net across the edge falls to the top's share on both
+sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports (four copies)
+     - top's share (ps)
+     - lane's share (ps)
+     - worst slack (ps)
+   * - ``bus_*`` into the lane
+     - 440.3 to 583.5
+     - 235.6 to 246.4
+     - +123.9
+   * - ``jq_*`` into the lane
+     - 301.2 to 553.3
+     - 199.2 to 205.5
+     - +161.2
+   * - ``rst_n`` into the lane
+     - 178.0 to 258.9
+     - 147.9 to 164.4
+     - +502.1
+   * - ``res_*`` out of the lane
+     - 202.9 to 420.4
+     - 190.8 to 211.0
+     - +281.2
+
+The bus is longest into ``u_lane_1`` and ``u_lane_3`` (582.9 and 583.5 ps) and
+the issue ports into ``u_lane_0`` and ``u_lane_2`` (502.8 and 553.3 ps). The
+released split gives the top 650 ps and the lane 350 ps of 1000 ps. At 909 ps
+the measured worst top share of 583.5 ps and lane share of 246.4 ps leave
+79.1 ps, which the new split has to divide.
+
+Hold at FF
+----------
+
+No endpoint misses hold at FF at any level. Worst hold slack per class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - lane (ps)
+     - top (ps)
+     - ECO top (ps)
+   * - SRAM read
+     - 
+     - +165.9
+     - +165.9
+   * - SRAM input
+     - +19.3
+     - +5.4
+     - +5.4
+   * - from S, into S
+     - 
+     - +23.3, +51.4
+     - +23.3, +51.6
+   * - ``ring_release_q``, ``kept_q``
+     - 
+     - +7.5, +16.7
+     - +7.5, +16.8
+   * - lane internal, lane port
+     - +7.8, +9.8
+     - +7.8, +9.4
+     - +7.8, +9.4
+   * - load, list, credit ports
+     - 
+     - +7.3, +42.9, +16.8
+     - +6.0, +41.4, +15.2
+   * - others
+     - 
+     - +5.2
+     - +4.8
+
+Bounds read paths
+-----------------
+
+The bounds read paths run from the clock of ``u_dispatcher.u_bounds_*.u_macro``
+through the read data into the box test's stage 1 registers. Release 1.3
+clocks each SRAM by its writers (``sram_clock_by_writers``): the SRAM's own
+buffer moves up the tree until its clock arrives no later than the mean at the
+registers that feed its inputs. The writers of each bounds macro are 375
+registers of the dispatcher, most of them the bounds writer's
+``current_group`` and ``previous_group`` (128 each), ``bus_box_q`` (32), the
+visit generator's entries, ``ring_slots``, ``ring_release_q`` and the survivor
+count. Late clock arrivals at SS on the routed top, from the run's
+``plb_top.SS.bounds.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - macro clock (ps)
+     - readers, 135 registers: mean (ps)
+     - writers: mean (ps)
+     - worst read path at 909 ps (ps)
+   * - ``u_bounds_x``
+     - 448.5
+     - 455.2
+     - 456.6
+     - −35.8
+   * - ``u_bounds_y``
+     - 448.7
+     - 452.9
+     - 453.7
+     - −33.6
+   * - ``u_bounds_z``
+     - 443.4
+     - 451.8
+     - 454.6
+     - −21.6
+
+The tree stage's log gives the same picture on placement wires::
+
+   cts: u_dispatcher.u_bounds_x.u_macro/clk 466.1 ps against its writers' 470.0 ps, 1 levels up
+   cts: u_dispatcher.u_bounds_y.u_macro/clk 464.2 ps against its writers' 466.7 ps, 1 levels up
+   cts: u_dispatcher.u_bounds_z.u_macro/clk 459.3 ps against its writers' 470.0 ps, 1 levels up
+
+An earlier clock at the macro launches its read data earlier, so each
+picosecond that the macro is clocked earlier adds a picosecond of setup slack
+to the read paths and takes one from the address paths, whose worst is the
+loop's bounds read segment (+88.4 ps at ``u_bounds_x``). The macros are
+clocked 4.2 to 8.4 ps before the mean of their readers and 5.0 to 11.2 ps
+before that of their writers, so the earlier clock
+is not what costs the read paths setup. The worst path shows the cost:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``u_bounds_x`` to ``stage1_gap[145]``
+     - ps
+   * - launch: macro clock, late
+     - 448.5
+   * - capture: register clock, late / early
+     - 451.5 / 396.7
+   * - common path to the dispatcher's unit gate, late / early (pessimism removed)
+     - 243.6 / 215.2 (28.3)
+   * - clock term of the setup check: 396.7 + 28.3 − 448.5
+     - −23.5
+   * - of which the late-to-late skew
+     - +3.0
+   * - of which the early-late spread (5% derates) below the unit gate
+     - −26.5
+
+Below the dispatcher's gate the two branches part. The macro's runs through
+a tree buffer, two leaf buffers and its own ``BUFx4`` (65.7 ps late, 58.3 ps early, for a
+25 fF pin). The register's runs through three buffers, an enable gate that
+synthesis made for ``stage1_gap`` (``clockgate$_114``) and two more buffers.
+About 205 ps late and 181 ps early lie on branches of their own, and the
+derates take 26.5 ps of them. At ``u_bounds_z`` the branches share more
+(28.3 against 37.9 ps of pessimism removed) and the clock term is −8.8 ps.
+The read path's data part, 239.8 ps of macro clock-to-output with its 10%
+derate and 610 ps of box arithmetic, does not fit 909 ps with that clock term.
+
+The writers' rule also placed the bounds macros where the rule before it did:
+one level up, on the net that drives their nearest leaf buffer, where release
+1.2's ``sram_clock_early`` hung them. The rule change alone therefore did not
+move the bounds macros' clock. The loss that the base 1.3 record notes on the
+read paths (+82.9 to +49.9 ps on release 1.2's netlist) came with a rebuilt
+tree, and without release 1.2's layout we could not split it further. To close
+``u_bounds_x`` at 909 ps by its clock alone the macro would have to be clocked
+35.8 ps earlier, which leaves the bounds read segment at 52.6 ps, under its
+60 ps floor. At most 28.4 ps can come from the clock, and the rest must come
+from the read data path or from a shorter, shared clock branch (the macro's
+buffer nearer its readers' enable gate, or the stage 1 registers ahead of it).
+
+What was not run
+----------------
+
+- Shift mode and the TT corner were not timed at 909 ps.
+- The lane was timed alone with its 650 ps port budget. A budget derived from
+  the channel delays above was not tried.
+- Release 1.2's layout was not at hand, so the bounds read trace rests on
+  release 1.3 only.
+- The metal revision was not timed. Sign-off was not run.
+- Each session reports 174 (lane) and 1,268 (top) drivers without parasitics:
+  the spare cells' outputs and unloaded carry outputs of full adders. No net
+  was partly annotated.
