@@ -16,12 +16,13 @@ set_propagated_clock [all_clocks]
 
 # TIMING
 report_parasitic_annotation -report_unannotated
-set setup_paths [open $report.setup.txt w]
-puts $setup_paths [report_checks -path_delay max -group_path_count 5 -digits 1 -fields {fanout cap slew}]
-close $setup_paths
-set hold_paths [open $report.hold.txt w]
-puts $hold_paths [report_checks -path_delay min -group_path_count 5 -digits 1]
-close $hold_paths
+report_checks -path_delay max -group_path_count 5 -digits 1 -fields {fanout cap slew} > $report.setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report.hold.txt
+foreach paths [list $report.setup.txt $report.hold.txt] {
+  if {[file size $paths] == 0} {
+    error "flat: $paths is empty"
+  }
+}
 set summary [open $report.txt w]
 puts $summary [format "%s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" $mode $corner \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
