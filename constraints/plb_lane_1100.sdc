@@ -42,24 +42,25 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # LANE BUS AND J ISSUE
-# Every lane port has a register on both sides of the boundary. The top's part of
-# the cycle is its register's clock-to-output and up to 250 um of repeated channel
-# wire (about 300 ps at SS); the lane's part is a pin buffer and a short wire to a
-# register beside the pin. The top gets 650 ps and the lane the other 350 ps.
+# Every lane port has a register on both sides of the boundary. Timed at 909 ps
+# on release 1.3's layouts, the top's part (its register, the repeated channel
+# wire and the wire to the lane's pin buffer) took up to 583.5 ps and the
+# lane's part up to 246.4 ps. The 79 ps left are shared about evenly: the top
+# gets 620 ps and the lane the other 289 ps.
 set lane_inputs [get_ports {rst_n bus_* jq_*}]
-set_input_delay {*}$outside -max 650 $lane_inputs
+set_input_delay {*}$outside -max 620 $lane_inputs
 set_input_delay {*}$outside -min 0 $lane_inputs
 
 # RESULTS
 set lane_outputs [get_ports res_*]
-set_output_delay {*}$outside -max 650 $lane_outputs
+set_output_delay {*}$outside -max 620 $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
 
 # SCAN
 set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -max 650 $scan_inputs
+set_input_delay {*}$outside -max 620 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 650 [get_ports scan_out*]
+set_output_delay {*}$outside -max 620 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 if {[info exists scan_free]} {
   # The layout's own run leaves the scan enable free so that hold repair sees

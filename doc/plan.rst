@@ -1990,3 +1990,84 @@ The spare flop used for CONFIG_REFUSED has its clock pin moved from the tie
 net to the nearest ``pclk`` leaf net, which gains one sink, and it is stitched
 into chain 8. The other chains keep their lengths. The metal revision's run
 record gives the cells used, the rewired nets and their timing.
+
+Speed grade 1.1 GHz
+-------------------
+
+The block has a second speed grade for a chip that runs its core clock at
+1.1 GHz. ``clk`` then has a period of 909 ps in functional mode, and every
+other target of this plan stays as it is: corners, derates and uncertainty,
+port delays in picoseconds, ``pclk`` and shift mode at 100 MHz, the outlines,
+pins, macros, power grid and spare groups. The crossing bound between ``clk``
+and ``pclk`` is one ``clk`` period, 909 ps.
+
+.. list-table:: Configurations of the two grades
+   :header-rows: 1
+
+   * - grade
+     - lane
+     - top
+     - ECO revision
+     - metal revision
+   * - 1.0 GHz
+     - ``plb_lane``
+     - ``plb_top``
+     - ``plb_top_eco``
+     - ``plb_top_metal``
+   * - 1.1 GHz
+     - ``plb_lane_1100``
+     - ``plb_top_1100``
+     - ``plb_top_1100_eco``
+     - none
+
+The 1.0 GHz grade is released, and its metal revision changes only the metal
+of base 1.3, so its sources and layouts must not move. The 1.1 GHz grade is
+built from the same RTL with settings of its own (``make GRADE=1100``): its
+constraints, its design files and a short file of flow settings beside each
+level's (``grade_1100.tcl``). ``make signoff`` compares the 1.0 GHz grade's
+four routed layouts with release 1.3's digests.
+
+The grade is a new base, so its ECO revision carries the ECO's change and
+the metal revision's three fixes together, as patches to a copy of the
+sources (the ECO's first, then the metal revision's). It is made on the
+routed grade top within the same budget of 250 cells added or moved, and it
+reads ``ID`` 0x504C4203.
+
+Lane port budgets at 909 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's port budgets split the cycle between the top's channel and the
+lane's pin logic. We timed release 1.3's routed top flat with its lanes at
+909 ps (run record *Speed grade 1.1 GHz*). Counted from the mean clock
+arrival, the top's part of a lane input (its register, the repeated channel
+wire and the wire to the lane's pin buffer) took up to 583.5 ps on the bus,
+and the lane's part (pin buffer, wire, setup and uncertainty) up to
+246.4 ps. Outputs took less on both sides. Of the 909 ps, 79 ps are left,
+and they are shared about evenly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - period
+     - top's part
+     - lane's part
+   * - 1.0 GHz
+     - 1000 ps
+     - 650 ps
+     - 350 ps
+   * - 1.1 GHz
+     - 909 ps
+     - 620 ps
+     - 289 ps
+
+ECO allowance
+~~~~~~~~~~~~~
+
+The ECO's added terms land on ``u_dispatcher.ring_release_q`` (the sum
+4 + D less the survivor count, after the box test's stage 2) and on
+``u_compactor.kept_q``, and not on the list loop. Timed at 909 ps on release
+1.3's layouts, the ECO took 131.7 ps of setup slack at ``ring_release_q`` and
+174.9 ps at ``kept_q``. The grade's base keeps that much at both registers on
+top of the 30 ps of setup uncertainty, in placement and in every repair
+stage, and the list loop keeps 60 ps on each of its three segments.

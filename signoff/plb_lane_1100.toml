@@ -15,7 +15,8 @@ name = "shift"
 sdc = ["constraints/plb_lane_1100_shift.sdc"]
 
 # The lane's own port budgets, the same in both modes: every port has a register
-# on both sides, and the top takes 650 ps of the cycle for its channel wires.
+# on both sides, and the top takes 620 ps of the 909 ps cycle for its channel
+# wires (design plan, section Speed grade 1.1 GHz).
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
@@ -23,27 +24,27 @@ load_ff = 5
 
 [[timing.port]]
 name = "bus_*"
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.62]
 
 [[timing.port]]
 name = "jq_*"
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.62]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.62]
 
 [[timing.port]]
 name = "res_*"
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.62]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.62]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.62]
 
 [[macro]]
 name = "fakeram_256x64"

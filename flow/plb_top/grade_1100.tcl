@@ -1,3 +1,16 @@
 # CONSTRAINTS
 set sdc constraints/plb_top_1100.sdc
 set mode_sdcs {func constraints/plb_top_1100.sdc shift constraints/plb_top_1100_shift.sdc}
+
+# REPAIR
+# The ECO loads ring_release_q with 4 + D less the survivor count and kept_q
+# with res_valid and res_any. Timed at 909 ps on release 1.3's layouts, the
+# ECO took 131.7 ps of slack at ring_release_q and 174.9 ps at kept_q (run
+# record *Speed grade 1.1 GHz*), so the base keeps that much beyond the SDC's
+# 30 ps of uncertainty at both, in placement and repair.
+set capture_margins {
+  {u_dispatcher.ring_slots*/CLK u_dispatcher.u_bounds_*.u_macro/clk} 90
+  {u_loader.ld_tready_q*/CLK} 80
+  {u_dispatcher.ring_release_q*/CLK} 165
+  {u_compactor.kept_q*/CLK} 205
+}
