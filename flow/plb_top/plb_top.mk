@@ -155,3 +155,28 @@ runs/plb_top_census_%.png: $(CENSUS)/plb_top_census_%.png $(BUILD)/plb_top/$(CEN
 	  --picture $(CENSUS)/$*_scaled.png --out $@
 
 .PRECIOUS: $(CENSUS)/plb_top_census_%.png
+
+# PORT-FED REGISTERS
+# The clock arrival of every register that an input port feeds, against the
+# mean arrival at its clock's registers, the hold buffers by endpoint class and
+# the slack of the port paths, at the tree stage and the last repair stage. One
+# corner a session: arrivals and hold at FF, setup at SS.
+PORT_CLOCKS := $(BUILD)/plb_top/reports/port_clocks
+PORT_CLOCK_STAGES := 7_cts 11_repair
+
+.PHONY: top-port-clocks
+top-port-clocks: $(foreach stage,$(PORT_CLOCK_STAGES),$(foreach corner,FF SS,$(PORT_CLOCKS)/$(stage)_$(corner).txt))
+
+$(PORT_CLOCKS)/%_FF.txt: $(BUILD)/plb_top/%.odb flow/plb_top/port_clocks_report.tcl flow/plb_top/port_registers.tcl
+	@mkdir -p $(@D) $(BUILD)/plb_top/logs
+	LEVEL=plb_top BUILD_DIR=$(BUILD)/plb_top PLATFORM_DIR=$(PLATFORM_DIR) REPORT_STAGE=$* REPORT_CORNER=FF \
+	  $(RUN_LAYOUT) flow/plb_top/port_clocks_report.tcl > $(BUILD)/plb_top/logs/port_clocks_$*_FF.log 2>&1 \
+	  || (tail -20 $(BUILD)/plb_top/logs/port_clocks_$*_FF.log; exit 1)
+	@cat $@
+
+$(PORT_CLOCKS)/%_SS.txt: $(BUILD)/plb_top/%.odb flow/plb_top/port_clocks_report.tcl flow/plb_top/port_registers.tcl
+	@mkdir -p $(@D) $(BUILD)/plb_top/logs
+	LEVEL=plb_top BUILD_DIR=$(BUILD)/plb_top PLATFORM_DIR=$(PLATFORM_DIR) REPORT_STAGE=$* REPORT_CORNER=SS \
+	  $(RUN_LAYOUT) flow/plb_top/port_clocks_report.tcl > $(BUILD)/plb_top/logs/port_clocks_$*_SS.log 2>&1 \
+	  || (tail -20 $(BUILD)/plb_top/logs/port_clocks_$*_SS.log; exit 1)
+	@cat $@
