@@ -257,3 +257,44 @@ the released design.
      - minor
      - The one new sink, ``spare_g00_sdfh_0``, is named under ``except`` in the metal revision's configuration with its reason, and the flop takes the nearest leaf net of ``pclk`` that no clock gate drives.
      - metal revision's sign-off (``frozen``, ``slack`` at FF)
+
+Speed grade 1.1 GHz
+-------------------
+
+The plan for the 1.1 GHz grade was read with the requirements and the released
+design, and its budgets worked at 909 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Any change shared by both grades (a register moved ahead of its gate, a flow change, RTL retiming) rebuilds the released 1.0 GHz base under its metal revision, whose ``frozen`` check starts from the rebuilt ECO layout and would still pass on layers that no longer match.
+     - serious
+     - The 1.0 GHz grade keeps its sources and settings. Each change of the new grade is a grade setting (``make GRADE=1100``, ``grade_1100.tcl``) or a patch applied to a copy of the sources.
+     - ``make signoff`` compares the 1.0 GHz grade's four routed DEFs with release 1.3's committed digests (``make released-defs``)
+   * - G2
+     - At 909 ps the list loop on base 1.3 reads +74.3 ps from S, +32.2 ps into S and +88.5 ps to the bounds read address. The S update misses the 60 ps floor, and its two sides sum to 106.5 ps, so clock skew at S cannot close it.
+     - serious
+     - The grade's synthesis maps for 909 ps, and repair keeps 60 ps beyond the setup uncertainty at S and at the bounds macros.
+     - the loop report by segment on the grade's base (``reports/11_repair.loop_summary.txt``) and ``plb_top_1100`` sign-off
+   * - G3
+     - The ECO's cost lands on ``ring_release_q`` and ``kept_q``, not on the loop. ECO 1.3 keeps +15.2 ps at ``ring_release_q`` at 1.0 GHz, about −76 ps at 909 ps, so a base that only meets the loop's budget leaves the ECO short.
+     - serious
+     - The grade's base keeps at ``ring_release_q`` and ``kept_q`` a capture margin of at least the ECO's cost measured at 909 ps (131.7 and 174.9 ps), in placement and repair.
+     - run record *Speed grade 1.1 GHz* (the released ECO timed at 909 ps) and ``plb_top_1100_eco`` sign-off
+   * - G4
+     - A grade base or ECO with ID 0x504C4201 refuses a START on an open z axis with ``RLIST > BOX_Z`` that the 1.0 GHz metal revision accepts, and reads ``STATUS[6]`` as 0.
+     - serious
+     - The grade's ECO revision applies the ECO's patches and then the metal revision's on its routed base, reads ``ID`` 0x504C4203 and stays within 250 cells.
+     - the metal revision's bench cases on ``plb_top_1100_eco`` (its sign-off's bench and CI's ``grade-eco-function``)
+   * - G5
+     - The port budgets count from the mean clock arrival, and the loader's capture and the sorter's fill registers are clocked after it behind two gates, so hold buffers sit in the load stream's setup path. Moving registers ahead of their enable gate still leaves them behind the loader's unit gate.
+     - minor
+     - Every port-fed register of the grade is clocked no later than the mean arrival at the top's registers at FF.
+     - hold buffers per endpoint class before and after on the grade's tree stage (run record *Speed grade 1.1 GHz*)

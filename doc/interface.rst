@@ -505,17 +505,31 @@ Registers
      - 0
      - ``[0]`` BUSY, ``[1]`` DONE, ``[2]`` LOAD_ERROR, ``[3]`` ABORTED, ``[4]`` CORE_RESET, ``[5]`` DROPPED, ``[6]`` CONFIG_REFUSED, ``[31:7]`` read 0
 
-.. list-table:: ``ID`` by revision
+.. list-table:: ``ID`` by speed grade and revision
    :header-rows: 1
 
-   * - revision
+   * - grade
+     - revision
      - ``ID``
-   * - base
+   * - 1.0 GHz
+     - base
      - 0x504C4201
-   * - ECO
+   * - 1.0 GHz
+     - ECO
      - 0x504C4201
-   * - metal
+   * - 1.0 GHz
+     - metal
      - 0x504C4203
+   * - 1.1 GHz
+     - base
+     - 0x504C4201
+   * - 1.1 GHz
+     - ECO, with the metal revision's fixes
+     - 0x504C4203
+
+The 1.1 GHz grade's ECO revision carries the ECO's changes and the metal
+revision's three fixes in one, so its registers are those of the metal
+revision.
 
 START range check
 ~~~~~~~~~~~~~~~~~
