@@ -59,6 +59,7 @@ IDLE_LANE_OUT := $(SIGNOFF_OUT)/$(LANE_CONFIG)
 ECO_SIGNOFF_OUT := $(SIGNOFF_OUT)/$(ECO_CONFIG)
 IDLE_BENCH_PLUSARGS := +period_ns=0.909
 IDLE_WINDOW_NS := 2727
+HANDOFF_REVISIONS := base eco
 # The grade's ECO revision takes the metal revision's patches as well, from
 # the metal copy of the sources.
 ECO_DESIGN := $(plb_top_DESIGN)

@@ -8,7 +8,9 @@ METAL_DB ?= $(BUILD)/plb_top_metal
 METAL_FINAL_STAGE := m2_route
 
 .PHONY: handoff handoff-base handoff-eco handoff-metal top-abstract
-handoff: handoff-base handoff-eco handoff-metal
+# The 1.1 GHz grade has no metal revision.
+HANDOFF_REVISIONS ?= base eco metal
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 top-abstract: $(BUILD)/plb_top/views/plb_top.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/plb_top/views/plb_top_$(corner).lib)
 
@@ -72,14 +74,14 @@ $(HANDOFF)/$(1)/$(2)/$(2).v: $(3)/$(4).odb
 	@mkdir -p $$(@D)
 	cp $(3)/$(4).v $$@
 
-$(HANDOFF)/$(1)/$(2)/$(2)_func.sdc: constraints/$(2).sdc
+$(HANDOFF)/$(1)/$(2)/$(2)_func.sdc: $$($(2)_SDC)
 	$$(copy_file)
 
 # The shift constraints source the functional ones under their new name. The
 # rule fails unless exactly that one line changed.
-$(HANDOFF)/$(1)/$(2)/$(2)_shift.sdc: constraints/$(2)_shift.sdc
+$(HANDOFF)/$(1)/$(2)/$(2)_shift.sdc: $$(word 2,$$($(2)_SDC_ALL))
 	@mkdir -p $$(@D)
-	sed 's/\b$(2)\.sdc\]/$(2)_func.sdc]/' $$< > $$@
+	sed 's/\b$$(subst .,\.,$$(notdir $$($(2)_SDC)))\]/$(2)_func.sdc]/' $$< > $$@
 	@test "$$$$(diff $$< $$@ | grep -c '^[<>]')" -eq 2 || (rm -f $$@; echo "$$@: source line not found"; exit 1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call HANDOFF_RULES,base,$(level),$(BUILD)/$(level),$($(level)_ABSTRACT_STAGE))))
@@ -92,7 +94,7 @@ $(eval $(call HANDOFF_RULES,metal,plb_top,$(METAL_DB),$(METAL_FINAL_STAGE)))
 # Every arc of the top's timing view at each corner, with the worse of its
 # rising and falling tables (integration notes, section *Timing model*).
 .PHONY: timing-model
-timing-model: $(foreach revision,base eco metal,$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(revision)/plb_top/arcs_$(corner).tsv))
+timing-model: $(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(revision)/plb_top/arcs_$(corner).tsv))
 
 $(HANDOFF)/%/plb_top/arcs_SS.tsv $(HANDOFF)/%/plb_top/arcs_TT.tsv $(HANDOFF)/%/plb_top/arcs_FF.tsv: \
   $(HANDOFF)/%/plb_top/plb_top_SS.lib $(HANDOFF)/%/plb_top/plb_top_TT.lib $(HANDOFF)/%/plb_top/plb_top_FF.lib scripts/liberty_arcs.py
