@@ -40,6 +40,10 @@ LANE_CONFIG := plb_lane
 TOP_CONFIG := plb_top
 ECO_CONFIG := plb_top_eco
 SIGNOFF_OUT := $(BUILD)/signoff
+# A whole sign-off run of a top takes up to about 30 GB, so when both grades
+# build side by side their sign-off runs take turns, while layouts go on.
+SIGNOFF_LOCK := $(SIGNOFF_OUT)/.lock
+SIGNOFF_RUN = mkdir -p $(SIGNOFF_OUT) && flock $(SIGNOFF_LOCK) signoff run
 ifneq ($(GRADE),)
 export GRADE
 BUILD := $(BUILD)/grade_$(GRADE)
@@ -64,7 +68,7 @@ HANDOFF_REVISIONS := base eco
 # the metal copy of the sources.
 ECO_DESIGN := $(plb_top_DESIGN)
 GRADE_LANE_FLOW := flow/plb_lane/grade_$(GRADE).tcl
-GRADE_TOP_FLOW := flow/plb_top/grade_$(GRADE).tcl
+GRADE_TOP_FLOW := flow/plb_top/grade_$(GRADE).tcl tools/repair_options.tcl
 ECO_REVISION_SOURCE := $(BUILD)/metal/src
 ECO_SOURCE_STAMP := $(BUILD)/metal/source.done
 GRADE_LINKS := plb_lane:plb_lane_$(GRADE) plb_top:plb_top_$(GRADE) plb_top_eco:plb_top_$(GRADE)_eco \
@@ -140,7 +144,7 @@ lane-early: $(BUILD)/plb_lane/4_global_place.def
 
 # Every check of the sign-off command on the routed lane, both modes.
 lane-signoff: lane-gds lane-abstract
-	signoff run signoff/$(LANE_CONFIG).toml -j $(THREADS)
+	$(SIGNOFF_RUN) signoff/$(LANE_CONFIG).toml -j $(THREADS)
 
 # GDS
 # The routed DEF with the kit's cell layouts merged in. The SRAMs have no layout

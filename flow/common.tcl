@@ -81,6 +81,15 @@ proc load_stage {db {corner SS}} {
   set_wire_values
   set_dont_use $::dont_use
   set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+  set_repair_options
+}
+
+# A level or grade may give repair options of the layout tool's own, in a hook
+# that stands with the tool's files (repair_options_hook).
+proc set_repair_options {} {
+  if {[info exists ::repair_options_hook]} {
+    source $::repair_options_hook
+  }
 }
 
 # Every stage that adds cells joins their supply pins to the grid, and a stage

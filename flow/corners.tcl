@@ -12,6 +12,7 @@ proc load_corners {db corners} {
   set_wire_values
   set_dont_use $::dont_use
   set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+  set_repair_options
   # A level can keep repair off its port nets, which then stay on the port buffers alone.
   if {[info exists ::fixed_port_nets] && $::fixed_port_nets} {
     set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]

@@ -14,3 +14,26 @@ set capture_margins {
   {u_dispatcher.ring_release_q*/CLK} 165
   {u_compactor.kept_q*/CLK} 205
 }
+
+# REPAIR OPTIONS
+# At 909 ps the repairs stopped short at the default effort, on the
+# box test, the load stream and the capture margins above, and taking back
+# every step where some end stayed short left the rest unrepaired as well.
+# High effort, with the ends in reach closed, met every margin (run record
+# *Speed grade 1.1 GHz*).
+set repair_options_hook tools/repair_options.tcl
+set repair_effort high
+set close_reachable 1
+
+# ECO REVISION
+# The ECO's stages build in a folder of their own. There the allowance that
+# the base kept at ring_release_q and kept_q is what the ECO spends, so both
+# take the SDC's uncertainty alone, and repair runs at its default effort,
+# which rebuilds less logic against the ECO's cell budget.
+if {[file tail $build] eq "plb_top_eco"} {
+  set capture_margins {
+    {u_dispatcher.ring_slots*/CLK u_dispatcher.u_bounds_*.u_macro/clk} 90
+    {u_loader.ld_tready_q*/CLK} 80
+  }
+  unset repair_effort close_reachable
+}

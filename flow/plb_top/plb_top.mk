@@ -62,7 +62,7 @@ top-gds: $(BUILD)/plb_top/plb_top.gds
 # Every check of the sign-off command on the routed top, both modes, which
 # reads the lanes by their own routed layout and views.
 top-signoff: top-gds lane-gds lane-abstract
-	signoff run signoff/$(TOP_CONFIG).toml -j 6
+	$(SIGNOFF_RUN) signoff/$(TOP_CONFIG).toml -j 6
 
 # The routed DEF with the kit's cell layouts and the lanes' own GDS merged in.
 # The SRAMs have no layout in the kit, so their cells stay empty.

@@ -52,7 +52,7 @@ eco-route: $(foreach mode,$(REPORT_MODES),$(ECO_DB)/reports/e7_fill.$(mode).txt)
 eco-gds: $(ECO_DB)/plb_top.gds
 
 eco-signoff: eco-gds eco-route lane-gds lane-abstract
-	signoff run signoff/$(ECO_CONFIG).toml -j 6
+	$(SIGNOFF_RUN) signoff/$(ECO_CONFIG).toml -j 6
 
 # E1 SYNTHESIS
 # The rule stands with the tools' own; it synthesizes the patched sources into $(ECO_DB)/synth.

@@ -19,7 +19,7 @@ metal-route: $(foreach mode,$(REPORT_MODES),$(METAL_DB)/reports/m2_route.$(mode)
 metal-gds: $(METAL_DB)/plb_top.gds
 
 metal-signoff: metal-gds metal-route metal-synth lane-gds lane-abstract
-	signoff run signoff/plb_top_metal.toml -j 6
+	$(SIGNOFF_RUN) signoff/plb_top_metal.toml -j 6
 
 # M1 SYNTHESIS
 include tools/metal.mk
