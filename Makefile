@@ -64,6 +64,8 @@ ECO_SIGNOFF_OUT := $(SIGNOFF_OUT)/$(ECO_CONFIG)
 IDLE_BENCH_PLUSARGS := +period_ns=0.909
 IDLE_WINDOW_NS := 2727
 HANDOFF_REVISIONS := base eco
+# The grade's pictures stand beside the released grade's in runs/.
+PICTURE_SUFFIX := _1100
 # The grade's ECO revision takes the metal revision's patches as well, from
 # the metal copy of the sources.
 ECO_DESIGN := $(plb_top_DESIGN)
@@ -160,7 +162,10 @@ $(BUILD)/plb_lane/plb_lane.gds: $(BUILD)/plb_lane/10_fill.def flow/gds.py
 # PICTURE
 lane-picture: $(BUILD)/plb_lane/plb_lane_placed.png
 
-lane-route-picture: $(BUILD)/plb_lane/plb_lane_routed.png
+lane-route-picture: runs/plb_lane_routed$(PICTURE_SUFFIX).png
+
+runs/plb_lane_routed$(PICTURE_SUFFIX).png: $(BUILD)/plb_lane/plb_lane_routed.png
+	cp $< $@
 
 $(BUILD)/plb_lane/plb_lane_routed.png: $(BUILD)/plb_lane/10_fill.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(plb_lane_MACROS)" DEF=$< IMAGE=$@ \

@@ -375,8 +375,8 @@ tree, and without release 1.2's layout we could not split it further. To close
 from the read data path or from a shorter, shared clock branch (the macro's
 buffer nearer its readers' enable gate, or the stage 1 registers ahead of it).
 
-What was not run
-----------------
+Not run in step 1
+-----------------
 
 - Shift mode and the TT corner were not timed at 909 ps.
 - The lane was timed alone with its 650 ps port budget. A budget derived from
@@ -387,3 +387,208 @@ What was not run
 - Each session reports 174 (lane) and 1,268 (top) drivers without parasitics:
   the spare cells' outputs and unloaded carry outputs of full adders. No net
   was partly annotated.
+
+Closing the grade
+-----------------
+
+The grade builds with ``make GRADE=1100`` from the released RTL, with its own
+constraints (909 ps), its design files and the settings in each level's
+``grade_1100.tcl``. Every attempt below was judged at the last repair stage
+(``11_repair``) by the flow's final report on extracted wires at SS, without
+the capture margins, and by a probe of the named endpoints in the same
+session. No RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - setup at SS (ps)
+     - worst path
+     - ``ring_release_q`` (ps)
+     - loop: from S, into S, bounds read (ps)
+     - placed cells
+   * - A0
+     - the grade's constraints alone; synthesis maps for 909 ps; lane budget 650 ps
+     - +49.2
+     - ``ld_tlast`` into ``u_loader.next_buffer``
+     - not probed
+     - +134.8, +108.6, +173.3
+     - not counted
+   * - A1
+     - A0, with the port-fed registers' clocks moved up the tree (below)
+     - +39.0
+     - ``ld_tkeep[8]`` into ``u_loader.column_grew``
+     - +135.0
+     - +104.2, +115.6, +154.9
+     - not counted
+   * - A2
+     - lane budget 620 ps; capture margins of 165 ps at ``ring_release_q`` and 205 ps at ``kept_q``
+     - −41.8
+     - ``ld_tvalid`` into ``u_loader.ld_tready_q``; box test −35.3
+     - +96.4
+     - +132.5, +58.6, not probed
+     - 45,512
+   * - E1
+     - A2 with the 1.0 GHz margins (90 ps at ``ring_release_q``, none at ``kept_q``)
+     - −31.6
+     - ``ld_tkeep[8]`` into ``u_loader.column_grew``; box test −27.7
+     - +11.9
+     - +149.3, +91.6, not probed
+     - not counted
+   * - E2
+     - A2, repair pricing 1% of period at 10% of area and closing the ends in reach
+     - −40.6
+     - load stream
+     - not probed
+     - not probed
+     - not counted
+   * - E3
+     - E2 at high repair effort
+     - +15.5
+     - ``ld_tkeep[29]`` into ``u_loader.occupied[0]``
+     - +208.3
+     - +173.4, +146.5, +170.0
+     - 49,263, over the 47,000 target
+   * - E4
+     - A2 at high repair effort, closing the ends in reach, default pricing
+     - +81.2
+     - ``ld_tkeep[10]`` into a loader clock gate's enable
+     - +238.3
+     - +162.4, +173.4, +184.8
+     - 46,124
+   * - E5
+     - E4 pricing 1% of period at 3% of area
+     - +45.4
+     - ``ld_tuser[0]`` into the sorter's clock gate enable
+     - +200.4
+     - +154.1, +211.1, +212.5
+     - 46,978
+
+A2 to E2 missed on the same two kinds of path as E1, so the larger capture
+margins were not the cause. The repair logs of A2 name it: at each repair
+stage the tool stopped with ``RSZ-9933`` (further steps gained less than they
+cost at its default price of area), and a repair whose worst end stayed short
+took back every step (rows marked ``x``). High effort rebuilds more logic
+(8,726 cells in E4), and with the reachable ends closed it met every path and
+margin. E4 is the grade's base; ``make GRADE=1100 top-route`` on the commit
+that holds its settings gave a byte-equal ``11_repair.def``.
+
+Grade base against release 1.3 (flow, extracted wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 base
+     - grade base (E4)
+   * - setup at SS, top
+     - +38.4 ps (1000 ps)
+     - +81.2 ps (909 ps)
+   * - hold at FF, top
+     - +5.1 ps
+     - +5.2 ps
+   * - list loop: from S, into S, bounds read
+     - +165.2, +123.1, +179.4 ps (1000 ps)
+     - +162.4, +173.4, +184.8 ps (909 ps)
+   * - ``ring_release_q``, ``kept_q`` (no margins)
+     - +146.1, +352.4 ps (1000 ps)
+     - +238.3, +391.2 ps (909 ps)
+   * - placed cells (taps and fill apart), SLVT
+     - 45,288, 7.7%
+     - 46,124, 9.9%
+   * - hold buffers
+     - 1,685
+     - 831
+
+Port-fed registers
+------------------
+
+``make top-port-clocks`` reads, one corner a session, the clock arrival of
+every register that an input port feeds against the mean arrival at its
+clock's registers, and counts the hold buffers by the first endpoint class
+that each reaches (``reports/port_clocks/<stage>_FF.txt``).
+
+.. list-table:: Arrival after the mean at FF (ps): loader (271 registers), sorter fill (773)
+   :header-rows: 1
+
+   * - build
+     - stage
+     - loader min, mean, max
+     - sorter min, mean, max
+   * - release 1.3 base
+     - ``7_cts``
+     - −1.2, +2.1, +3.9
+     - −5.6, −0.5, +5.1
+   * - release 1.3 base
+     - ``11_repair``
+     - +2.5, +4.5, +5.9
+     - −4.8, +0.6, +7.4
+   * - grade base (E4)
+     - ``7_cts``
+     - −1.8, −0.2, +1.4
+     - −5.2, −0.1, +3.7
+   * - grade base (E4)
+     - ``11_repair``
+     - −1.2, +0.4, +2.3
+     - −6.2, −0.7, +3.5
+
+.. list-table:: Hold buffers by endpoint class at FF
+   :header-rows: 1
+
+   * - class
+     - release 1.3, ``7_cts``
+     - release 1.3, ``11_repair``
+     - grade, ``7_cts``
+     - grade, ``11_repair``
+   * - port-fed, loader
+     - 310
+     - 512
+     - 414
+     - 357
+   * - port-fed, sorter fill
+     - 188
+     - 294
+     - 44
+     - 51
+   * - SRAM inputs
+     - 946
+     - 803
+     - 439
+     - 336
+   * - scan inputs
+     - 32
+     - 55
+     - 62
+     - 83
+   * - others
+     - 20
+     - 21
+     - 2
+     - 4
+   * - all
+     - 1,496
+     - 1,685
+     - 961
+     - 831
+
+The port-fed registers of release 1.3 sit within 6 ps of the mean at FF, not
+41 ps after it. The 41 ps of the design review is the early launch of the
+port budgets' reference register against the late capture of a loader
+register: on ``ld_tdata[177]`` into ``u_loader.captured[177]`` the reference
+is clocked at 220.4 ps early and the capture register at 256.3 ps late. The
+input delay refers to another register, so no reconvergence pessimism is
+given back, and the 5% derates on the unshared tree make most of the gap.
+Hold then needs about 47 ps of data path, against about 23 ps of port wire and
+input buffer.
+
+Attempt A1 moved each port-fed register's clock up the tree, one buffer level
+at a time and never across a gate, until it arrived no later than the mean.
+Registers on a shared leaf first took a buffer of their own, and a step that
+made the port registers later in sum was taken back. It changed the loader's
+hold buffers from 394 to 384 at ``11_repair`` and cost the load stream 11 ps
+of setup, so it is not in the flow. In the grade's base the loader stays up to
+2.3 ps and the sorter's fill registers up to 3.5 ps after the mean at FF,
+which misses the design review's target of no later than the mean by that
+much. The hold buffers on port-fed registers fell from 806 to 408 and all hold
+buffers from 1,685 to 831, with the grade's new tree and repair.

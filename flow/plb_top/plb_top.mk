@@ -5,7 +5,7 @@
 
 top-report: $(BUILD)/plb_top/reports/6_detail_place.top.txt
 
-top-picture: runs/plb_top_placed.png
+top-picture: runs/plb_top_placed$(PICTURE_SUFFIX).png
 
 top-early: $(BUILD)/plb_top/4_global_place.def
 	signoff run signoff/$(TOP_CONFIG).toml --early $< -j $(THREADS)
@@ -38,7 +38,7 @@ $(BUILD)/plb_top/plb_top_placed.png: $(BUILD)/plb_top/6_detail_place.def flow/pl
 	  > $(BUILD)/plb_top/logs/picture.log 2>&1
 	@test -s $@
 
-runs/plb_top_placed.png: $(BUILD)/plb_top/plb_top_placed.png
+runs/plb_top_placed$(PICTURE_SUFFIX).png: $(BUILD)/plb_top/plb_top_placed.png
 	magick $< -resize 1000x -colors 64 $@
 
 # MACRO VIEWS
@@ -79,7 +79,7 @@ $(BUILD)/plb_top/plb_top.gds: $(BUILD)/plb_top/11_repair.def $(BUILD)/plb_lane/p
 	  || (tail -5 $(BUILD)/plb_top/logs/gds.log; exit 1)
 
 # PICTURE OF THE ROUTED TOP
-top-route-picture: runs/plb_top_routed.png
+top-route-picture: runs/plb_top_routed$(PICTURE_SUFFIX).png
 
 $(BUILD)/plb_top/plb_top_routed.png: $(BUILD)/plb_top/11_repair.def flow/plb_top/picture.tcl
 	@mkdir -p $(BUILD)/plb_top/logs
@@ -88,7 +88,7 @@ $(BUILD)/plb_top/plb_top_routed.png: $(BUILD)/plb_top/11_repair.def flow/plb_top
 	  > $(BUILD)/plb_top/logs/picture_routed.log 2>&1
 	@test -s $@
 
-runs/plb_top_routed.png: $(BUILD)/plb_top/plb_top_routed.png
+runs/plb_top_routed$(PICTURE_SUFFIX).png: $(BUILD)/plb_top/plb_top_routed.png
 	magick $< -resize 640x -colors 32 $@
 
 # ECO

@@ -214,7 +214,7 @@ $(ECO_DB)/plb_top.gds: $(ECO_DB)/e7_fill.def $(ECO_BLOCK_GDS) $(ECO_BLOCK_VIEWS)
 # The routed ECO top with every added cell highlighted, from a cell-change
 # list of its own (the budget is judged by the own checks, not here).
 .PHONY: eco-picture
-eco-picture: runs/plb_top_eco_routed.png runs/plb_top_eco_east.png
+eco-picture: runs/plb_top_eco_routed$(PICTURE_SUFFIX).png runs/plb_top_eco_east$(PICTURE_SUFFIX).png
 
 $(ECO_DB)/picture/cells.txt: $(ECO_BASE)/$(ECO_BASE_STAGE).def $(ECO_DB)/e7_fill.def scripts/eco_changes.py
 	@mkdir -p $(@D)
@@ -242,6 +242,6 @@ $(ECO_DB)/plb_top_eco_east.png: $(ECO_DB)/e7_fill.def $(ECO_DB)/picture/cells.tx
 
 # The whole die at 1,500 pixels and the east strip at 800, each added cell
 # drawn as a dot over the viewer's faint highlight.
-runs/plb_top_eco_routed.png runs/plb_top_eco_east.png: runs/%.png: $(ECO_DB)/%.png scripts/census_dots.py
+runs/plb_top_eco_routed$(PICTURE_SUFFIX).png runs/plb_top_eco_east$(PICTURE_SUFFIX).png: runs/%$(PICTURE_SUFFIX).png: $(ECO_DB)/%.png scripts/census_dots.py
 	$(PYTHON) scripts/census_dots.py --census $<.cells.tsv --classes added --def $(ECO_DB)/e7_fill.def \
 	  --area $<.area --picture $< --radius 3 --out $@
