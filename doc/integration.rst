@@ -823,8 +823,83 @@ own revision's netlist and extracted wires:
 With release 1.3 the chip should treat the ``clk`` pin as a clock sink with
 about 425 ps of insertion delay at SS (316 ps at TT, 254 ps at FF), and the
 ``pclk`` pin with 153 ps at SS. The arrivals at the lane clock pins were not
-measured again for release 1.3, and the metal revision's two excepted
-endpoints more than the ECO revision's were not named by a timing query. At
+measured again for release 1.3. The metal revision's two excepted endpoints
+more than the ECO revision's are one endpoint counted under two exceptions:
+the CONFIG_REFUSED flop's D input in shift mode, which ``presetn`` reaches
+through the reset bypass, under its max delay and its hold false path (run
+record *Metal revision*). At
 each corner the three top revisions'
 timing views hold the same 1,028 timing arcs as release 1.2's (``make
 timing-model`` on the views of ``make handoff``).
+
+Speed grade 1.1 GHz
+-------------------
+
+The 1.1 GHz grade is the same block for a chip that runs ``clk`` at 909 ps.
+Its pins, outline, lanes' outline, macros, power grid, port delays in
+picoseconds, ``pclk``, modes and clock names are those of the 1.0 GHz grade,
+and so are the timing exceptions, with the ``clk``-``pclk`` crossing bound at
+one ``clk`` period, 909 ps. The lane's share of the lane ports is 289 ps of
+909 (*swansea-plb design plan*, section Speed grade 1.1 GHz). Its base reads
+``ID`` 0x504C4201, and its ECO revision, which carries the metal revision's
+three fixes as well, reads 0x504C4203. ``make GRADE=1100 handoff`` builds its
+views in ``build/grade_1100/handoff/<revision>/<level>``, with the grade's
+constraints.
+
+The grade's figures come from the ``--record`` sign-off runs of
+``plb_lane_1100`` and ``plb_top_1100`` in the integration build, beside
+release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane 1.0 GHz
+     - lane 1.1 GHz
+     - base top 1.0 GHz
+     - base top 1.1 GHz
+   * - ``clk``, mean at the level's registers, SS / TT / FF
+     - 205.1 / 146.2 / 113.7 ps
+     - 204.4 / 146.1 / 113.9 ps
+     - 425.4 / 315.9 / 253.8 ps
+     - 449.0 / 331.0 / 264.8 ps
+   * - ``pclk``, mean at the registers, SS / TT / FF
+     -
+     -
+     - 153.4 / 106.9 / 81.5 ps
+     - 169.8 / 120.9 / 92.9 ps
+   * - port skew, worst clock slew
+     - 11.0 ps, 43.3 ps
+     - 9.2 ps, 44.5 ps
+     - 16.3 ps, 26.9 ps
+     - 10.2 ps, 24.0 ps
+   * - worst setup slack, ``func`` / ``shift`` at SS
+     - +36.0 / +9,036.0 ps
+     - +32.7 / +9,123.7 ps
+     - +38.4 / +468.8 ps
+     - +73.4 / +439.1 ps
+   * - worst hold slack, every mode and corner
+     - +7.8 ps (FF)
+     - +7.4 ps (FF)
+     - +5.1 ps (FF)
+     - +5.9 ps (FF)
+   * - excepted endpoints (sign-off's count)
+     - 0
+     - 0
+     - 3,086
+     - 3,086
+   * - power, typical corner, sustained workload
+     - 18.00 mW
+     - 19.06 mW
+     - 135.62 mW with the lanes
+     - 143.15 mW with the lanes
+   * - static IR drop, worst rail
+     - 0.27% (1.92 mV)
+     - 0.51% (3.55 mV)
+     - 1.28% (8.94 mV)
+     - 1.35% (9.47 mV)
+
+The chip should treat the grade's ``clk`` pin as a clock sink with about
+449 ps of insertion delay at SS (331 ps at TT, 265 ps at FF), 24 ps more than
+the 1.0 GHz grade's, and its ``pclk`` pin with 170 ps at SS. Power is that of
+the sustained workload at each grade's own period.

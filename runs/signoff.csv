@@ -12,6 +12,19 @@ plb_lane,setup_slack_ns,0.03597
 plb_lane,synth_cells,14745
 plb_lane,timed_endpoints,10822
 plb_lane,wire_length_um,93948.9
+plb_lane_1100,bench_cluster_pairs_per_kcycle,1995
+plb_lane_1100,cell_area_um2,2640.57
+plb_lane_1100,core_area_um2,8944.39
+plb_lane_1100,die_area_um2,9154.05
+plb_lane_1100,excepted_endpoints,0
+plb_lane_1100,exceptions,2
+plb_lane_1100,hold_slack_ns,0.007375
+plb_lane_1100,period_ns,0.909
+plb_lane_1100,power_mw,19.0604
+plb_lane_1100,setup_slack_ns,0.03272
+plb_lane_1100,synth_cells,15696
+plb_lane_1100,timed_endpoints,10822
+plb_lane_1100,wire_length_um,96551.3
 plb_top,bench_cluster_pairs_per_kcycle,1995
 plb_top,cell_area_um2,7317.1
 plb_top,core_area_um2,70770
@@ -26,6 +39,20 @@ plb_top,setup_slack_ns,0.03844
 plb_top,synth_cells,36117
 plb_top,timed_endpoints,43982
 plb_top,wire_length_um,533078
+plb_top_1100,bench_cluster_pairs_per_kcycle,1995
+plb_top_1100,cell_area_um2,7444.42
+plb_top_1100,core_area_um2,70770
+plb_top_1100,die_area_um2,71380.5
+plb_top_1100,excepted_endpoints,3086
+plb_top_1100,exceptions,12
+plb_top_1100,hold_slack_ns,0.005909
+plb_top_1100,max_delays_ns,10.909
+plb_top_1100,period_ns,0.909
+plb_top_1100,power_mw,143.148
+plb_top_1100,setup_slack_ns,0.073375
+plb_top_1100,synth_cells,36639
+plb_top_1100,timed_endpoints,43982
+plb_top_1100,wire_length_um,527548
 plb_top_eco,bench_cluster_pairs_per_kcycle,1995
 plb_top_eco,cell_area_um2,7323.88
 plb_top_eco,core_area_um2,70770
