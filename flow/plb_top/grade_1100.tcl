@@ -29,11 +29,14 @@ set close_reachable 1
 # The ECO's stages build in a folder of their own. There the allowance that
 # the base kept at ring_release_q and kept_q is what the ECO spends, so both
 # take the SDC's uncertainty alone, and repair runs at its default effort,
-# which rebuilds less logic against the ECO's cell budget.
+# which rebuilds less logic against the ECO's cell budget. Its setup repair
+# runs without hold checks, which the base's scan paths miss by up to 13 ps on
+# global routes alone, and hold is repaired after it.
 if {[file tail $build] eq "plb_top_eco"} {
   set capture_margins {
     {u_dispatcher.ring_slots*/CLK u_dispatcher.u_bounds_*.u_macro/clk} 90
     {u_loader.ld_tready_q*/CLK} 80
   }
-  unset repair_effort close_reachable
+  unset repair_effort
+  set eco_setup_without_hold 1
 }

@@ -65,6 +65,17 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# HOLD DURING SETUP REPAIR
+# A grade may time setup repair without hold checks. On global routes the
+# base's scan paths read up to 13 ps short of hold, where the extracted wires
+# give them +5 ps, and the repair took back every step that moved them.
+# Hold is timed again for the hold repair below and after routing.
+set hold_free_ends {}
+if {[info exists eco_setup_without_hold] && $eco_setup_without_hold} {
+  set hold_free_ends [all_registers -data_pins]
+  set_false_path -hold -to $hold_free_ends
+}
+
 # SIZING FIRST
 # The copied cells keep the drive that synthesis gave them without wires,
 # and most of their misses close by sizing alone. Buffers come only where
@@ -116,6 +127,9 @@ if {[worst_slack -max] < 0} {
 }
 
 # HOLD
+if {[llength $hold_free_ends]} {
+  unset_path_exceptions -hold -to $hold_free_ends
+}
 # Only ends that miss the margin take hold cells. The padding that the
 # repair gives narrow passes cost over a hundred cells on the ECO.
 set hold_lib_cells [get_lib_cells $hold_cells]
