@@ -44,6 +44,16 @@ step metal-source make metal-source
 step metal-function signoff run signoff/plb_top_metal.toml --only ${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 8 --out build/ci/metal_function
 step lane make lane-ci
 step top make top-ci
+# The 1.1 GHz grade: the lane through global placement with equivalence and
+# the early sign-off of plb_lane_1100, then the early sign-off of plb_top_1100
+# on its synthesized netlist with the grade's lane views.
+step grade-lane make GRADE=1100 lane-ci
+step grade-top make GRADE=1100 top-ci
+# The grade's ECO revision runs the ECO's and the metal revision's bench cases
+# on its own copy of the sources, at the grade's period. Coverage and mutants
+# are left to its sign-off run, since its RTL is the metal revision's.
+step grade-eco-source make GRADE=1100 metal-source
+step grade-eco-function signoff run signoff/plb_top_1100_eco.toml --only lock,design,bench -j 8 --out build/ci/grade_eco_function
 step four-state make four-state
 step scan-lane make scan-lane
 # The metal revision's net finder must stop on a cell that it has no function
