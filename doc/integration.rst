@@ -847,8 +847,8 @@ views in ``build/grade_1100/handoff/<revision>/<level>``, with the grade's
 constraints.
 
 The grade's figures come from the ``--record`` sign-off runs of
-``plb_lane_1100`` and ``plb_top_1100`` in the integration build, beside
-release 1.3's:
+``plb_lane_1100``, ``plb_top_1100`` and ``plb_top_1100_eco`` in the
+integration build, beside release 1.3's:
 
 .. list-table::
    :header-rows: 1
@@ -858,46 +858,55 @@ release 1.3's:
      - lane 1.1 GHz
      - base top 1.0 GHz
      - base top 1.1 GHz
+     - ECO top 1.1 GHz
    * - ``clk``, mean at the level's registers, SS / TT / FF
      - 205.1 / 146.2 / 113.7 ps
      - 204.4 / 146.1 / 113.9 ps
      - 425.4 / 315.9 / 253.8 ps
      - 449.0 / 331.0 / 264.8 ps
+     - 449.4 / 331.4 / 265.1 ps
    * - ``pclk``, mean at the registers, SS / TT / FF
      -
      -
      - 153.4 / 106.9 / 81.5 ps
      - 169.8 / 120.9 / 92.9 ps
+     - 170.4 / 121.3 / 93.2 ps
    * - port skew, worst clock slew
      - 11.0 ps, 43.3 ps
      - 9.2 ps, 44.5 ps
      - 16.3 ps, 26.9 ps
      - 10.2 ps, 24.0 ps
+     - 10.7 ps, 24.0 ps
    * - worst setup slack, ``func`` / ``shift`` at SS
      - +36.0 / +9,036.0 ps
      - +32.7 / +9,123.7 ps
      - +38.4 / +468.8 ps
      - +73.4 / +439.1 ps
+     - +18.4 / +418.8 ps
    * - worst hold slack, every mode and corner
      - +7.8 ps (FF)
      - +7.4 ps (FF)
      - +5.1 ps (FF)
+     - +5.9 ps (FF)
      - +5.9 ps (FF)
    * - excepted endpoints (sign-off's count)
      - 0
      - 0
      - 3,086
      - 3,086
+     - 3,096
    * - power, typical corner, sustained workload
      - 18.00 mW
      - 19.06 mW
      - 135.62 mW with the lanes
      - 143.15 mW with the lanes
+     - 142.68 mW with the lanes
    * - static IR drop, worst rail
      - 0.27% (1.92 mV)
      - 0.51% (3.55 mV)
      - 1.28% (8.94 mV)
      - 1.35% (9.47 mV)
+     - 1.34% (9.37 mV)
 
 The chip should treat the grade's ``clk`` pin as a clock sink with about
 449 ps of insertion delay at SS (331 ps at TT, 265 ps at FF), 24 ps more than

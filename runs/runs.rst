@@ -514,3 +514,33 @@ Runs
      - sign-off ``drc`` passed
      - top 45,288 placed cells (525 spares); ECO 84 cells added; metal no cell changed, 22 nets rerouted
      - *Release 1.3*
+   * - release 1.3 timed at 909 ps on its sign-off netlists and wires (make grade-measure)
+     - lane, top, ECO top
+     - sign-off outputs, no layout change
+     - lane −55.3, top −55.3, ECO −76.6
+     - lane −3,329.0, top −14,707.9, ECO −14,948.2
+     - no violation (FF)
+     - n/a
+     - n/a
+     - ECO's cost 131.7 ps at ring_release_q, 174.9 ps at kept_q
+     - *Speed grade 1.1 GHz*
+   * - 1.1 GHz grade, attempts A0 to E5 (flow, final report)
+     - top
+     - last repair stage
+     - A0 +49.2, A2 −41.8, E1 −31.6, E2 −40.6, E3 +15.5, E4 +81.2, E5 +45.4
+     - 0 in A0, E3 to E5
+     - +5.1 to +5.3 (FF)
+     - not read
+     - not read
+     - E3 49,263 placed cells, E4 46,124, E5 46,978
+     - *Speed grade 1.1 GHz*
+   * - 1.1 GHz grade, lane and top with --record, commit 890f6fa layouts
+     - lane, top, own checks, flat timing
+     - GDS, sign-off
+     - lane +32.7, top +73.4; flat +30.3
+     - 0
+     - lane +7.4, top +5.9; flat +2.0 (FF)
+     - 0 router violations
+     - sign-off ``drc`` passed
+     - top 46,124 placed cells (510 spares), SLVT 9.9%; lane 17,845, 15.5%
+     - *Speed grade 1.1 GHz*

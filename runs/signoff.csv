@@ -53,6 +53,21 @@ plb_top_1100,setup_slack_ns,0.073375
 plb_top_1100,synth_cells,36639
 plb_top_1100,timed_endpoints,43982
 plb_top_1100,wire_length_um,527548
+plb_top_1100_eco,bench_cluster_pairs_per_kcycle,1995
+plb_top_1100_eco,cell_area_um2,7455.72
+plb_top_1100_eco,core_area_um2,70770
+plb_top_1100_eco,die_area_um2,71380.5
+plb_top_1100_eco,eco_cells_added_or_moved,146
+plb_top_1100_eco,excepted_endpoints,3096
+plb_top_1100_eco,exceptions,12
+plb_top_1100_eco,hold_slack_ns,0.005947
+plb_top_1100_eco,max_delays_ns,10.909
+plb_top_1100_eco,period_ns,0.909
+plb_top_1100_eco,power_mw,142.684
+plb_top_1100_eco,setup_slack_ns,0.018399
+plb_top_1100_eco,synth_cells,36651
+plb_top_1100_eco,timed_endpoints,43992
+plb_top_1100_eco,wire_length_um,530267
 plb_top_eco,bench_cluster_pairs_per_kcycle,1995
 plb_top_eco,cell_area_um2,7323.88
 plb_top_eco,core_area_um2,70770

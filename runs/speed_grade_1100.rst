@@ -592,3 +592,113 @@ of setup, so it is not in the flow. In the grade's base the loader stays up to
 which misses the design review's target of no later than the mean by that
 much. The hold buffers on port-fed registers fell from 806 to 408 and all hold
 buffers from 1,685 to 831, with the grade's new tree and repair.
+
+ECO revision of the grade
+-------------------------
+
+The grade's ECO revision applies ``eco/*.patch`` and then
+``eco/metal/*.patch`` to a copy of the sources with the grade's design file
+(``make GRADE=1100 metal-source``), and the ECO flow takes that copy onto the
+routed grade top. Its stages spend the allowance that the base kept, so
+``ring_release_q`` and ``kept_q`` take the SDC's 30 ps alone there, and its
+repair runs at the default effort.
+
+.. list-table::
+   :header-rows: 1
+
+   * - base
+     - ECO repair setting
+     - ECO setup after routing (flow)
+     - cells added, removed
+   * - A0 (no margin at ``kept_q``, 90 ps at ``ring_release_q``)
+     - base margins kept in the ECO
+     - −133.5 ps, ``u_lane_2/res_valid`` into ``ring_release_q[2]``
+     - 130, 29
+   * - A1
+     - margins spent
+     - +15.3 ps
+     - 169, 29
+   * - E4
+     - margins spent
+     - −90.3 ps
+     - 134, 34
+   * - E4
+     - margins spent, ends in reach closed, high effort
+     - −90.3 ps
+     - 134, 34
+   * - E4
+     - margins spent, ends in reach closed, 1% of period priced at 20% of area
+     - setup repair taken back as before
+     - not run to the end
+   * - E4
+     - margins spent, ends in reach closed, setup repair without hold checks
+     - +17.8 ps
+     - 146, 34
+
+On E4 the repair log named the cause: each setup repair was taken back
+because it cost hold slack (``RSZ-9930``, once at WNS +2.8 ps). On global
+routes the base's scan paths into ``u_dispatcher.u_lane_issue.jq_mask`` and
+``u_control.last_age`` read up to 12.9 ps short of hold, where the extracted
+wires give them +5.2 ps, and any change near them counted against the repair.
+The ECO's repair stage now lays a hold false path on every register's data
+pins for the setup repair only, takes it off for the hold repair, and the
+route stage repairs hold again on the extracted wires. The 1.0 GHz ECO does
+not set it, and its layout stays byte-equal with release 1.3's.
+
+Sign-off with ``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``plb_lane_1100``
+     - ``plb_top_1100``
+     - ``plb_top_1100_eco``
+   * - verdict
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+   * - setup at SS, ``func`` / ``shift``
+     - +32.7 / +9,123.7 ps
+     - +73.4 / +439.1 ps
+     - +18.4 / +418.8 ps
+   * - hold at FF
+     - +7.4 ps
+     - +5.9 ps
+     - +5.9 ps
+   * - cells added or moved (sign-off ``goals``)
+     -
+     -
+     - 146 (at most 250), 34 removed
+   * - power, IR drop
+     - 19.06 mW, 0.51%
+     - 143.15 mW, 1.35%
+     - 142.68 mW, 1.34%
+
+Own checks of the grade (``make GRADE=1100 own-checks``, ``flat-timing`` and
+``eco-own-checks``), all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - ECO
+   * - flat timing, setup at SS / hold at FF
+     - +30.3 / +2.0 ps
+     - +17.8 / +1.5 ps
+   * - SLVT
+     - lane 15.5%, top 9.9%
+     - top 10.0%
+   * - idle power
+     - 3.26% (1.462 against 44.772 mW)
+     - 3.27% (1.463 against 44.721 mW)
+   * - scan chains
+     - lane 1,270 x 2, top 2,378 to 2,379 and 311
+     - chain 8 of 313
+   * - spares
+     - top 34 groups, farthest register 39.7 um; lane 27.6 um
+     - untouched (sign-off ``frozen``)
+
+Not run for the grade: ``signoff run --release``, ``make handoff`` and a
+``make signoff`` of both grades from a fresh clone with its time.

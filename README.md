@@ -14,6 +14,10 @@ placed four times.
 
 ![Top level after routing](runs/plb_top_routed.png)
 
+A second speed grade runs the core clock at 1.1 GHz (909 ps) with the same
+floorplan, pins, macros and spare groups (section *Speed grade 1.1 GHz*). It
+will ship as release 1.4, which is not released yet.
+
 Release 1.3 is commit `ea4e0a8` (section *Release 1.3*). It holds three
 revisions of the top, each signed off at every level: the base revision 1.3
 with spare cell groups in both levels, the ECO revision rerun on it, and a new
@@ -46,6 +50,50 @@ axis through the range check when `RLIST > BOX_Z`, adds the sticky
 CONFIG_REFUSED flag in `STATUS[6]`, and reads `ID` 0x504C4203; the base and
 ECO revisions keep 0x504C4201. It wires 7 spares of the register file's group
 into the routed ECO top and changes no cell.
+
+## Speed grade 1.1 GHz
+
+The grade builds with `make GRADE=1100` from the released RTL, with its own
+constraints, design files and flow settings, in `build/plb_lane_1100`,
+`build/plb_top_1100` and `build/plb_top_1100_eco`. The 1.0 GHz grade keeps its
+sources, settings and layouts: `make signoff` compares its four routed DEFs
+with release 1.3's digests (`runs/release_1_3_defs.sha256`). A fresh clone
+of commit `b803212` rebuilt all four byte for byte (`make released-defs`:
+`released: PASS, 4 layouts equal release 1.3's`). Run record *Speed grade 1.1 GHz*
+has the measurement at 909 ps of release 1.3 and the attempts that closed
+the grade.
+
+- Synthesis maps for 909 ps, and the grade's top repairs at high effort,
+  closing the ends in reach; at the default effort every repair stopped short
+  on the box test and the load stream.
+- The lane's port budgets are 620 ps for the top and 289 ps for the lane,
+  from the channel delays measured at 909 ps.
+- The base keeps the ECO's cost measured at 909 ps at `ring_release_q`
+  (131.7 ps) and `kept_q` (174.9 ps) in placement and repair: +238.3 and
+  +391.2 ps on the routed base.
+- The ECO revision carries the ECO's change and the metal revision's three
+  fixes as patches, reads `ID` 0x504C4203 (base 0x504C4201), and adds 146
+  cells and removes 34, none moved, no spare touched.
+
+Sign-off in the integration build, with `--record`, on the layouts of commit
+`c16f36b` (the lane and base top are byte-equal with those of `890f6fa`):
+
+    SIGNOFF PASS plb_lane_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS plb_top_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS plb_top_1100_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Every own check of the grade passed there: four-state, scan (chain 8 of 311
+flops in the base and 313 in the ECO), SLVT, spares, floorplan, ECO changes,
+flat timing and idle power. `.ci/run` in a fresh clone of `b803212` with an
+empty `HOME` and a bare environment: 17 passed, 0 failed, in 18 min 22 s.
+
+![1.1 GHz top after routing](runs/plb_top_routed_1100.png)
+
+![1.1 GHz ECO revision after routing, its added cells marked](runs/plb_top_eco_routed_1100.png)
+
+The placed top, the routed lane and the ECO's east strip are
+`runs/plb_top_placed_1100.png`, `runs/plb_lane_routed_1100.png` and
+`runs/plb_top_eco_east_1100.png`.
 
 ## Release 1.3
 
@@ -119,32 +167,37 @@ byte-equal routed DEFs, and its sign-off runs compared every figure of
 `runs/signoff.csv` and passed (`record`); its own checks gave the same figures
 (run record *Release 1.3*). The lane is the same in every revision. SRAM paths
 and power rest on typical-only views and are estimates. Release 1.2's figures
-stand in its run record *Release 1.2*.
+stand in its run record *Release 1.2*. The 1.1 GHz columns come from the
+`--record` runs of `plb_lane_1100`, `plb_top_1100` and `plb_top_1100_eco` in
+the integration build on the layouts of commit `c16f36b`, and from the own
+checks run there (`make GRADE=1100 own-checks`, `flat-timing` and
+`eco-own-checks`); the grade's list loop is the flow's loop report. They are
+not release figures: release 1.4 has not run.
 
-| target | limit | base revision 1.3 | ECO revision 1.3 | metal revision 1.3 | run |
-|---|---|---|---|---|---|
-| core clock, setup, SS | 1.0 GHz, no negative slack | lane +36.0 ps, top +38.4 ps, flat +35.7 ps | top +15.2 ps, flat +14.4 ps | top +15.2 ps, flat +14.4 ps | sign-off `slack`; flat timing |
-| hold, SS and FF | no negative slack | lane +7.8 ps, top +5.1 ps, flat +5.2 ps (FF) | top +4.8 ps, flat +4.8 ps (FF) | top +4.9 ps, flat +4.9 ps (FF) | same |
-| shift mode (scan at 100 MHz) | no negative slack | top setup +468.8 ps, hold +5.1 ps | top setup +464.7 ps, hold +4.8 ps | top setup +464.7 ps, hold +4.9 ps | same |
-| list loop slack, SS | base at least 60 ps; ECO at least 0 | +123.1 ps | +123.1 ps | +123.1 ps | flow loop report on extracted wires |
-| ECO cells added or moved | at most 250 | | 84 added, 0 moved, 0 resized, 11 removed, by sign-off and by the own count | | sign-off `goals`, `make eco-changes` |
-| metal revision's cells | none added, moved, resized or removed | | | 0 added, 0 moved, 0 resized, 0 removed, by sign-off and by the own count; 22 nets with new wires (sign-off `nets_rerouted`) | sign-off `goals` and `frozen`, `make metal-changes` |
-| spare groups | every register within 50 um; about 1% of the top's cells | top 35 groups, 525 cells (1.2%), farthest register 37.6 um; lane 11 groups, 165 cells (1.0%), 28.5 um | spares untouched | 7 spares of `spare_g00` used | `make spare-check`, *Spare cells in both levels* |
-| top placed cells, taps and fill apart | at most 47,000, spares included | 45,288 (525 spares; release 1.2: 45,097) | 45,361 | 45,361 | `make cells` |
-| throughput, sustained workload | 90% of peak: 1,800 cluster pairs per 1000 cycles at TESTERS 8 | 1,995 | 1,995 | 1,995 | sign-off bench, run `test=workload` |
-| candidate issue to ring write, no contention | at most 20 cycles | 14 at TESTERS 8 | 14 at TESTERS 8 | 14 at TESTERS 8 | reference model, every case |
-| outline (locked) | lane die at most 9,155 um2, top at most 71,381 um2 | lane 9,154.1 um2, top 71,380.5 um2 | same outline (frozen) | same outline (frozen) | sign-off `goals`, `frozen` |
-| placed cells, all levels | about 94,000 | 111,424 placed (taps and fill apart, spares included); 95,097 synthesized | 111,497 placed | 111,497 placed | `make cells` |
-| top own cells | about 18,000 | 45,288 placed, 36,117 synthesized | 45,361 placed, 36,235 synthesized | 45,361 placed, 36,227 synthesized | same; sign-off's synthesized count |
-| lane cells | about 19,000 | 16,534 placed (165 spares), 14,745 synthesized | same lane | same lane | same |
-| cell area and power | (beside release 1.2) | top 7,317.1 um2 (7,293.8); 135.62 mW with the lanes (135.60); lane 2,528.3 um2 (2,512.5), 18.00 mW (17.96) | 7,323.9 um2; 135.18 mW | 7,323.9 um2; 135.18 mW | sign-off `power`, record figures |
-| SLVT share | at most 32% | lane 15.1%, top 7.7% | top 7.7% | top 7.7% | own checks |
-| static IR drop | 3% (lane 1.0%, top 2.0%) | lane 0.27%, top 1.28% | top 1.27% | top 1.27% | sign-off `ir` |
-| idle standard-cell power | at most 15% of full load | 3.08% (1.239 mW against 40.278 mW) | 3.09% (1.240 mW against 40.157 mW) | 3.09% (1.240 mW against 40.157 mW) | idle-power check, typical corner |
-| scan shift | every chain | lane 1,270 x 2; top 2,378 to 2,379 and 311 | top 2,378 to 2,379 and 312 | top 2,378 to 2,379 and 313 | own scan checks |
-| coverage | 90% of lines and branches | top 100% lines, 98.9% branches; lane 100% and 100% | 100% lines, 98.9% branches | 100% lines, 98.9% branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | sign-off `mutants` |
-| sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS (28 and 29 passed with `--record`; 29 and 30 with `--release`) | SIGNOFF PASS (30; `--release` 31) | SIGNOFF PASS (30; `--release` 31), `equiv` against the synthesized metal RTL | whole runs with `--record` in the integration build; `--release` at `ea4e0a8` |
+| target | limit | base revision 1.3 | ECO revision 1.3 | metal revision 1.3 | base 1.1 GHz | ECO 1.1 GHz | run |
+|---|---|---|---|---|---|---|---|
+| core clock, setup, SS | 1.0 GHz (1.1 GHz grade: 909 ps), no negative slack | lane +36.0 ps, top +38.4 ps, flat +35.7 ps | top +15.2 ps, flat +14.4 ps | top +15.2 ps, flat +14.4 ps | lane +32.7 ps, top +73.4 ps, flat +30.3 ps (909 ps) | top +18.4 ps, flat +17.8 ps (909 ps) | sign-off `slack`; flat timing |
+| hold, SS and FF | no negative slack | lane +7.8 ps, top +5.1 ps, flat +5.2 ps (FF) | top +4.8 ps, flat +4.8 ps (FF) | top +4.9 ps, flat +4.9 ps (FF) | lane +7.4 ps, top +5.9 ps, flat +2.0 ps (FF) | top +5.9 ps, flat +1.5 ps (FF) | same |
+| shift mode (scan at 100 MHz) | no negative slack | top setup +468.8 ps, hold +5.1 ps | top setup +464.7 ps, hold +4.8 ps | top setup +464.7 ps, hold +4.9 ps | top setup +439.1 ps, hold +5.9 ps | top setup +418.8 ps, hold +5.9 ps | same |
+| list loop slack, SS | base at least 60 ps; ECO at least 0 | +123.1 ps | +123.1 ps | +123.1 ps | +162.4 ps (909 ps) | +162.4 ps (909 ps) | flow loop report on extracted wires |
+| ECO cells added or moved | at most 250 | | 84 added, 0 moved, 0 resized, 11 removed, by sign-off and by the own count |  | 146 added, 0 moved, 0 resized, 34 removed, by sign-off and by the own count | | sign-off `goals`, `make eco-changes` |
+| metal revision's cells | none added, moved, resized or removed | | | 0 added, 0 moved, 0 resized, 0 removed, by sign-off and by the own count; 22 nets with new wires (sign-off `nets_rerouted`) |  | no metal revision; its three fixes are in this ECO | sign-off `goals` and `frozen`, `make metal-changes` |
+| spare groups | every register within 50 um; about 1% of the top's cells | top 35 groups, 525 cells (1.2%), farthest register 37.6 um; lane 11 groups, 165 cells (1.0%), 28.5 um | spares untouched | 7 spares of `spare_g00` used | top 34 groups, 510 cells (1.1%), farthest register 39.7 um; lane 11 groups, 165 cells, 27.6 um | spares untouched | `make spare-check`, *Spare cells in both levels* |
+| top placed cells, taps and fill apart | at most 47,000, spares included | 45,288 (525 spares; release 1.2: 45,097) | 45,361 | 45,361 | 46,124 (510 spares) | 46,236 | `make cells` |
+| throughput, sustained workload | 90% of peak: 1,800 cluster pairs per 1000 cycles at TESTERS 8 | 1,995 | 1,995 | 1,995 | 1,995 | 1,995 | sign-off bench, run `test=workload` |
+| candidate issue to ring write, no contention | at most 20 cycles | 14 at TESTERS 8 | 14 at TESTERS 8 | 14 at TESTERS 8 | 14 at TESTERS 8 | 14 at TESTERS 8 | reference model, every case |
+| outline (locked) | lane die at most 9,155 um2, top at most 71,381 um2 | lane 9,154.1 um2, top 71,380.5 um2 | same outline (frozen) | same outline (frozen) | same outlines | same outline (frozen) | sign-off `goals`, `frozen` |
+| placed cells, all levels | about 94,000 | 111,424 placed (taps and fill apart, spares included); 95,097 synthesized | 111,497 placed | 111,497 placed | 117,504 placed; 99,423 synthesized | 117,616 placed | `make cells` |
+| top own cells | about 18,000 | 45,288 placed, 36,117 synthesized | 45,361 placed, 36,235 synthesized | 45,361 placed, 36,227 synthesized | 46,124 placed, 36,639 synthesized | 46,236 placed, 36,651 synthesized | same; sign-off's synthesized count |
+| lane cells | about 19,000 | 16,534 placed (165 spares), 14,745 synthesized | same lane | same lane | 17,845 placed (165 spares), 15,696 synthesized | same lane | same |
+| cell area and power | (beside release 1.2) | top 7,317.1 um2 (7,293.8); 135.62 mW with the lanes (135.60); lane 2,528.3 um2 (2,512.5), 18.00 mW (17.96) | 7,323.9 um2; 135.18 mW | 7,323.9 um2; 135.18 mW | top 7,444.4 um2; 143.15 mW with the lanes; lane 2,640.6 um2, 19.06 mW | 7,455.7 um2; 142.68 mW | sign-off `power`, record figures |
+| SLVT share | at most 32% | lane 15.1%, top 7.7% | top 7.7% | top 7.7% | lane 15.5%, top 9.9% | top 10.0% | own checks |
+| static IR drop | 3% (lane 1.0%, top 2.0%) | lane 0.27%, top 1.28% | top 1.27% | top 1.27% | lane 0.51%, top 1.35% | top 1.34% | sign-off `ir` |
+| idle standard-cell power | at most 15% of full load | 3.08% (1.239 mW against 40.278 mW) | 3.09% (1.240 mW against 40.157 mW) | 3.09% (1.240 mW against 40.157 mW) | 3.26% (1.462 mW against 44.772 mW) | 3.27% (1.463 mW against 44.721 mW) | idle-power check, typical corner |
+| scan shift | every chain | lane 1,270 x 2; top 2,378 to 2,379 and 311 | top 2,378 to 2,379 and 312 | top 2,378 to 2,379 and 313 | lane 1,270 x 2; top 2,378 to 2,379 and 311 | top 2,378 to 2,379 and 313 | own scan checks |
+| coverage | 90% of lines and branches | top 100% lines, 98.9% branches; lane 100% and 100% | 100% lines, 98.9% branches | 100% lines, 98.9% branches | top 100% lines, 98.9% branches; lane 100% and 100% | 100% lines, 98.9% branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 (top and lane) | 29 of 30 and 20 of 20 | sign-off `mutants` |
+| sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS (28 and 29 passed with `--record`; 29 and 30 with `--release`) | SIGNOFF PASS (30; `--release` 31) | SIGNOFF PASS (30; `--release` 31), `equiv` against the synthesized metal RTL | lane and top SIGNOFF PASS (28 and 29 passed with `--record`) | SIGNOFF PASS (30 passed with `--record`) | whole runs with `--record` in the integration build; `--release` at `ea4e0a8` |
 
 ## Layout
 
@@ -171,7 +224,11 @@ equivalence tools named in `tools/`, OpenROAD, Verilator, Python 3
 and the sign-off command `signoff`, which is the project's sign-off.
 
     make check          # the landing checks (also run by .ci/run)
-    make signoff        # every level to GDS, their sign-off runs, own checks, flat timing
+    make signoff        # both grades side by side: every level to GDS, sign-off runs, own checks, flat timing
+    make released-defs  # the 1.0 GHz grade's four routed DEFs against release 1.3's digests
+    make GRADE=1100 top-route   # any target for the 1.1 GHz grade, in build/plb_lane_1100, plb_top_1100, plb_top_1100_eco
+    make grade-measure  # release 1.3's sign-off netlists and wires timed at 909 ps, failing endpoints by class
+    make top-port-clocks   # port-fed registers' clock arrivals and hold buffers by endpoint class, tree and last stage
     make lane-route     # the lane to its routed and filled layout
     make top-route      # the base top to its routed layout and last repair stage
     make eco-source     # the ECO revision's sources: eco/*.patch applied to a copy in build/eco/src
@@ -188,20 +245,47 @@ and the sign-off command `signoff`, which is the project's sign-off.
     make cells          # placed cells by kind and hold buffers by endpoint, each level
     make unit-cells     # the top's synthesized cells by unit, against release 1.0's RTL
     make handoff        # GDS, LEF, Liberty and SPEF by corner, netlist and SDC by mode in build/handoff/<revision>/<level>, three revisions
+    make GRADE=1100 handoff   # the same for the 1.1 GHz grade's base and ECO revisions, in build/grade_1100/handoff
     python3 model/gen_cases.py   # regenerate the testbench cases
 
 `make check` is the test command. It runs `signoff lock`, the sign-off
 function checks (design, bench, coverage, mutants) of the base, ECO and metal
 revisions, the lane through global placement with its netlist proved equal to
 the RTL and its spare groups checked, the floorplan check and the early
-sign-off of both levels, the four-state run, the lane's scan shift, and two
-checks seen to fail on bad inputs (the spare check and the metal revision's
-net finder). It ends with a line `N passed, N failed`. `make signoff` runs
-outside CI and signs off the lane and the three top revisions, each with its
-own checks.
+sign-off of both levels, the same lane and top steps for the 1.1 GHz grade,
+the grade ECO's bench runs (design and bench; its coverage and mutants are
+the metal revision's RTL and are left to its sign-off run), the four-state
+run, the lane's scan shift, and three checks seen to fail on bad inputs (the
+spare check, the metal revision's net finder and the stage report's
+constraint gate). It ends with a line `N passed, N failed`. `make signoff`
+runs outside CI and signs off both grades side by side: the 1.0 GHz lane and
+three top revisions, with their routed DEFs compared with release 1.3's, and
+the 1.1 GHz lane, top and ECO revision, each with its own checks. Their whole
+sign-off runs take turns under a lock.
 
 ## Open
 
+- Release 1.4 has not run: `make signoff` of all seven configurations from a
+  fresh clone with an empty build folder, then `signoff run --release` on
+  each and `make handoff` for every revision of both grades in a second
+  clone. No release commit is named. The grade's `--record` runs and own
+  checks ran in the integration build, whose grade layouts the flow built
+  this session from empty folders.
+- The grade's port-fed registers are not all clocked at or before the mean
+  arrival at FF, as the design review's G5 asks: after routing the loader's
+  lie up to 2.3 ps and the sorter's fill registers up to 3.5 ps after it
+  (release 1.3: 5.9 and 7.4 ps). Moving their clocks up the tree (attempt A1
+  in run record *Speed grade 1.1 GHz*) took 10 of 394 hold buffers off the
+  loader and cost the load stream 11 ps of setup, so it is not in the flow.
+  The hold buffers on port-fed registers fell from 806 to 408 with the
+  grade's tree and repair.
+- The grade's flat hold slack at FF is +2.0 ps (base) and +1.5 ps (ECO),
+  from `ld_tdata` into the sorter's fill registers, against +5.9 ps at the
+  top alone.
+- The grade ECO's setup repair runs without hold checks, because on global
+  routes the base's scan paths read up to 13 ps short of hold and the repair
+  took back every step; hold is repaired after it and again on the extracted
+  wires, and the ECO ends at +5.2 ps in the flow and +5.9 ps in sign-off.
 - The hold buffers did not fall on base 1.3's own netlist (1,678 against
   1,653), although they fell from 1,653 to 915 on release 1.2's netlist with
   the same SRAM clocking: 768 of them sit on the loader's capture registers
@@ -222,9 +306,6 @@ own checks.
   reach of every spare group after three rounds of added groups is only
   reported (one, `u_core_reset_sync.stages[0]`, in base 1.3); the 50 um rule
   is judged on the final layout, where it passes.
-- The top's stage report after detailed placement (`make top-place`) stops on
-  `presetn` and `rst_n` having no input delay, with or without spares; the
-  flow's later stages and `make signoff` do not run that report.
 - The design-rule buffers (2,701) sit mostly on the lane buses in the
   horizontal channel, for the libraries' slew and capacitance limits. Giving
   long nets the upper layers changed that by 44 buffers in release 1.2 and
