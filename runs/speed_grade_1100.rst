@@ -608,7 +608,7 @@ repair runs at the default effort.
 
    * - base
      - ECO repair setting
-     - ECO setup after routing (flow)
+     - ECO setup after routing, or after repair where not routed (flow)
      - cells added, removed
    * - A0 (no margin at ``kept_q``, 90 ps at ``ring_release_q``)
      - base margins kept in the ECO
@@ -623,13 +623,13 @@ repair runs at the default effort.
      - −90.3 ps
      - 134, 34
    * - E4
-     - margins spent, ends in reach closed, high effort
-     - −90.3 ps
-     - 134, 34
+     - margins spent, ends in reach closed, at default and at high effort
+     - −103.8 ps after repair, as above (every setup repair taken back)
+     - 31 at repair
    * - E4
-     - margins spent, ends in reach closed, 1% of period priced at 20% of area
-     - setup repair taken back as before
-     - not run to the end
+     - margins spent, 1% of period priced at 20% of area
+     - −100.5 ps after repair (every setup repair taken back)
+     - 31 at repair
    * - E4
      - margins spent, ends in reach closed, setup repair without hold checks
      - +17.8 ps
