@@ -467,7 +467,7 @@ session. No RTL was changed.
 
 A2 to E2 missed on the same two kinds of path as E1, so the larger capture
 margins were not the cause. The repair logs of A2 name it: at each repair
-stage the tool stopped with ``RSZ-9933`` (further steps gained less than they
+stage the tool stopped with further steps gaining less than they
 cost at its default price of area), and a repair whose worst end stayed short
 took back every step (rows marked ``x``). High effort rebuilds more logic
 (8,726 cells in E4), and with the reachable ends closed it met every path and
@@ -636,7 +636,7 @@ repair runs at the default effort.
      - 146, 34
 
 On E4 the repair log named the cause: each setup repair was taken back
-because it cost hold slack (``RSZ-9930``, once at WNS +2.8 ps). On global
+because it cost hold slack (once at WNS +2.8 ps). On global
 routes the base's scan paths into ``u_dispatcher.u_lane_issue.jq_mask`` and
 ``u_control.last_age`` read up to 12.9 ps short of hold, where the extracted
 wires give them +5.2 ps, and any change near them counted against the repair.
