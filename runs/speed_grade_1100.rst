@@ -467,9 +467,9 @@ session. No RTL was changed.
 
 A2 to E2 missed on the same two kinds of path as E1, so the larger capture
 margins were not the cause. The repair logs of A2 name it: at each repair
-stage the tool stopped with further steps gaining less than they
-cost at its default price of area), and a repair whose worst end stayed short
-took back every step (rows marked ``x``). High effort rebuilds more logic
+stage the tool stopped because further steps gained less than they cost at
+its default price of area, and a repair whose worst end stayed short took
+back every step (tool log excerpts, section Speed grade 1.1 GHz). High effort rebuilds more logic
 (8,726 cells in E4), and with the reachable ends closed it met every path and
 margin. E4 is the grade's base; ``make GRADE=1100 top-route`` on the commit
 that holds its settings gave a byte-equal ``11_repair.def``.
