@@ -213,7 +213,10 @@ signoff:
 	echo "signoff: 1.0 GHz chain exit $$first_status, 1.1 GHz chain exit $$second_status"; \
 	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
 
+# Each chain builds its layouts first, so that they go on while the other
+# chain's sign-off runs hold the lock.
 signoff-1000:
+	$(MAKE) lane-gds lane-abstract top-gds eco-gds eco-route metal-gds metal-route metal-synth
 	$(MAKE) lane-signoff
 	$(MAKE) top-signoff
 	$(MAKE) own-checks LANE_STAGE=10_fill TOP_STAGE=11_repair TOP_FINAL_DEF=$(BUILD)/plb_top/11_repair.def
@@ -225,6 +228,7 @@ signoff-1000:
 	$(MAKE) released-defs
 
 signoff-grade:
+	$(MAKE) lane-gds lane-abstract top-gds eco-gds eco-route
 	$(MAKE) lane-signoff
 	$(MAKE) top-signoff
 	$(MAKE) own-checks LANE_STAGE=10_fill TOP_STAGE=11_repair TOP_FINAL_DEF=$(BUILD)/plb_top/11_repair.def
