@@ -87,7 +87,10 @@ flops in the base and 313 in the ECO), SLVT, spares, floorplan, ECO changes,
 flat timing and idle power. `.ci/run` in a fresh clone of `b803212` with an
 empty `HOME` and a bare environment: 17 passed, 0 failed, in 18 min 22 s.
 `signoff run --release` of `plb_lane_1100` in the integration build: SIGNOFF
-PASS, 29 passed; the two grade tops have not had a `--release` run.
+PASS, 29 passed; the two grade tops have not had a `--release` run. `make
+GRADE=1100 handoff timing-model` there wrote 44 view files for the base and
+ECO revisions, and each top view holds the same 1,340 timing groups at every
+corner as release 1.3's.
 
 ![1.1 GHz top after routing](runs/plb_top_routed_1100.png)
 
