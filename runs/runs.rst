@@ -544,3 +544,13 @@ Runs
      - sign-off ``drc`` passed
      - top 46,124 placed cells (510 spares), SLVT 9.9%; lane 17,845, 15.5%
      - *Speed grade 1.1 GHz*
+   * - 1.1 GHz ECO revision with --record, commit c16f36b layouts
+     - ECO top, own checks, flat timing
+     - GDS, sign-off
+     - top +18.4; flat +17.8
+     - 0
+     - top +5.9; flat +1.5 (FF)
+     - 0 router violations
+     - sign-off ``drc`` passed
+     - 146 cells added, 0 moved, 34 removed; SLVT 10.0%
+     - *Speed grade 1.1 GHz*
