@@ -702,3 +702,32 @@ Own checks of the grade (``make GRADE=1100 own-checks``, ``flat-timing`` and
 
 Not run for the grade: ``signoff run --release``, ``make handoff`` and a
 ``make signoff`` of both grades from a fresh clone with its time.
+
+make signoff from a fresh clone
+-------------------------------
+
+``make signoff`` ran in a fresh clone of commit ``e664902`` with an empty
+build folder and the locked files in reach, both chains side by side, from
+02:58. It was started late in the session as a trial of the two chains and
+the sign-off lock, not as the release run. The lines that it had printed
+when this record was written:
+
+::
+
+   SIGNOFF PASS plb_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS plb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS plb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS plb_lane_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS plb_top_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+At 05:19, after 2 h 21 min, ``plb_top_1100_eco`` held the sign-off lock in
+its last checks, and ``plb_top_metal``, the grade ECO's own checks, the metal
+revision's own checks and the DEF comparison had not run. The session ended
+the run there, so its time to the end and its last lines are not known. The
+1.0 GHz grade's own checks and its ECO's own checks had passed, and so had
+the grade base's.
+
+Its seven routed DEFs equal those of the integration build byte for byte,
+and the 1.0 GHz grade's four equal release 1.3's. The own checks that had
+finished gave the integration build's figures: flat timing +35.7 / +5.2 ps
+(1.0 GHz) and +30.3 / +2.0 ps (1.1 GHz), idle power 3.08% and 3.26%.
