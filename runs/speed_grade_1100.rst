@@ -719,13 +719,13 @@ when this record was written:
    SIGNOFF PASS plb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
    SIGNOFF PASS plb_lane_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS plb_top_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS plb_top_1100_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-At 05:19, after 2 h 21 min, ``plb_top_1100_eco`` held the sign-off lock in
-its last checks, and ``plb_top_metal``, the grade ECO's own checks, the metal
-revision's own checks and the DEF comparison had not run. The session ended
-the run there, so its time to the end and its last lines are not known. The
-1.0 GHz grade's own checks and its ECO's own checks had passed, and so had
-the grade base's.
+At 05:24, after 2 h 26 min, ``plb_top_metal`` held the sign-off lock, the
+grade ECO's own checks were running, and the metal revision's own checks and
+the DEF comparison had not run. The run was stopped there before landing, so
+its time to the end and its last lines are not known. The 1.0 GHz grade's own
+checks and its ECO's own checks had passed, and so had the grade base's.
 
 Its seven routed DEFs equal those of the integration build byte for byte,
 and the 1.0 GHz grade's four equal release 1.3's. The own checks that had

@@ -271,9 +271,9 @@ sign-off runs take turns under a lock.
 ## Open
 
 - A trial of `make signoff` with both chains, in a fresh clone of `e664902`
-  started late in the session, signed off five configurations (lane, top and
-  ECO of 1.0 GHz, lane and top of 1.1 GHz) in 2 h 21 min, and was ended with
-  the session while `plb_top_1100_eco` finished; its routed DEFs equal the
+  started late in the session, signed off six configurations (all but the
+  metal revision) in 2 h 26 min, and was stopped before landing while the
+  metal revision's sign-off ran; its routed DEFs equal the
   integration build's (run record *Speed grade 1.1 GHz*, section *make
   signoff from a fresh clone*). Its full time is not known.
 - Release 1.4 has not run: `make signoff` of all seven configurations from a
