@@ -112,15 +112,21 @@ constraint-gate-case: tests/constraint_gate_case.tcl flow/constraint_gate.tcl
 
 # FLAT TIMING
 # The top with its lanes read flat from both levels' sign-off runs, whose
-# netlists and extracted wires it takes, at SS and FF in both modes.
+# netlists and extracted wires it takes, at SS and FF in both modes. Every
+# worst slack, of the whole top and of the paths that end in each lane copy,
+# must be there and not negative: ten a run.
 FLAT := $(BUILD)/flat_timing
 FLAT_TOP_OUT ?= $(BUILD)/signoff/plb_top
 FLAT_LANE_OUT ?= $(BUILD)/signoff/plb_lane
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT)/$(mode).$(corner).txt))
+FLAT_SLACKS := 40
 
 .PHONY: flat-timing
-flat-timing: $(FLAT_RUNS)
-	@cat $^
+flat-timing: $(FLAT_RUNS) scripts/flat_verdict.py
+	@cat $(FLAT_RUNS)
+	@$(PYTHON) scripts/flat_verdict.py --expect $(FLAT_SLACKS) $(FLAT_RUNS) > $(FLAT)/verdict.log; status=$$?; \
+	cat $(FLAT)/verdict.log; if [ $$status -ne 0 ]; then echo "$@: FAIL"; exit 1; fi
+	@echo "$@: PASS"
 
 $(FLAT)/%.txt: scripts/flat_timing.tcl scripts/read_levels.tcl $(plb_top_SDC_ALL) \
   $(FLAT_TOP_OUT)/layout/final.v $(FLAT_LANE_OUT)/layout/final.v
@@ -194,6 +200,38 @@ $(IDLE)/verdict.txt: $(IDLE)/idle.txt $(IDLE)/workload.txt scripts/idle_power_ra
 	if [ $$status -ne 0 ] || [ "$$(tail -1 $@.log)" != "IDLE POWER PASS" ]; then exit 1; fi; \
 	grep "^idle power:\|^IDLE POWER" $@.log > $@
 
+# LIST LOOP
+# The base top's loop report on its last repair stage, whose rule fails below
+# the allowance. The ECO may spend the allowance (at least 0 ps), which its
+# sign-off slack holds.
+LOOP_SUMMARY := $(BUILD)/plb_top/reports/11_repair.loop_summary.txt
+LOOP_ALLOWANCE_PS := 60
+
+.PHONY: loop-check
+loop-check: $(LOOP_SUMMARY) scripts/loop_verdict.py
+	$(PYTHON) scripts/loop_verdict.py --allowance $(LOOP_ALLOWANCE_PS) $(LOOP_SUMMARY) || { echo "$@: FAIL"; exit 1; }
+	@echo "$@: PASS"
+
+# VERDICT CASES
+# Each verdict on a bad input: a negative lane slack and a missing lane line in
+# flat timing, a loop short of its allowance and a loop summary without one
+# of its loops. The landing checks expect each to fail, and the good inputs to pass.
+VERDICT_CASES := tests/cases/flat_verdict tests/cases/loop_verdict
+
+.PHONY: verdict-cases
+verdict-cases: scripts/flat_verdict.py scripts/loop_verdict.py
+	$(PYTHON) scripts/flat_verdict.py --expect $(FLAT_SLACKS) tests/cases/flat_verdict/good/*.txt
+	$(PYTHON) scripts/loop_verdict.py --allowance $(LOOP_ALLOWANCE_PS) tests/cases/loop_verdict/good.txt
+	@for case in negative missing; do \
+	  $(PYTHON) scripts/flat_verdict.py --expect $(FLAT_SLACKS) tests/cases/flat_verdict/$$case/*.txt; \
+	  test $$? -eq 1 || { echo "$@: flat timing passed the $$case case"; exit 1; }; \
+	done
+	@for case in short missing; do \
+	  $(PYTHON) scripts/loop_verdict.py --allowance $(LOOP_ALLOWANCE_PS) tests/cases/loop_verdict/$$case.txt; \
+	  test $$? -eq 1 || { echo "$@: the loop verdict passed the $$case case"; exit 1; }; \
+	done
+	@echo "$@: PASS"
+
 # SIGN-OFF
 # Both speed grades side by side, each chain in its own build folders with its
 # own log. Each chain takes every level to GDS and its whole sign-off run, lane
@@ -221,6 +259,7 @@ signoff-1000:
 	$(MAKE) top-signoff
 	$(MAKE) own-checks LANE_STAGE=10_fill TOP_STAGE=11_repair TOP_FINAL_DEF=$(BUILD)/plb_top/11_repair.def
 	$(MAKE) flat-timing
+	$(MAKE) loop-check
 	$(MAKE) eco-signoff
 	$(MAKE) -k eco-own-checks
 	$(MAKE) metal-signoff
@@ -233,6 +272,7 @@ signoff-grade:
 	$(MAKE) top-signoff
 	$(MAKE) own-checks LANE_STAGE=10_fill TOP_STAGE=11_repair TOP_FINAL_DEF=$(BUILD)/plb_top/11_repair.def
 	$(MAKE) flat-timing
+	$(MAKE) loop-check
 	$(MAKE) eco-signoff
 	$(MAKE) -k eco-own-checks
 

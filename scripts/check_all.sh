@@ -66,6 +66,10 @@ step metal-finder-bad expect_failure "error: cells without a Liberty function: A
 # bounds on every path, and pass a reset that one bounds.
 step constraint-gate-case make constraint-gate-case
 
+# The flat-timing and list-loop verdicts must fail on a negative or missing
+# slack and on a loop short of its allowance.
+step verdict-cases make verdict-cases
+
 # The spare check must fail on a register 60 um from every spare group.
 spare_case() {
     local output status

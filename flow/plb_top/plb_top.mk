@@ -110,11 +110,15 @@ $(BUILD)/plb_top/reports/11_repair.%.txt: $(BUILD)/plb_top/11_repair.odb flow/fi
 	@cat $@
 
 # LIST LOOP AFTER ROUTING
-$(BUILD)/plb_top/reports/%.loop_summary.txt: $(BUILD)/plb_top/%.odb flow/plb_top/loop_report.tcl flow/plb_top/loop.tcl
+# A summary whose loop is short of the allowance is set aside, so that the
+# next run reports it again.
+$(BUILD)/plb_top/reports/%.loop_summary.txt: $(BUILD)/plb_top/%.odb flow/plb_top/loop_report.tcl flow/plb_top/loop.tcl \
+  scripts/loop_verdict.py
 	@mkdir -p $(@D)
 	LEVEL=plb_top BUILD_DIR=$(BUILD)/plb_top PLATFORM_DIR=$(PLATFORM_DIR) REPORT_STAGE=$* \
 	$(RUN_LAYOUT) flow/plb_top/loop_report.tcl > $(BUILD)/plb_top/logs/report_loop_$*.log 2>&1 || (tail -20 $(BUILD)/plb_top/logs/report_loop_$*.log; exit 1)
 	@cat $@
+	@$(PYTHON) scripts/loop_verdict.py --allowance $(LOOP_ALLOWANCE_PS) $@ || { mv $@ $@.short; exit 1; }
 
 # CENSUS OF ADDED CELLS
 # Timing-repair, design-rule and port buffers at SS, hold buffers at FF, each

@@ -184,7 +184,7 @@ not release figures: release 1.4 has not run.
 | core clock, setup, SS | 1.0 GHz (1.1 GHz grade: 909 ps), no negative slack | lane +36.0 ps, top +38.4 ps, flat +35.7 ps | top +15.2 ps, flat +14.4 ps | top +15.2 ps, flat +14.4 ps | lane +32.7 ps, top +73.4 ps, flat +30.3 ps (909 ps) | top +18.4 ps, flat +17.8 ps (909 ps) | sign-off `slack`; flat timing |
 | hold, SS and FF | no negative slack | lane +7.8 ps, top +5.1 ps, flat +5.2 ps (FF) | top +4.8 ps, flat +4.8 ps (FF) | top +4.9 ps, flat +4.9 ps (FF) | lane +7.4 ps, top +5.9 ps, flat +2.0 ps (FF) | top +5.9 ps, flat +1.5 ps (FF) | same |
 | shift mode (scan at 100 MHz) | no negative slack | top setup +468.8 ps, hold +5.1 ps | top setup +464.7 ps, hold +4.8 ps | top setup +464.7 ps, hold +4.9 ps | top setup +439.1 ps, hold +5.9 ps | top setup +418.8 ps, hold +5.9 ps | same |
-| list loop slack, SS | base at least 60 ps; ECO at least 0 | +123.1 ps | +123.1 ps | +123.1 ps | +162.4 ps (909 ps) | +162.4 ps (909 ps) | flow loop report on extracted wires |
+| list loop slack, SS | base at least 60 ps; ECO at least 0 | +123.1 ps | +123.1 ps | +123.1 ps | +162.4 ps (909 ps) | +162.4 ps (909 ps) | flow loop report on extracted wires; `make loop-check` for the base |
 | ECO cells added or moved | at most 250 | | 84 added, 0 moved, 0 resized, 11 removed, by sign-off and by the own count |  | 146 added, 0 moved, 0 resized, 34 removed, by sign-off and by the own count | | sign-off `goals`, `make eco-changes` |
 | metal revision's cells | none added, moved, resized or removed | | | 0 added, 0 moved, 0 resized, 0 removed, by sign-off and by the own count; 22 nets with new wires (sign-off `nets_rerouted`) |  | no metal revision; its three fixes are in this ECO | sign-off `goals` and `frozen`, `make metal-changes` |
 | spare groups | every register within 50 um; about 1% of the top's cells | top 35 groups, 525 cells (1.2%), farthest register 37.6 um; lane 11 groups, 165 cells (1.0%), 28.5 um | spares untouched | 7 spares of `spare_g00` used | top 34 groups, 510 cells (1.1%), farthest register 39.7 um; lane 11 groups, 165 cells, 27.6 um | spares untouched | `make spare-check`, *Spare cells in both levels* |
@@ -231,6 +231,8 @@ and the sign-off command `signoff`, which is the project's sign-off.
     make check          # the landing checks (also run by .ci/run)
     make signoff        # both grades side by side: every level to GDS, sign-off runs, own checks, flat timing
     make released-defs  # the 1.0 GHz grade's four routed DEFs against release 1.3's digests
+    make flat-timing    # the base top with its lanes timed flat at SS and FF in both modes, every worst slack judged
+    make loop-check     # the base top's list loop on its last repair stage against the 60 ps allowance
     make GRADE=1100 top-route   # any target for the 1.1 GHz grade, in build/plb_lane_1100, plb_top_1100, plb_top_1100_eco
     make grade-measure  # release 1.3's sign-off netlists and wires timed at 909 ps, failing endpoints by class
     make top-port-clocks   # port-fed registers' clock arrivals and hold buffers by endpoint class, tree and last stage
@@ -260,13 +262,15 @@ the RTL and its spare groups checked, the floorplan check and the early
 sign-off of both levels, the same lane and top steps for the 1.1 GHz grade,
 the grade ECO's bench runs (design and bench; its coverage and mutants are
 the metal revision's RTL and are left to its sign-off run), the four-state
-run, the lane's scan shift, and three checks seen to fail on bad inputs (the
-spare check, the metal revision's net finder and the stage report's
-constraint gate). It ends with a line `N passed, N failed`. `make signoff`
+run, the lane's scan shift, and checks seen to fail on bad inputs (the
+spare check, the metal revision's net finder, the stage report's constraint
+gate, and the flat-timing and list-loop verdicts in `make verdict-cases`). It ends with a line `N passed, N failed`. `make signoff`
 runs outside CI and signs off both grades side by side: the 1.0 GHz lane and
 three top revisions, with their routed DEFs compared with release 1.3's, and
 the 1.1 GHz lane, top and ECO revision, each with its own checks. Their whole
-sign-off runs take turns under a lock.
+sign-off runs take turns under a lock. In each grade the base revision's flat
+timing fails on a negative or missing worst slack (40 a revision, as for the
+ECO and metal revisions), and its list loop fails below 60 ps.
 
 ## Open
 
