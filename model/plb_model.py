@@ -272,7 +272,7 @@ class Loader:
                 out["last_accepted"] = True
                 self.last_cycle = cycle
                 self.running = False
-            self.error |= error
+            self.error = self.error or error
 
         # ready for the next cycle
         for buffer in released:
