@@ -258,12 +258,12 @@ must be asserted together at power-up.
      - after it is released
    * - ``rst_n``
      - ``clk``
-     - 40 ns (40 ``clk`` and 4 ``pclk`` periods)
+     - 40 ``clk`` periods and 4 ``pclk`` periods, whichever is longer (40 ns with ``pclk`` at 100 MHz)
      - ``ld_tready`` and ``lst_valid`` fall at once, the build is aborted, the ring is emptied and the credit counter returns to 0
      - ``ld_tready`` stays low until a START, and ``crd_return`` pulses count from cycle 2
    * - ``presetn``
      - ``pclk``
-     - 40 ns (4 ``pclk`` periods)
+     - 4 ``pclk`` periods (40 ns at 100 MHz)
      - ``apb_pready`` falls at once, and every register returns to its reset value
      - an APB access waits until edge 2, when the register file leaves reset
 

@@ -184,7 +184,8 @@ APB (AMBA 3) with no wait states outside the first ``pclk`` cycles after
 access cycle. The read data and ``apb_pslverr`` are those of the setup cycle
 (of the last wait state, for an access that waited), and a write takes effect
 at the end of the cycle in which ``apb_pready`` is high. Addresses are byte
-addresses of 32-bit registers. An unmapped address reads 0 with
+addresses of 32-bit registers. An address with ``apb_paddr[1:0]`` not 0 is
+unmapped. An unmapped address reads 0 with
 ``apb_pslverr``, and a write there is ignored with ``apb_pslverr``.
 
 .. list-table::
@@ -214,7 +215,7 @@ addresses of 32-bit registers. An unmapped address reads 0 with
      - ``ERROR_CAUSE``
      - RO
      - 0
-     - ``[4:0]`` load error causes of the last build
+     - ``[4:0]`` causes of the first beat with a load error in the last build
    * - 0x010
      - ``GRID``
      - RW
@@ -264,7 +265,7 @@ addresses of 32-bit registers. An unmapped address reads 0 with
      - ``STAT_ISSUE_SPAN``
      - RO
      - 0
-     - ``[19:0]`` cycles from the first to the last lane issue, both counted
+     - ``[19:0]`` cycles from the first to the last lane issue, both counted, 0 when the build issued nothing
    * - 0x038
      - ``STAT_BUILD_CYCLES``
      - RO
@@ -283,9 +284,15 @@ Status
 - DONE, LOAD_ERROR and ABORTED are sticky and cleared by an accepted START.
   DONE is set at a build's end, LOAD_ERROR with it when the domain was
   refused, and ABORTED when a core reset is seen while BUSY.
+- DONE is set at the 4th rising ``pclk`` edge after the ``clk`` edge that ends
+  the build's last cycle (the cycle in which the ``lst_last`` beat is on the
+  port, or the last cycle of a refused load). It is the 5th edge when the first
+  ``pclk`` edge comes too soon after that ``clk`` edge to sample the done
+  toggle.
 - CORE_RESET is the core reset, synchronized to ``pclk``.
 - ``ERROR_CAUSE`` and the statistics are captured at the build's end and held
-  until the next one ends. The throughput figure is
+  until the next one ends. A refused domain reads 0 in every statistic but
+  ``STAT_BUILD_CYCLES``. The throughput figure is
   ``1000 * STAT_PAIRS / STAT_ISSUE_SPAN``.
 
 Requests that meet
@@ -306,10 +313,12 @@ Requests that meet
      - refused with ``apb_pslverr``; BUSY stays clear (the metal revision's rule is in section Metal revision)
    * - a write to ``CREDITS`` after the first START since the last core reset
      - refused with ``apb_pslverr`` until the next core reset
-   * - a write of 0 to ``CREDITS``
+   * - a write to ``CREDITS`` whose ``[9:0]`` is 0, whatever the other bits
      - refused with ``apb_pslverr``, because no beat could ever leave
    * - a write to a read-only register
      - ignored with ``apb_pslverr``
+   * - a write to ``CTRL`` with bit 0 clear
+     - completes without ``apb_pslverr`` and starts nothing, also while BUSY or CORE_RESET is set
    * - a tagged beat while a column is open, or an atom beat after a tagged beat
      - load error ``FORMAT``; the domain gets no list
    * - two records for one i-cluster
@@ -322,7 +331,7 @@ Requests that meet
      - may complete without error and be lost; ABORTED and CORE_RESET show it
    * - a START write within two ``pclk`` cycles before ``presetn`` asserts
      - may complete without error and be lost, with no build and STATUS at its reset value
-   * - ``rst_n`` asserted while a build's end is still crossing to ``pclk``
+   * - ``rst_n`` asserted while a build's end is still crossing to ``pclk``, so that CORE_RESET is set before the edge at which DONE would be set (section Status)
      - ABORTED is set and that build's DONE is lost
    * - a read of ``STATUS`` or a START whose setup cycle is the first with BUSY low after a build
      - BUSY falls at the same ``pclk`` edge at which DONE is set, also when ``presetn`` alone came during the build, so the read shows DONE and the START is not refused for BUSY and meets no later done event of that build; software needs no wait after BUSY falls
@@ -343,10 +352,10 @@ Resets
      - minimum
      - alone
    * - ``rst_n``
-     - 40 ns
+     - 40 ``clk`` periods and 4 ``pclk`` periods, whichever is longer (40 ns with ``pclk`` at 100 MHz)
      - aborts the build, drops ``ld_tready`` and ``lst_valid`` at once, empties the ring and returns the credit counter to 0 until the next START loads it; the ``pclk`` side clears BUSY, sets ABORTED if it was BUSY, shows CORE_RESET and refuses START and configuration writes
    * - ``presetn``
-     - 40 ns
+     - 4 ``pclk`` periods (40 ns at 100 MHz)
      - returns every register to its reset value and holds ``apb_pready`` low; a running build finishes on its captured configuration, BUSY follows it through the busy level, and its end is reported as usual if DONE is set at edge 2 after ``presetn`` rises or later
 
 After either reset ends, an access in its first cycles is served as the

@@ -108,11 +108,11 @@ computed exactly. A difference whose magnitude reaches 65,536 is out of range.
    * - cluster word (one axis)
      - atom ``a`` (0 to 3, in z order) at bits ``16a+15:16a``; padded atoms are 0
    * - box (one axis, in a bounds word)
-     - slot ``s`` (0 to 7) at ``32s+31:32s``: min in the low half, max in the high half
+     - slot ``s`` (0 to 7) at ``32s+31:32s``: min in the low half, max in the high half. The box spans the cluster's valid atoms only; padded atoms are left out.
    * - column-table word
      - ``[7:0]`` first cluster, ``[10:8]`` cluster count (0 to 4), ``[14:11]`` valid mask of the last cluster, rest 0
    * - exclusion word
-     - five entries, entry ``e`` at ``24e+23:24e``: j-cluster in ``[7:0]``, mask in ``[23:8]``; ``[127:120]`` is 0
+     - five entries, entry ``e`` at ``24e+23:24e``: j-cluster in ``[7:0]``, mask in ``[23:8]``; ``[127:120]`` is 0. A set mask bit excludes that pair, and entries that name the same j-cluster all apply (their masks are ORed).
    * - ring entry (64 bits)
      - ``[7:0]`` i, ``[15:8]`` j, ``[17:16]`` x shift, ``[19:18]`` y shift, ``[21:20]`` z shift, ``[47:32]`` mask, rest 0
    * - mask bit
@@ -231,7 +231,9 @@ are high.
 Beats:
 
 - An atom beat (``ld_tuser[0]`` low) carries up to four atoms in slots 0 to 3,
-  a slot being present when its eight ``ld_tkeep`` bits are set. Present slots
+  a slot being present when its eight ``ld_tkeep`` bits are set. Slot s is
+  ``ld_tdata[64s+63:64s]``, with x in ``[15:0]``, y in ``[31:16]`` and z in
+  ``[47:32]``; ``[63:48]`` is ignored. Present slots
   must be a prefix of the beat, every beat but a column's last (``ld_tlast``)
   must carry four atoms, and an empty column is one beat with no slot present.
   Each atom beat with at least one atom also writes an empty exclusion record
@@ -242,7 +244,8 @@ Beats:
   and the five exclusion entries in ``[127:8]``. The loader writes each
   present record over the i-cluster's word, one record a cycle, so
   ``ld_tready`` is low in the cycle after a tagged beat. A later record for
-  the same i-cluster replaces an earlier one.
+  the same i-cluster replaces an earlier one. ``ld_tlast`` is ignored on a
+  tagged beat.
 - ``ld_tuser[1]`` marks the last beat of the domain. ``ld_tready`` stays low
   after it until the next START.
 
@@ -310,7 +313,7 @@ A domain is refused, with a sticky error cause and no list, on any of these:
      - condition
    * - 0
      - ``COLUMN_ATOMS``
-     - a column has more than 16 atoms (a fifth atom beat)
+     - a fifth beat in a column, also one with no atom, so a column of 16 atoms ends on its fourth beat
    * - 1
      - ``CLUSTERS``
      - a cluster beyond the 256th
@@ -324,8 +327,9 @@ A domain is refused, with a sticky error cause and no list, on any of these:
      - ``FORMAT``
      - a slot or record partly kept, present slots not a prefix, a short beat that is not a column's last, or an atom beat after a tagged beat
 
-After an error the rest of the domain is accepted and discarded. Checks go on
-and cause bits accumulate, but nothing from the error beat on reaches the
+After an error the rest of the domain is accepted and discarded unchecked, so
+``ERROR_CAUSE`` holds the causes of the first beat with an error, including the
+range check of that beat's records. Nothing from the error beat on reaches the
 sorter or the exclusion memory, so ``ld_tready`` then drops only in the cycle
 after a tagged beat and after the last beat.
 
@@ -372,8 +376,11 @@ empty column costs two cycles. For every visit it reads the column table at
 the visit's column in one cycle, and one cycle later pushes the visit into the
 four-entry visit queue, or drops it if the column is empty. A visit read is
 presented only when the queue's count plus the visit read of the previous
-cycle is below four. Header reads wait for nothing. The generator is done once
-its last visit has been pushed or dropped.
+cycle is below four. Header reads wait for nothing. After a column's last visit
+read, the next column's header read is presented in the next cycle. The close
+rule sees the generator done from the cycle after its last visit is pushed or
+dropped. When the last column is empty, it sees it done from h+3 instead, h
+being the cycle of that column's header read.
 
 Advance rule
 ~~~~~~~~~~~~
@@ -496,12 +503,14 @@ pointer did. Each cycle's results get consecutive ring slots from the write
 pointer. Slot n is bank ``n mod 4``, word ``(n/4) mod 128``.
 
 A row drains in cycle d when it is full, or closed at the end of the list, and
-the credit counter is above zero. The read is presented in d, the counter drops
-by one, S drops by four, and the beat is on ``lst_*`` in d+2. Entries of a beat
-whose ``lst_keep`` bit is low read as 0, and every ``lst_*`` output is 0 while
-``lst_valid`` is low, except in the first two cycles of a core reset, when only
-``lst_valid`` is forced low. A ``crd_return`` pulse in cycle c adds one credit at the
-end of c+1.
+the credit counter is above zero. A row is full, or closed, from the cycle after
+its last entry is written or it is closed. The read is presented in d, the
+counter drops by one, S drops by four, and the beat is on ``lst_*`` in d+2.
+Entries of a beat whose ``lst_keep`` bit is low read as 0, and every ``lst_*``
+output is 0 while ``lst_valid`` is low, except from the fall of ``rst_n`` to the
+first rising ``clk`` edge after it. ``lst_valid`` falls with ``rst_n``, and
+``lst_data``, ``lst_keep`` and ``lst_last`` are cleared at that edge. A
+``crd_return`` pulse in cycle c adds one credit at the end of c+1.
 
 The list closes in the first cycle e in which the generator is done, the visit
 queue, box test and survivor queue are empty, the tag queue is empty and no
@@ -595,10 +604,10 @@ Reset lengths
      - minimum
      - made up of
    * - ``rst_n``
-     - 40 ns (40 ``clk`` and 4 ``pclk`` periods)
+     - 40 ``clk`` periods and 4 ``pclk`` periods, whichever is longer (40 ns with ``pclk`` at 100 MHz)
      - synchronizer (2), lane copy (2), lane gate latch and gated edge (2), ``pclk`` side sees the level (3 ``pclk`` periods)
    * - ``presetn``
-     - 40 ns (4 ``pclk`` periods)
+     - 4 ``pclk`` periods (40 ns at 100 MHz)
      - synchronizer (2), register reset edge (1), ``clk`` side sees the level (3 ``clk`` periods)
 
 Scan
