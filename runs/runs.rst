@@ -554,3 +554,13 @@ Runs
      - sign-off ``drc`` passed
      - 146 cells added, 0 moved, 34 removed; SLVT 10.0%
      - *Speed grade 1.1 GHz*
+   * - make signoff from a fresh clone of 79a7f1c, both grades, flat and loop verdicts
+     - lane, top, ECO and metal tops of both grades
+     - GDS, sign-off, own checks
+     - flat +35.7 (1.0 GHz), +30.3 (1.1 GHz); loop +123.1, +162.4
+     - 0
+     - flat +5.2, +2.0 (FF)
+     - 0 router violations
+     - sign-off ``drc`` passed
+     - seven SIGNOFF PASS, 180 min 41 s
+     - *Flat timing and list loop of the base revisions*

@@ -92,6 +92,13 @@ GRADE=1100 handoff timing-model` there wrote 44 view files for the base and
 ECO revisions, and each top view holds the same 1,340 timing groups at every
 corner as release 1.3's.
 
+`make signoff` in a fresh clone of commit `79a7f1c` with an empty build
+folder signed off all seven configurations of both grades (SIGNOFF PASS, 29,
+30, 31 and 31 passed at 1.0 GHz; 29, 30 and 31 at 1.1 GHz), passed every own
+check, flat timing and list loop verdict and the DEF comparison with release
+1.3, and ended with exit 0 after 180 min 41 s (run record *Flat timing and
+list loop of the base revisions*).
+
 ![1.1 GHz top after routing](runs/plb_top_routed_1100.png)
 
 ![1.1 GHz ECO revision after routing, its added cells marked](runs/plb_top_eco_routed_1100.png)
@@ -102,8 +109,8 @@ The placed top, the routed lane and the ECO's east strip are
 
 ## Release 1.3
 
-Release 1.3 is commit `ea4e0a8`; the commits after it change only documents
-and run records. `make signoff` ran from a fresh clone with an empty build
+Release 1.3 is commit `ea4e0a8`; the commits after it add the 1.1 GHz grade
+and checks, and leave the 1.0 GHz grade's layouts byte-equal. `make signoff` ran from a fresh clone with an empty build
 folder and the locked limits in reach (125 min 23 s, exit 0): the lane, the
 base top, the ECO top and the metal top, each to GDS with its whole sign-off
 run, the record compared, and every own check of each revision. A second
@@ -177,7 +184,10 @@ stand in its run record *Release 1.2*. The 1.1 GHz columns come from the
 the integration build on the layouts of commit `c16f36b`, and from the own
 checks run there (`make GRADE=1100 own-checks`, `flat-timing` and
 `eco-own-checks`); the grade's list loop is the flow's loop report. They are
-not release figures: release 1.4 has not run.
+not release figures: release 1.4 has not run. The flat timing and list loop
+figures of both grades, with their verdicts, are those of `make signoff` in a
+fresh clone of commit `79a7f1c`, which gave the same values (run record *Flat
+timing and list loop of the base revisions*).
 
 | target | limit | base revision 1.3 | ECO revision 1.3 | metal revision 1.3 | base 1.1 GHz | ECO 1.1 GHz | run |
 |---|---|---|---|---|---|---|---|
@@ -274,18 +284,10 @@ ECO and metal revisions), and its list loop fails below 60 ps.
 
 ## Open
 
-- A trial of `make signoff` with both chains, in a fresh clone of `e664902`
-  started late in the session, signed off six configurations (all but the
-  metal revision) in 2 h 26 min, and was stopped before landing while the
-  metal revision's sign-off ran; its routed DEFs equal the
-  integration build's (run record *Speed grade 1.1 GHz*, section *make
-  signoff from a fresh clone*). Its full time is not known.
-- Release 1.4 has not run: `make signoff` of all seven configurations from a
-  fresh clone with an empty build folder, then `signoff run --release` on
-  each and `make handoff` for every revision of both grades in a second
-  clone. No release commit is named. The grade's `--record` runs and own
-  checks ran in the integration build, whose grade layouts the flow built
-  this session from empty folders.
+- Release 1.4 is not made: `make signoff` of all seven configurations passed
+  in a fresh clone of `79a7f1c`, but `signoff run --release` of each in a
+  second clone, `make handoff` for every revision of both grades there, and a
+  release record have not all run, so no release commit is named.
 - The grade's port-fed registers are not all clocked at or before the mean
   arrival at FF, as the design review's G5 asks: after routing the loader's
   lie up to 2.3 ps and the sorter's fill registers up to 3.5 ps after it
