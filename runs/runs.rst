@@ -564,3 +564,13 @@ Runs
      - sign-off ``drc`` passed
      - seven SIGNOFF PASS, 180 min 41 s
      - *Flat timing and list loop of the base revisions*
+   * - release 1.4, signoff run --release in a second fresh clone, both grades
+     - lane, top, ECO and metal tops of both grades
+     - GDS, sign-off, hand-off views
+     - lane +36.0, top +38.4, ECO and metal +15.2; 1.1 GHz lane +32.7, top +73.4, ECO +18.4
+     - 0
+     - +7.8, +5.1, +4.8, +4.9; +7.4, +5.9, +5.9 (FF)
+     - 0 router violations
+     - sign-off ``drc`` passed
+     - seven SIGNOFF PASS with ``release`` true, 88 min 6 s in two queues
+     - *Release 1.4*

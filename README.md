@@ -15,8 +15,10 @@ placed four times.
 ![Top level after routing](runs/plb_top_routed.png)
 
 A second speed grade runs the core clock at 1.1 GHz (909 ps) with the same
-floorplan, pins, macros and spare groups (section *Speed grade 1.1 GHz*). It
-will ship as release 1.4, which is not released yet.
+floorplan, pins, macros and spare groups (section *Speed grade 1.1 GHz*).
+Release 1.4 is commit `79a7f1c` (section *Release 1.4*): both grades, each
+signed off at every level, with the 1.0 GHz grade's layouts byte-equal to
+release 1.3's.
 
 Release 1.3 is commit `ea4e0a8` (section *Release 1.3*). It holds three
 revisions of the top, each signed off at every level: the base revision 1.3
@@ -86,18 +88,12 @@ Every own check of the grade passed there: four-state, scan (chain 8 of 311
 flops in the base and 313 in the ECO), SLVT, spares, floorplan, ECO changes,
 flat timing and idle power. `.ci/run` in a fresh clone of `b803212` with an
 empty `HOME` and a bare environment: 17 passed, 0 failed, in 18 min 22 s.
-`signoff run --release` of `plb_lane_1100` in the integration build: SIGNOFF
-PASS, 29 passed; the two grade tops have not had a `--release` run. `make
-GRADE=1100 handoff timing-model` there wrote 44 view files for the base and
+`make GRADE=1100 handoff timing-model` there wrote 44 view files for the base and
 ECO revisions, and each top view holds the same 1,340 timing groups at every
 corner as release 1.3's.
 
-`make signoff` in a fresh clone of commit `79a7f1c` with an empty build
-folder signed off all seven configurations of both grades (SIGNOFF PASS, 29,
-30, 31 and 31 passed at 1.0 GHz; 29, 30 and 31 at 1.1 GHz), passed every own
-check, flat timing and list loop verdict and the DEF comparison with release
-1.3, and ended with exit 0 after 180 min 41 s (run record *Flat timing and
-list loop of the base revisions*).
+Release 1.4 signed off the grade from fresh clones, with `make signoff` and
+with `--release` (section *Release 1.4*).
 
 ![1.1 GHz top after routing](runs/plb_top_routed_1100.png)
 
@@ -107,10 +103,58 @@ The placed top, the routed lane and the ECO's east strip are
 `runs/plb_top_placed_1100.png`, `runs/plb_lane_routed_1100.png` and
 `runs/plb_top_eco_east_1100.png`.
 
+## Release 1.4
+
+Release 1.4 is commit `79a7f1c`; the commits after it change only documents
+and run records. `make signoff` ran from a fresh clone with an empty build
+folder and the locked limits in reach (180 min 41 s, exit 0): both grades side
+by side, every level to GDS with its whole sign-off run, the record compared,
+every own check of each revision, flat timing and the list loop judged, and
+the 1.0 GHz grade's routed DEFs compared with release 1.3's. A second fresh
+clone built the same layouts, ran `signoff run --release` on the seven
+configurations, and `make handoff timing-model` for both grades (run record
+*Release 1.4*). Both clones' seven routed DEFs are equal byte for byte. The
+last lines of `make signoff`, then of the `--release` runs:
+
+    SIGNOFF PASS plb_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS plb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS plb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS plb_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+    released: PASS, 4 layouts equal release 1.3's
+    SIGNOFF PASS plb_lane_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS plb_top_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS plb_top_1100_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: 1.0 GHz chain exit 0, 1.1 GHz chain exit 0
+
+    SIGNOFF PASS plb_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS plb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS plb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS plb_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS plb_lane_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS plb_top_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS plb_top_1100_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+What changed from release 1.3:
+
+- The 1.1 GHz grade: `plb_lane_1100`, `plb_top_1100` and the ECO revision
+  `plb_top_1100_eco`, built with `make GRADE=1100` (section *Speed grade
+  1.1 GHz*).
+- `make signoff` runs both grades and compares the 1.0 GHz routed DEFs with
+  release 1.3's digests.
+- Flat timing of every revision fails on a negative or missing worst slack,
+  and the base top's list loop fails below 60 ps (`make loop-check`).
+- The reference model keeps the load-error causes of the first beat with an
+  error, as the design does; the testbench cases are unchanged.
+
+`make handoff` wrote 75 files for the three 1.0 GHz revisions and `make
+GRADE=1100 handoff` 50 for the grade's base and ECO; each top view holds 1,340
+timing groups and 1,028 arcs at every corner, as in release 1.3. `.ci/run` in
+a fresh clone of commit `e4a8d43`, which changes only documents after the
+release, with an empty `HOME`: 18 passed, 0 failed, in 20 min 1 s.
+
 ## Release 1.3
 
-Release 1.3 is commit `ea4e0a8`; the commits after it add the 1.1 GHz grade
-and checks, and leave the 1.0 GHz grade's layouts byte-equal. `make signoff` ran from a fresh clone with an empty build
+Release 1.3 is commit `ea4e0a8`. `make signoff` ran from a fresh clone with an empty build
 folder and the locked limits in reach (125 min 23 s, exit 0): the lane, the
 base top, the ECO top and the metal top, each to GDS with its whole sign-off
 run, the record compared, and every own check of each revision. A second
@@ -183,11 +227,12 @@ stand in its run record *Release 1.2*. The 1.1 GHz columns come from the
 `--record` runs of `plb_lane_1100`, `plb_top_1100` and `plb_top_1100_eco` in
 the integration build on the layouts of commit `c16f36b`, and from the own
 checks run there (`make GRADE=1100 own-checks`, `flat-timing` and
-`eco-own-checks`); the grade's list loop is the flow's loop report. They are
-not release figures: release 1.4 has not run. The flat timing and list loop
-figures of both grades, with their verdicts, are those of `make signoff` in a
-fresh clone of commit `79a7f1c`, which gave the same values (run record *Flat
-timing and list loop of the base revisions*).
+`eco-own-checks`); the grade's list loop is the flow's loop report. Release
+1.4 (commit `79a7f1c`) built the layouts again in two fresh clones, and its
+`make signoff` and `--release` runs gave the same figures, `record` compared
+(run record *Release 1.4*). The flat timing and list loop figures of both grades, with
+their verdicts, are those of that `make signoff` (run record *Flat timing and
+list loop of the base revisions*).
 
 | target | limit | base revision 1.3 | ECO revision 1.3 | metal revision 1.3 | base 1.1 GHz | ECO 1.1 GHz | run |
 |---|---|---|---|---|---|---|---|
@@ -212,7 +257,7 @@ timing and list loop of the base revisions*).
 | scan shift | every chain | lane 1,270 x 2; top 2,378 to 2,379 and 311 | top 2,378 to 2,379 and 312 | top 2,378 to 2,379 and 313 | lane 1,270 x 2; top 2,378 to 2,379 and 311 | top 2,378 to 2,379 and 313 | own scan checks |
 | coverage | 90% of lines and branches | top 100% lines, 98.9% branches; lane 100% and 100% | 100% lines, 98.9% branches | 100% lines, 98.9% branches | top 100% lines, 98.9% branches; lane 100% and 100% | 100% lines, 98.9% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 (top and lane) | 29 of 30 and 20 of 20 | sign-off `mutants` |
-| sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS (28 and 29 passed with `--record`; 29 and 30 with `--release`) | SIGNOFF PASS (30; `--release` 31) | SIGNOFF PASS (30; `--release` 31), `equiv` against the synthesized metal RTL | lane and top SIGNOFF PASS (28 and 29 passed with `--record`) | SIGNOFF PASS (30 passed with `--record`) | whole runs with `--record` in the integration build; `--release` at `ea4e0a8` |
+| sign-off | SIGNOFF PASS at every level | lane and top SIGNOFF PASS (28 and 29 passed with `--record`; 29 and 30 with `--release`) | SIGNOFF PASS (30; `--release` 31) | SIGNOFF PASS (30; `--release` 31), `equiv` against the synthesized metal RTL | lane and top SIGNOFF PASS (28 and 29 passed with `--record`; 29 and 30 with `--release`) | SIGNOFF PASS (30 passed with `--record`; `--release` 31) | whole runs with `--record` in the integration build; `--release` at `ea4e0a8` (1.3 columns) and `79a7f1c` (1.1 GHz columns) |
 
 ## Layout
 
@@ -284,10 +329,6 @@ ECO and metal revisions), and its list loop fails below 60 ps.
 
 ## Open
 
-- Release 1.4 is not made: `make signoff` of all seven configurations passed
-  in a fresh clone of `79a7f1c`, but `signoff run --release` of each in a
-  second clone, `make handoff` for every revision of both grades there, and a
-  release record have not all run, so no release commit is named.
 - The grade's port-fed registers are not all clocked at or before the mean
   arrival at FF, as the design review's G5 asks: after routing the loader's
   lie up to 2.3 ps and the sorter's fill registers up to 3.5 ps after it
