@@ -848,7 +848,8 @@ constraints.
 
 The grade's figures come from the ``--record`` sign-off runs of
 ``plb_lane_1100``, ``plb_top_1100`` and ``plb_top_1100_eco`` in the
-integration build, beside release 1.3's:
+integration build, beside release 1.3's. Release 1.4's ``--release`` runs
+gave the same figures (run record *Release 1.4*).
 
 .. list-table::
    :header-rows: 1
