@@ -220,10 +220,10 @@ From the ``--release`` reports of clone B (sign-off's ``clocks``, ``slack``,
      - 1.35% (9.47 mV)
      - 1.34% (9.37 mV)
 
-Not run
--------
+``make handoff timing-model`` ran again on clone A's build folder, from a
+checkout of ``9c00c3a``, which changes only documents and run records after
+the release commit (1 min 52 s and 1 min 29 s, no layout stage). Its 125
+files equal clone B's byte for byte.
 
-- The hand-off was run in clone B only, so the two clones' hand-off files
-  were not compared, as they were for release 1.3.
-- ``.ci/run`` ran in a fresh clone of ``e4a8d43``, which changes only
-  documents after the release commit: 18 passed, 0 failed, in 20 min 1 s.
+``.ci/run`` ran in a fresh clone of ``e4a8d43``, which changes only documents
+after the release commit: 18 passed, 0 failed, in 20 min 1 s.

@@ -148,7 +148,8 @@ What changed from release 1.3:
 
 `make handoff` wrote 75 files for the three 1.0 GHz revisions and `make
 GRADE=1100 handoff` 50 for the grade's base and ECO; each top view holds 1,340
-timing groups and 1,028 arcs at every corner, as in release 1.3. `.ci/run` in
+timing groups and 1,028 arcs at every corner, as in release 1.3. Both
+clones wrote the same 125 hand-off files byte for byte. `.ci/run` in
 a fresh clone of commit `e4a8d43`, which changes only documents after the
 release, with an empty `HOME`: 18 passed, 0 failed, in 20 min 1 s.
 
